@@ -1,0 +1,898 @@
+Engine plan
+===========
+
+The engine chooses an egress member for each flow of a weighted-cost
+multipath group, and moves buckets between the members of a group to keep
+each member's load near the share that its weight gives it. One engine
+serves one quadrant of the switch. Four lookup slices each serve one ingress
+pipeline with two lanes. A lane hashes a 320-bit flow key, reads the group's
+descriptor, scales the hash into the group's bucket range and reads the
+member from its own copy of the 4,096-bucket table. When that member is down,
+a live member of the same table word is taken instead. The rebalancer
+averages the egress load samples of the members, sorts the members into bands
+against their weighted share, and offers one idle bucket at a time to move
+from a group's most loaded member to its least loaded one. The top logic
+runs each move across all eight table copies so that a bucket hit since the
+aging epoch began is not moved, and it holds the APB3 registers. The engine
+is built in ASAP7 for a 1.49 GHz clock. What you see at its ports and
+registers is given in the Engine interface document and is not repeated
+here.
+
+Levels and names
+----------------
+
+The slice and the rebalancer are hardened partitions, and the slice is
+hardened once and placed four times. The engine is the top level. It
+contains the five partitions, a strip of top logic along the north edge
+and the wiring between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAM macros
+   * - slice
+     - ``wcmp_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 54,000 each
+     - 12 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
+   * - rebalancer
+     - ``wcmp_rebalancer``
+     - ``u_rebalancer``
+     - 35,000
+     - 3 ``fakeram_256x64``
+   * - engine
+     - ``wcmp_engine``
+     - top level
+     - 25,000 of its own
+     - none
+
+The planned cells are estimates from the requirements. The engine holds
+about 276,000 cells and 59 macros. The sign-off names are ``slice``,
+``rebalancer`` and ``engine``, and the final revision runs under the same
+names with ``revision = final``. Widths and codes come from the package
+``wcmp_pkg``. SRAMs, clock gates and synchronizers are instantiated through
+wrapper modules (for example ``wcmp_clock_gate``), so each kit cell is named
+in one place.
+
+The slice parameter ``LANES`` is 2. The first synthesis records the cell
+count of each level, and ``LANES`` goes to 1 only if a slice is larger than
+one sign-off run can take (about 110,000 synthesized cells). One lane takes
+about a third off the slice and halves its lookup rate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 0.671 ns in ``func``, 10 ns in ``shift``
+     - every register of the slices and the rebalancer, and the top's
+       registers outside the APB side
+   * - ``pclk``
+     - 10 ns in both modes
+     - the APB slave, its local registers and its half of the crossing
+
+The two clocks are asynchronous. The only paths between them are the top's
+request and acknowledge crossing and the reset-state synchronizers. The data
+of the crossing is held stable while its request is high, so each path
+between the clocks gets a maximum delay of one ``clk`` period without clock
+latency in place of a false path. Hold is not checked on these paths. The
+reset inputs get the same bound.
+
+The mode is set by case analysis on ``test_mode`` and ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation, and the timing of scan capture
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+Scan capture is timed as ``func``. In capture ``test_mode`` holds the clock
+gates open, which only removes gating conditions. The clock gates are
+``ICGx*`` cells with ``test_mode`` on their test enable.
+
+The ``clk`` pin is on the north edge near the middle. Each partition builds a
+clock tree in its own flow, and the engine's tree drives the partition clock
+pins with each partition's insertion delay taken into account, so the
+registers on both sides of a partition boundary are balanced.
+
+Resets
+------
+
+Each clock domain has a separate reset (``rst_n`` for ``clk``, ``presetn`` for
+``pclk``), and either can be applied while the other domain runs. What you
+see at the ports in each case is given in the Engine interface document,
+section "Clocks and resets". Core registers have a synchronous reset,
+because the kit's scan flops have no asynchronous reset.
+
+Core reset path
+~~~~~~~~~~~~~~~
+
+The core reset passes through seven register stages on its way to the
+logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - On a scan chain
+   * - 1, 2
+     - reset synchronizer, asserted asynchronously by ``rst_n``
+     - no
+   * - 3
+     - plain flop, first stage for the assertion
+     - no
+   * - 4
+     - plain flop
+     - yes
+   * - 5
+     - trunk register in the top
+     - yes
+   * - 6
+     - distribution register, one copy per destination
+     - yes
+   * - 7
+     - reset port register of each partition, and a register of equal
+       depth for the hub and the rest of the top's logic
+     - yes
+
+Stages 1 and 2 are asserted asynchronously, so a reset pulse shorter than a
+clock cycle is not lost. Their output then changes at any time, so stages 3
+and 4 resynchronize it and the assertion reaches the logic on a clock edge
+too. Because all destinations are the same depth from stage 4, all four
+slices, the rebalancer and the hub enter and leave reset at the same edge.
+
+On release, stage ``n`` goes high at edge ``n``, counting as the Engine
+interface does. The logic leaves reset with edge 7, so a request sampled at
+the eighth edge is served. A release that misses the synchronizer's recovery
+time adds one edge in silicon, which simulation does not show. On assertion,
+the logic takes its reset values at the sixth ``clk`` edge after ``rst_n``
+falls, or at the seventh when stage 3 resolves late.
+
+At reset the stale-word registers of the activity macros are set, so all
+activity words read as zero, and the rebalancer walks its member-state macro
+and clears all 256 words. The rebalancer raises ``ready`` when the walk is
+done. No other SRAM is written during reset.
+
+APB reset path
+~~~~~~~~~~~~~~
+
+``presetn`` passes through a two-stage reset synchronizer, asserted
+asynchronously, and the APB logic leaves reset with edge 2 of the release.
+While the synchronizer output is low, ``apb_pready`` and ``apb_pslverr`` are
+driven high from it, so an access ends at once with an error.
+
+Crossing resets
+~~~~~~~~~~~~~~~
+
+Each domain receives the other's reset state through a separate synchronizer.
+The core's reset state and its ready state are synchronized into ``pclk``.
+The core is ready when it is out of reset and the rebalancer's ``ready`` is
+high.
+
+A core reset pulse can be much shorter than a ``pclk`` period, and after a
+short pulse the core's internal reset lasts only a few ``clk`` cycles, so the
+synchronized core state alone could miss it. The APB side therefore has a
+reset synchronizer of its own on ``rst_n``, clocked by ``pclk``, which a core
+reset of any length clears at once. From then on the APB side treats the
+core as down until it has seen the synchronized ready state fall and rise
+again. While the core is down, an access that was waiting for it ends with
+``apb_pslverr`` and its request returns to idle, and a new access to a core
+register ends at once with ``apb_pslverr``. CORE_STATE bit 0 reads this
+synchronizer or the synchronized reset state, and bit 1 is set while the core
+is not down.
+
+The crossing is a four-phase handshake. After either reset the core side
+ignores the request until it has seen it low, so a transfer that began
+before a reset is not carried out after it (finding DR-8).
+
+Lookup lane
+-----------
+
+Tables per lane
+~~~~~~~~~~~~~~~
+
+Each lane has a private copy of each table. The live mask is the exception,
+with one copy in registers per slice used by both lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Contents
+     - Storage per lane
+     - Read port
+     - Write port
+   * - bucket table
+     - 4,096 members of 8 bits, 8 buckets to a 64-bit word
+     - 4 ``fakeregfile_128x64``
+     - lookups
+     - table writes from the top, byte mask
+   * - descriptors
+     - 256 words of 34 bits
+     - 2 ``fakeregfile_128x64``
+     - lookups
+     - descriptor writes from the top
+   * - activity
+     - 4,096 bits, 64 to a word
+     - 1 ``fakeregfile_64x64``
+     - the top's activity reads and the move check
+     - the lane's hits, one bit mask a cycle
+   * - live mask
+     - 256 bits
+     - registers, one copy per slice
+     - lookups of both lanes
+     - live-mask writes from the top
+
+All two-port macros are read-first, and a read in the cycle of a write to
+the same word returns the old word.
+
+Pipeline
+~~~~~~~~
+
+Edge 0 is the edge that samples the request, and stage n is the logic that
+ends at edge n. The result is on the port nine cycles later, within the 12
+cycles allowed. The final revision keeps
+the same latency, so any stage that either revision needs is present in
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at that edge
+   * - 0
+     - request (valid, key, group, tag) in the port registers at the south
+       edge of the slice
+   * - 1
+     - hash partial sums, descriptor read address taken by both descriptor
+       macros, and in the final revision the order compare
+   * - 2
+     - 32-bit hash, descriptor word after the 2:1 macro select
+   * - 3
+     - partial products of ``hash[15:0] x count``
+   * - 4
+     - bucket index ``(base + ((hash[15:0] x count) >> 16)) mod 4096``
+   * - 5
+     - move compare into the veto register, late mark and new member,
+       bucket and activity addresses taken by their macros, activity hit
+       written
+   * - 6
+     - bucket word after the 4:1 macro select
+   * - 7
+     - live bits of the word's eight members, the fallback and the move's
+       new member
+   * - 8
+     - substituted member, with a result before and after the move for a
+       late lookup
+   * - 9
+     - final select by the move decision, result registers driving the
+       south-edge outputs
+
+The hash is the CRC-32 of the Engine interface, section "Lookup function",
+which is linear over GF(2). Stage 1 registers partial sums over parts of the
+key, and stage 2 adds them.
+
+The final revision orders address and port fields before the hash for groups
+with the symmetric bit set. Because the hash is linear, the key itself is
+not swapped. Stage 1 computes the partial sums of the four swappable fields
+in both positions and, beside them, compares ``{address A, port A}`` with
+``{address B, port B}``. Stage 2 picks one set of partial sums
+with the compare result and the descriptor's symmetric bit, which arrives
+from the macro in the same stage. No stage is added for the compare, and the
+base must meet placed timing on stage 2 with the select's delay still unused.
+
+Stages 3 and 4 scale the hash by the group's bucket count. The 16 x 13
+multiply is reduced to partial products at edge 3, and edge 4 completes it,
+keeps bits 28:16 and adds the base. The bucket table is spread over four
+macros of 128 words, so the index register addresses all four and a 4:1
+select by ``index[11:10]`` picks the word at edge 6. The index register is
+copied beside each macro so that each SRAM address comes straight from an
+adjacent register.
+
+Stage 7 selects the live bits from the 256-bit mask. Stage 8 applies the
+substitution of the Engine interface, section "Lookup function", using the
+word's eight buckets that lie inside the group's range.
+
+Activity and the stale-word register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every served lookup of a group with a nonzero count writes its bucket's
+activity bit at edge 5 through the bit mask, so no read is needed. At full
+rate this takes the write port in each cycle, and a clear of 64 words would
+either lose hits or never finish (finding DR-1 in the Design review). An
+epoch clear therefore writes nothing. It sets all 64 bits of the lane's
+stale-word register in one cycle. A hit on a stale word writes the whole
+word, with the hit's bit set and the other 63 cleared, and clears that word's
+stale bit. A read of a stale word returns zero. When a clear and a hit meet
+at one edge, the hit is written as the first of the new epoch.
+
+Move protocol
+-------------
+
+A move takes bucket B of a group to member N. The hub in the top drives it
+on the slice control bus, and it is timed by the edges below. T is the edge
+at which LOCK leaves the hub's control register. The hub keeps one copy of
+that register for each slice, and the four paths are of equal depth, so all
+four slices act on the same edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - T
+     - LOCK(B, N) leaves the hub
+   * - T+1
+     - LOCK held in the move register of all four slices, and each lane starts
+       comparing its index register with B
+   * - T+2
+     - both activity macros of each slice take the read address of B's word
+   * - T+3
+     - the veto registers hold the compares of indices registered up to T+2
+       and the activity bit of B, and the window closes (commit point)
+   * - T+3 to T+6
+     - a lookup whose index is registered as B is marked late
+   * - T+4
+     - the hub's input registers take ``sts_veto`` from the four slices
+   * - T+5
+     - DECIDE, commit or abort, leaves the hub
+   * - T+6
+     - the decision held in all four slices
+   * - T+7
+     - a commit's table write taken by all eight bucket macros, and
+       ``sts_table_wr`` rises
+   * - T+8 to T+11
+     - late lookups reach their final select, and the bus carries nothing else
+   * - T+12
+     - earliest edge for the next operation on the bus
+
+LOCK to table write is seven cycles of the ten allowed.
+
+The veto window covers every hit since the epoch began. A lookup whose index
+was registered at T or earlier wrote its activity bit by T+1, which the read
+at T+2 sees. A lookup whose index is registered at T+1 or T+2 is caught by
+the compare. The commit point is therefore edge T+3 in all lanes. A hit on B
+before it vetoes the move, and a lookup after it returns N if the move
+commits.
+
+Lookups whose index is registered from T+3 to T+6 read the old word and do
+not veto. Each one on B is marked late at edge 5 and takes N from the move
+register into its pipeline. Stage 8 then forms two results, one from the old
+word and one with bucket B holding N. A late lookup reaches its final
+select at its index edge plus five, that is T+8 or later, and the decision
+has been held in the slice since T+6, so the select always sees it.
+
+Two rules keep these edges fixed. The control bus (``ctl_*``) and its status
+return (``sts_*``) run from the hub's registers straight to the slices' port
+registers, with no register in the top strip between them (finding DR-4).
+The hub also holds the bus from T to T+11, because the last late lookup
+makes its final select at T+11 and must still see this move's decision
+(finding DR-6).
+
+The compare loads only the veto register, and the write enables of T+7 are
+driven from the slice's decision register, so neither path carries more than
+a 12-bit compare or a gate in its cycle.
+
+Candidate valid bit
+~~~~~~~~~~~~~~~~~~~
+
+The top keeps one valid bit for the rebalancer's current candidate (finding
+DR-7). It is set when the rebalancer signals that a group visit starts
+(``visit``). It is cleared by any table, descriptor or live-mask write, fill
+or epoch clear that the top accepts after the cycle in which it saw
+``visit``. The activity reads of the visit do not set it. The hub sends LOCK
+only while the bit is set, and otherwise returns the move to the rebalancer
+as stale. A software MOVE does not use the bit.
+
+Epoch phases
+~~~~~~~~~~~~
+
+With EPOCH nonzero, the epoch timer alternates two phases of EPOCH cycles.
+An epoch clear starts the gathering phase, in which the activity of a whole
+epoch builds up and no move may LOCK. The move phase follows, in which the
+rebalancer's activity reads and all LOCKs, software moves included, are
+allowed. The next clear ends it, and a clear waits for a move in progress to
+end. With EPOCH zero the timer is off, clears come only from software and a
+move may LOCK at any time.
+
+Rebalancer
+----------
+
+The rebalancer takes one load sample per cycle and adds it to its member's
+24-bit saturating accumulator. The 256 accumulators are registers (about
+6,100 flops), because the single-port macro cannot read and write in each
+cycle and has no write mask (finding DR-3). At the end of each averaging
+interval the rebalancer walks the members in order and folds each
+accumulator into the member's running average.
+
+The bands follow from the sums of the weights and of the averages of the
+live members of nonzero weight. A member's share is compared with its load
+by cross-multiplication, so no divider is needed. The formulas are in the
+Engine interface, section "Rebalancer".
+
+After the bands are set, the rebalancer visits the groups with a nonzero
+count in turn. The source is the member over its band with the largest load
+per weight, and the target is the member under its band with the smallest.
+The rebalancer keeps a copy of the live mask, updated by the live-mask
+writes that the top copies to it. A down member or one of zero weight is not
+taken as a target, and a move does not take a member's last bucket in the
+group (finding DR-2). The source's buckets are tried in ascending order. A
+bucket is skipped while its word holds an in-range bucket whose member is
+down, because flows on that bucket are substituted to another bucket of the
+word and a move would remap them without a veto (finding DR-5). The first
+remaining bucket whose activity bit is clear in all eight copies, as read
+back through the top, is the candidate. The rebalancer reads activity only
+in a move phase.
+
+The three macros are used as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Contents
+     - Written
+   * - shadow bucket map (two)
+     - 8 buckets to a word, 256 words each
+     - by the copies of table writes and fills, and by committed moves
+   * - member state (one)
+     - one word per member: average, weight, band, and the range of the
+       group with the same number
+     - once per member at each fold and band update, by weight and
+       descriptor copies, and cleared after reset
+
+Top
+---
+
+The top logic contains:
+
+* the APB3 slave and its local registers (ID, CORE_STATE) in ``pclk``
+* the four-phase crossing to ``clk``, and the core registers behind it
+* the operation sequencer, which runs one operation at a time on the slice
+  control bus
+* the move hub with the candidate valid bit and the epoch timer
+* the broadcast of table, descriptor and live-mask writes to all four slices,
+  with a copy to the rebalancer
+* the per-lane lookup and substitution counters
+* the load-sample registers beside the north pins, which forward the samples
+  to the rebalancer
+
+Timing budget
+-------------
+
+Targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. At SS a
+cycle leaves about 540 ps of logic between two flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``clk`` period
+     - 671
+   * - setup uncertainty
+     - -20
+   * - clock-to-Q of an LVT scan flop at SS
+     - about -60
+   * - setup of the capturing scan flop
+     - about -25
+   * - left for logic and wire
+     - 566
+   * - after the 5% derate
+     - about 540
+
+The SRAM views are typical only, so they take a 10% derate. The macros give
+218 ps from clock to data, about 240 ps after the derate, which leaves about
+300 ps for wire and at most a 4:1 select before the capturing register.
+Each SRAM address comes from a register beside the macro. Two macro outputs
+drive more than a select before their register. The descriptor's symmetric
+bit selects the hash order in stage 2 of the final revision, and the move
+check's activity word passes a 64:1 bit select, the stale mask and the OR of
+both lanes into the veto register at T+3. Both fit in the 300 ps.
+
+The macro views ask for 50 ps of hold on all inputs at all corners. With 8 ps
+of hold uncertainty and about 30 ps of clock-to-Q at FF, about two delay
+cells are added on each of the roughly 2,000 macro inputs of a slice. They
+are counted in the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left in the engine
+     - Registered in
+   * - ``lk*_req_*``
+     - 235 ps input
+     - 416 ps less the port register's setup
+     - the slice, at its south edge
+   * - ``lk*_rsp_*``
+     - 270 ps output
+     - 381 ps less the result register's clock-to-Q
+     - the slice, at its south edge
+   * - ``ld_*``
+     - 370 ps input
+     - 281 ps
+     - the top, beside the north pins
+   * - ``apb_*``
+     - 4 ns input and output
+     - 6 ns less uncertainty
+     - the top, in ``pclk``
+
+The port budgets apply in ``func`` and ``shift`` (finding DR-9). All
+partition ports are registered inside the partition. The control bus and the
+status return are one register stage each way between the hub and a slice,
+over at most 170 um. Flops and clock buffers are LVT, and SLVT is used only
+on paths that need it, up to 25% of cells.
+
+Floorplan
+---------
+
+The engine is a 1.5:1 rectangle, estimated at 370 x 247 um. The partitions
+stand side by side along the south edge in the order slice 0, slice 1,
+rebalancer, slice 2, slice 3, from west to east. All partitions are placed
+unmirrored (R0), so the lanes keep their pipeline order along the south edge.
+The top logic is a strip about 12 um tall along the north edge, above the
+whole row. Its APB logic and load-sample registers sit near the middle,
+and the move hub sits above the rebalancer.
+
+Outline
+~~~~~~~
+
+Four slices and the rebalancer take 4 x 72 + 54 = 342 um of the 370 um
+width. The remaining 28 um hold the four channels between partitions and the
+two side margins, about 5 um each, within the 12 um allowed for channels. The
+height is the partitions' 230 um, a channel of about 5 um and the 12 um
+strip. The strip has room for the top's 25,000 cells, which need about
+2,630 um2 at 0.105 um2 per cell, or 59% of the strip.
+
+The partition outlines are sized for the final netlist at its utilization
+target, with the hold cells on the SRAM inputs (finding DR-12).
+Utilization is the area of standard cells (buffers, clock tree and taps
+included, fill and decap excluded) and macros, divided by the core area less
+any keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Slice
+     - Rebalancer
+   * - cells, from the requirements
+     - 54,000
+     - 35,000
+   * - final revision, 8% more lane logic
+     - 58,300
+     - 35,000
+   * - hold cells on SRAM inputs
+     - about 4,000
+     - about 450
+   * - cell area
+     - 6,540 um2 at 0.105 um2 per cell
+     - 5,310 um2, with the 6,100 accumulator flops at 0.365 um2
+   * - macro area
+     - 3,840 um2
+     - 2,110 um2
+   * - utilization target
+     - 63%
+     - 64%
+   * - area needed
+     - 16,480 um2
+     - 11,590 um2 and the 900 um2 keep-out
+   * - outline
+     - 72 x 230 um, 62.7%
+     - 54 x 230 um, 64.3%
+
+The accumulator bank is counted at the scan flop's area because it is a
+dense block of registers that the average cell size does not represent. On
+the same basis the base slice comes out at about 60%, three points below the
+final rather than the five that the requirements expect. Trial synthesis of
+both revisions replaces these estimates, and the outline is frozen with the
+RTL.
+
+Outline from trial synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate columns are from this plan, and the hold cells are not in them
+because they are added after synthesis. The measured columns and the frozen
+outline are filled in from the trial synthesis runs of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells, final, estimate
+     - Synthesized cells, base, measured
+     - Synthesized cells, final, measured
+     - Outline, estimate
+     - Outline, frozen
+     - Utilization, final, estimate
+     - Utilization, final, measured
+   * - slice
+     - 58,300
+     - open
+     - open
+     - 72 x 230 um
+     - open
+     - 62.7%
+     - open
+   * - rebalancer
+     - 35,000
+     - open
+     - open
+     - 54 x 230 um
+     - open
+     - 64.3%
+     - open
+   * - top strip
+     - 25,000
+     - open
+     - open
+     - 370 x 12 um
+     - open
+     - 59%
+     - open
+   * - engine
+     - 293,200
+     - open
+     - open
+     - 370 x 247 um
+     - open
+     - not applicable
+     - not applicable
+
+Thermal monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant's process and thermal monitor needs a 30 x 30 um keep-out
+centred at half the engine's width and a third of its height, that is from
+(170.0, 67.3) to (200.0, 97.3) um from the engine's south-west corner. It
+lies inside the rebalancer, 12 um from each of its sides. The rebalancer
+carries it as a placement blockage and as a routing blockage on M1 to M4,
+with the M1 and M2 rails cut at its edge. Routing on M5 and above may cross
+it.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Unmirrored, the macros have their signal pins on the west side, on M4. In
+each slice, lane 0's six 128x64 macros stand in a column on the west edge,
+mirrored so that their pins face east. Lane 1's stand in a column on the east
+edge, unmirrored, with their pins facing west. In each column the two
+descriptor macros are at the south end, next to the request registers, and
+the four bucket macros are above them. The two activity macros stand back to
+back in the middle near the north edge, lane 0's facing west and lane 1's
+facing east, close to the control bus and status registers.
+
+In the rebalancer the three macros sit in its north half, clear of the
+keep-out. The two shadow-map macros stand in a column on the west edge with
+their pins facing east, and the member-state macro stands on the east edge
+with its pins facing west. The north-edge ports enter between the two
+columns.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``lk*_req_*``, ``lk*_rsp_*``
+     - south
+     - under their slice and lane, ``lk00_*`` to ``lk31_*`` from west
+       to east, on M5
+   * - ``ld_*``, ``apb_*``
+     - north
+     - near the middle, above the top's APB logic and load registers
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``
+     - north
+     - near the middle
+   * - ``scan_in``, ``scan_out``
+     - north
+     - above the partition or strip region whose chains they serve
+
+The 2,912 lookup pins are 728 per slice, about one pin for every second M5
+track across a slice's 72 um. In the slice, ``lk0_*`` take the west half of
+the south edge and ``lk1_*`` the east half. The control bus, status return,
+clock and reset pins take the middle of the north edge, with the scan pins
+towards its ends. The
+same slice serves all four places, so a centred hub reaches the control pins
+of slice 0 and slice 3 over about 145 um across and 11 um up, within the
+170 um limit. The rebalancer has all its pins on its north edge.
+
+Power
+-----
+
+Each level has a separate grid, and the supplies are VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Connection
+   * - slice, rebalancer
+     - M1 and M2 rails, M5 and M6 straps, with M5 reaching the macros' M4
+       supply pins
+     - supply pins on the M6 straps
+   * - engine
+     - rails and M5 and M6 straps in the strip, M7 straps joining the
+       partitions' M6 pins, M8 and M9 straps above
+     - fed at strap points under each bump pad, with each rail's bumps 40 um
+       apart
+
+The static IR drop limit of 3% per rail is divided between the levels,
+because a cell in a partition sees the engine grid's drop at the partition's
+pins plus the partition's own. It is split as 0.8% inside each partition and
+2.2% in the top, which at 0.63 V is 5.0 mV and 13.9 mV. The top gets the
+larger share because its M8 and M9 straps carry no signals and its bump feed
+can be chosen, while a partition's M5 and M6 straps take tracks from its
+signal routing (finding DR-13). The analysis takes 2.5 mW for each two-port
+macro and 3 mW for each 256x64, that is 35 mW of macros per slice and 9 mW
+in the rebalancer, and the standard cells' power from the activity of the
+sustained lookup workload.
+
+Scan and test
+-------------
+
+Every register is a scan flop except the synchronizer first stages and the
+two asynchronously asserted stages of each reset synchronizer, for which the
+kit has no scan cell. None of these is on a chain, and a chain never ends on
+a synchronizer's first stage. Chains are kept per clock domain, are at most
+200 flops long and are stitched by location after global placement. The
+engine has 118 chains, numbered as the Engine interface lists them in
+section "Test ports". That bounds each level's flop count, which trial
+synthesis must confirm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops at most
+   * - slice
+     - 16
+     - 3,200
+   * - rebalancer
+     - 40
+     - 8,000
+   * - top, ``clk``
+     - 12
+     - 2,400
+   * - top, ``pclk``
+     - 2
+     - 400
+
+``scan_en`` is distributed on a buffer tree. Clock gates take ``test_mode``
+on their test enable. The SRAM write enables are held off while ``scan_en``
+is high, so shifting does not disturb the tables.
+
+Revisions
+---------
+
+Two revisions are built from one floorplan. The base has the plain hash. The
+final orders address and port fields before the hash for groups with the
+symmetric bit set. The final revision is the base RTL with a patch in
+``eco/`` that make applies to a copy. It reuses the base outlines, pin
+placement and macro placement as written files, keeps the same latency, and
+is synthesized, placed and routed again separately. Its sign-off
+configuration compares it with the base database under ``[frozen]`` (pins,
+pin order and outline), and a project script reports the pins and macros
+that moved between the two, which must be none.
+
+Protocol model checking
+-----------------------
+
+The move protocol is checked with two small Murphi models before its RTL is
+written. One model holds the messages between the hub and the slices, and it
+treats a message that a state does not expect as an error. The other follows
+one lane's pipeline cycle by cycle with its tables, the veto window, the
+late lookups and the bus hold. They check ownership, data, order and
+deadlock, and ``make model`` runs them outside CI. Their findings, what they
+leave out and the choices made in writing them are in the Move protocol
+models document.
+
+Targets
+-------
+
+The targets come from the requirements and apply at SS and FF in ``func``
+and ``shift``. The plan column gives this plan's estimates. The measured
+column names the run that measured each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Plan
+     - Measured (run)
+   * - core clock
+     - 1.49 GHz (0.671 ns)
+     - about 540 ps of logic per stage
+     - open
+   * - APB and scan shift clocks
+     - 100 MHz
+     -
+     - open
+   * - clock uncertainty
+     - 20 ps setup, 8 ps hold
+     -
+     - open
+   * - lookup request input delay
+     - 235 ps
+     - 416 ps left
+     - open
+   * - load sample input delay
+     - 370 ps
+     - 281 ps left
+     - open
+   * - result output delay
+     - 270 ps
+     - 381 ps left
+     - open
+   * - APB input and output delay
+     - 4 ns
+     -
+     - open
+   * - lookup rate per slice
+     - at least 2.98 G/s
+     - 2.981 G/s, two lookups a cycle
+     - open
+   * - lookup latency
+     - at most 12 cycles
+     - 9 cycles
+     - open
+   * - LOCK to table write
+     - at most 10 cycles
+     - 7 cycles
+     - open
+   * - SLVT cells
+     - at most 25%
+     -
+     - open
+   * - slice utilization, final
+     - 63%
+     - 62.7%, estimate
+     - open
+   * - slice utilization, base
+     - about five points below the final
+     - 60%, estimate
+     - open
+   * - rebalancer utilization
+     - 64%
+     - 64.3%, estimate
+     - open
+   * - top channels
+     - at most 12 um
+     - about 5 um
+     - open
+   * - routing layers
+     - partitions to M6, top to M7
+     - as planned
+     - open
+   * - static IR drop
+     - 3% per rail, 0.8% per partition and 2.2% in the top
+     - as planned
+     - open
