@@ -32,7 +32,9 @@ Core reset alone
   it until its own logic has seen it. A request sampled in the seven cycles
   before ``rst_n`` falls may be answered or dropped; an answer is correct.
   The core configuration registers, the live mask, the counters and the move
-  state return to their reset values. SRAM contents survive a reset, except
+  state return to their reset values. After the release the rebalancer
+  clears its member state, and core-register accesses keep ending with
+  ``apb_pslverr`` until that is done and CORE_STATE[1] (core ready) is set. SRAM contents survive a reset, except
   that the activity words read as zero (all stale) and the rebalancer clears
   its member state.
 
@@ -206,7 +208,11 @@ word: [23:0] average load, [31:24] weight, [33:32] band (0 within, 1 over,
 2 under), [45:34] base and [58:46] count of the group with the same number.
 
 A software MOVE runs exactly as a rebalancer move from LOCK on, with no
-candidate valid bit. MOVE_STATUS tells whether it committed.
+candidate valid bit. MOVE_STATUS tells whether it committed. Note that a
+software MOVE does not apply the rebalancer's rule on substituted flows: a
+flow on a down bucket that is substituted onto B is not seen by the veto.
+Software must not move a bucket whose word holds an in-range bucket of a
+down member.
 
 Move protocol at the ports
 --------------------------
@@ -228,7 +234,8 @@ each. An epoch clear starts the gathering phase, in which the activity of a
 full epoch builds up and no move may LOCK. The move phase follows, in which
 the rebalancer's activity reads and every LOCK, software moves included, are
 allowed. The next clear ends it. A MOVE access in a gathering phase waits
-for the move phase. With EPOCH zero the timer is off, no clear happens but by
+for the move phase. The timer starts with a gathering phase when EPOCH is
+written with a nonzero value, and every write to EPOCH restarts it. With EPOCH zero the timer is off, no clear happens but by
 software, and moves may LOCK at any time. An epoch clear waits for a move in
 progress to end.
 
@@ -257,6 +264,8 @@ two lanes, one bucket              both results follow the same table; both set 
 SRAM read and write, one word      a read in the cycle of a write returns the old word
                                    (read-first, every two-port macro)
 two load samples, one member       both add, in order
+lookup and epoch clear             a lookup sampled before the clear's access begins may count in
+                                   either epoch, one sampled after it ends counts in the new one
 ================================== ====================================================================
 
 Rebalancer
