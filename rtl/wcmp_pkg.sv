@@ -73,4 +73,48 @@ package wcmp_pkg;
   localparam int PCLK_SCAN_CHAINS = 2;
   localparam int ENGINE_SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + REB_SCAN_CHAINS + TOP_SCAN_CHAINS + PCLK_SCAN_CHAINS;
 
+  // rebalancer member read (cfg_op)
+  localparam logic [2:0] RB_MEMBER_RD = 3'd5;
+
+  // software operation codes (OP_CMD)
+  localparam int CMD_CODE_W = 4;
+  localparam logic [3:0] CMD_TABLE_WR = 4'd0;
+  localparam logic [3:0] CMD_DESC_WR = 4'd1;
+  localparam logic [3:0] CMD_LIVE_WR = 4'd2;
+  localparam logic [3:0] CMD_WEIGHT_WR = 4'd3;
+  localparam logic [3:0] CMD_ACT_RD = 4'd4;
+  localparam logic [3:0] CMD_EPOCH_CLR = 4'd5;
+  localparam logic [3:0] CMD_MOVE = 4'd6;
+  localparam logic [3:0] CMD_FILL = 4'd7;
+  localparam logic [3:0] CMD_MEMBER_RD = 4'd8;
+  localparam logic [3:0] CMD_LAST = 4'd8;
+
+  // Internal code for a CTRL, AVG_INTERVAL or TOLERANCE copy to the rebalancer.
+  // Software cannot start it, because codes above CMD_LAST end with an error.
+  localparam logic [3:0] CMD_CONFIG_WR = 4'd15;
+
+  // APB register byte offsets
+  localparam logic [11:0] OFFSET_ID = 12'h000;
+  localparam logic [11:0] OFFSET_CORE_STATE = 12'h004;
+  localparam logic [11:0] OFFSET_CTRL = 12'h010;
+  localparam logic [11:0] OFFSET_EPOCH = 12'h014;
+  localparam logic [11:0] OFFSET_AVG_INTERVAL = 12'h018;
+  localparam logic [11:0] OFFSET_TOLERANCE = 12'h01C;
+  localparam logic [11:0] OFFSET_OP_ADDR = 12'h020;
+  localparam logic [11:0] OFFSET_OP_DATA0 = 12'h024;
+  localparam logic [11:0] OFFSET_OP_DATA1 = 12'h028;
+  localparam logic [11:0] OFFSET_OP_CMD = 12'h02C;
+  localparam logic [11:0] OFFSET_RESULT_LO = 12'h030;
+  localparam logic [11:0] OFFSET_RESULT_HI = 12'h034;
+  localparam logic [11:0] OFFSET_MOVE_STATUS = 12'h038;
+  localparam logic [11:0] OFFSET_MOVE_COUNT = 12'h03C;
+  localparam logic [11:0] OFFSET_LANE_LOOKUPS = 12'h040;
+  localparam logic [11:0] OFFSET_LAST = 12'h07C;
+  localparam logic [31:0] ENGINE_ID = 32'h57434D50;
+
+  // lanes of the engine
+  localparam int SLICES = 4;
+  localparam int LANES_PER_SLICE = 2;
+  localparam int ENGINE_LANES = SLICES * LANES_PER_SLICE;
+
 endpackage
