@@ -289,16 +289,17 @@ Bands
   down or of zero weight is within.
 
 Group visit
-  After the bands are set, groups with a nonzero count are visited in order.
+  After each band walk, one round visits the groups with a nonzero count in
+  order 0 to 255, and clearing CTRL[0] ends the round at the next visit.
   A visit first tells the top, which sets the candidate valid bit. Among the
   members that hold a bucket in the group's range, the source is the one
   over its band with the largest ``a/w`` and the target is the live one of
   nonzero weight under its band with the smallest ``a/w``, both compared by
   cross-multiplication, the lower member number winning a tie. With no
   source or no target, or with the source holding one bucket in the range,
-  the visit ends. Otherwise the buckets of the source are tried in ascending
-  order. A bucket is skipped while its word holds an in-range bucket whose
-  member is down. Its activity word is read through the top, and the first
+  the visit ends. Otherwise the buckets of the source are tried in
+  ascending order of their offset from the group's base. A bucket is
+  skipped while its word holds an in-range bucket whose member is down. Its activity word is read through the top, and the first
   bucket whose bit is clear in all eight copies is the candidate. The visit
   sends it to the top for a move to the target and ends with the move's
   result: committed, vetoed or stale.
