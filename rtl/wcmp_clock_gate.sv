@@ -1,0 +1,17 @@
+// Clock gate wrapper
+module wcmp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  // kit gate cell
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule
