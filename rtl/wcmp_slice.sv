@@ -46,6 +46,13 @@ module wcmp_slice
   output logic [1:0]            sts_subst
 );
 
+  // port register for the reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // chains are stitched in layout
   assign scan_out = '0;
 
@@ -100,7 +107,7 @@ module wcmp_slice
   logic read_pending_2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       table_write <= '0;
       desc_write <= '0;
       live_write <= 1'b0;
@@ -148,13 +155,13 @@ module wcmp_slice
 
     wcmp_clock_gate u_gate_live (
       .clk       (clk),
-      .enable    (~rst_n | (live_write & write_byte[b])),
+      .enable    (~reset_n | (live_write & write_byte[b])),
       .test_mode (test_mode),
       .gclk      (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         bank <= '0;
       end else begin
         bank <= write_data[31:0];
@@ -169,7 +176,7 @@ module wcmp_slice
   logic move_commit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       phase <= '0;
       move_commit <= 1'b0;
     end else begin
@@ -190,7 +197,7 @@ module wcmp_slice
 
   wcmp_lane u_lane0 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .req_valid      (lk0_req_valid),
@@ -228,7 +235,7 @@ module wcmp_slice
   if (LANES == 2) begin : g_lane1
     wcmp_lane u_lane1 (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .test_mode      (test_mode),
       .scan_en        (scan_en),
       .req_valid      (lk1_req_valid),
@@ -289,7 +296,7 @@ module wcmp_slice
 
   // sticky veto, window closes at T+3
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_veto <= 1'b0;
     end else if (op_lock) begin
       sts_veto <= 1'b0;
@@ -315,7 +322,7 @@ module wcmp_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_act_valid <= 1'b0;
       sts_table_wr <= 1'b0;
       sts_lookup <= '0;
