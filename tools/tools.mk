@@ -1,0 +1,28 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis: $(call synthesize,LEVEL,REVISION,RTL_DIR,OUT_DIR[,PARAMETERS])
+synthesize = $(STAMP) $4/synth.stamp \
+	--in $(sort $(wildcard $3/*.sv)) tools/synth.tcl constraints/$1.sdc \
+	--out $4/synth.v $4/counts.txt --log $4/synth.log -- \
+	env LEVEL=$1 REVISION=$2 TOP=$(top_$1) RTL_DIR=$3 OUT_DIR=$4 PARAMETERS=$5 \
+	BLACKBOXES=$(blackboxes_$1) SDC=constraints/$1.sdc SIGNOFF_MODE=func SIGNOFF_HOME=$(SIGNOFF_HOME) \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) tools/synth.tcl
+
+# layout stage: $(call layout,LEVEL,STAGE,IN_DB,OUTPUTS,STAMP_NAME,MORE_INPUTS,MORE_ENVIRONMENT)
+layout = $(STAMP) build/$1/$(REVISION)/$5.stamp \
+	--in flow/$2.tcl $(flow_common) constraints/$1.sdc build/$1/$(REVISION)/synth.v $3 $6 \
+	--out $(addprefix build/$1/$(REVISION)/,$4) --log build/$1/$(REVISION)/$5.log -- \
+	env LEVEL=$1 REVISION=$(REVISION) NETLIST=build/$1/$(REVISION)/synth.v SDC=constraints/$1.sdc \
+	MODE=$(MODE) SIGNOFF_MODE=$(MODE) SIGNOFF_HOME=$(SIGNOFF_HOME) IN_DB=$3 OUT_DIR=build/$1/$(REVISION) \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $7 \
+	$(LAYPNR) -threads $(THREADS) -exit flow/$2.tcl
+
+# simulation and equivalence
+simulate = $(POPPY) sim
+prove = $(EQCHECK) --config
