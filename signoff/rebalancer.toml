@@ -1,0 +1,38 @@
+# Rebalancer partition, as built
+include = "signoff/rebalancer.limits.toml"
+design = "designs/rebalancer.json"
+name = "rebalancer"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/rebalancer/$revision/synth.v"
+def = "build/rebalancer/$revision/final.def"
+gds = "build/rebalancer/$revision/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rebalancer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rebalancer.sdc"]
+
+# Every port runs register to register with the top
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
