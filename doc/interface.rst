@@ -98,7 +98,8 @@ Hash
 Descriptor
   The group selects a descriptor of 34 bits: ``base`` (bits 11:0),
   ``count`` (24:12, 0 to 4096), ``fallback`` (32:25) and ``symmetric`` (33).
-  A count of zero disables the group, and its lookups return NONE.
+  A count of zero disables the group, and its lookups return NONE. The
+  ranges of two groups must not share a bucket.
 
 Bucket index
   ``offset = (hash[15:0] * count) >> 16`` and ``index = (base + offset) mod
@@ -257,6 +258,10 @@ lookup and live-mask write         as above, for the live bits
 move and software write            the write clears the candidate valid bit, so a rebalancer move
                                    whose visit began before the write does not LOCK (stale); a
                                    software MOVE and a write are ordered by the APB
+rebalancer and software MOVE       a committed software MOVE clears the candidate valid bit at its
+                                   decision, so a visit that began before it does not LOCK
+software MOVE and substituted flow a lookup whose own member is down and which substitutes onto B
+                                   may return either member during the MOVE access
 epoch clear and move               the clear waits for the move's decision; a candidate whose visit
                                    began before the clear is stale
 activity read and LOCK             ordered on the control bus, order free
@@ -372,8 +377,9 @@ Port                Direction Width Meaning
 
 A committed move reaches the rebalancer's shadow map as a TABLE_WR copy
 before ``cand_done``. The top clears the candidate valid bit on any table,
-descriptor or live-mask write or fill, and on an epoch clear, accepted after
-the cycle in which it sees ``visit``; a write that the top issued before
+descriptor or live-mask write or fill, on an epoch clear and on the decision
+of a committed software MOVE, accepted after the cycle in which it sees
+``visit``; a write that the top issued before
 seeing ``visit`` reaches the rebalancer before its first shadow-map read.
 
 Test ports

@@ -402,7 +402,10 @@ DR-7). It is set when the rebalancer signals that a group visit starts
 or epoch clear that the top accepts after the cycle in which it saw
 ``visit``. The activity reads of the visit do not set it. The hub sends LOCK
 only while the bit is set, and otherwise returns the move to the rebalancer
-as stale. A software MOVE does not use the bit.
+as stale. A software MOVE does not need the bit, but a committed one
+clears it at its decision, when its table write is copied to the rebalancer,
+because the shadow map the visit read has changed. The move protocol models
+found this case (see the document 'Move protocol models').
 
 Epoch phases
 ~~~~~~~~~~~~
