@@ -1,0 +1,34 @@
+# Engine settings
+
+set design_top wcmp_engine
+set macro_masters {}
+
+# Outline, 1.5 to 1, over the partition row and the north strip
+set die_width 332.208
+set die_height [expr {$die_width / 1.5}]
+set core_margins {1.728 2.16 1.728 1.08}
+set channel_width 7.776
+
+# Monitor keep-out, 30 um square at half the width and a third of the height
+set keepout_centre [list [expr {$die_width / 2.0}] [expr {$die_height / 3.0}]]
+set keepout [list \
+  [expr {[lindex $keepout_centre 0] - 15.0}] [expr {[lindex $keepout_centre 1] - 15.0}] \
+  [expr {[lindex $keepout_centre 0] + 15.0}] [expr {[lindex $keepout_centre 1] + 15.0}]]
+
+# Rows beside the partitions
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Pins
+set north_pin_layers {M5}
+set north_pin_pitch 0.192
+
+# Power grid
+set power_grid pdn_engine.tcl
+set routing_top_layer M7
+
+# Placement and routing
+set port_buffers 0
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,33 @@
+# Rebalancer settings
+
+set design_top wcmp_rebalancer
+set macro_masters {fakeram_256x64}
+
+# Outline
+set die_width 64.368
+set die_height 206.28
+set core_margins {0.432 0.54 0.432 0.54}
+
+# Monitor keep-out, 30 um square at half the engine's width and a third of
+# its height, less the rebalancer's offset in the engine
+set keepout {17.184 56.664 47.184 86.664}
+
+# Macros
+set state_pattern *u_member_state.*
+set macro_gap 1.08
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set north_band 10.8
+
+# Pins
+set north_pin_layers {M5 M3}
+
+# Power grid
+set power_grid pdn_partition.tcl
+set routing_top_layer M6
+
+# Placement and routing
+set port_buffers 1
+set place_density 0.65
+set signal_layers M2-M6
+set clock_layers M4-M6
