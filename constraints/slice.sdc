@@ -45,16 +45,19 @@ set_output_delay {*}$core -min 0 [get_ports lk*_rsp_*]
 
 # control bus, status and reset, north edge
 # These run register to register between the top and the slice, over up to
-# 170 um in one cycle. The top's register and the repeated wire take 400 ps
-# of it, and the slice's port register keeps the rest.
-set top_side 400
-set_input_delay {*}$core -max $top_side [get_ports {ctl_* rst_n}]
+# 170 um in one cycle. Into the slice, the hub's register (about 50 ps) and
+# 170 um of buffered wire (about 200 ps) take 300 ps with margin, and the
+# slice keeps the rest to decode the operation into its registers. Out of the
+# slice, the status leaves a port register and the top keeps 400 ps.
+set top_side_in 300
+set top_side_out 400
+set_input_delay {*}$core -max $top_side_in [get_ports {ctl_* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {ctl_* rst_n}]
-set_output_delay {*}$core -max $top_side [get_ports sts_*]
+set_output_delay {*}$core -max $top_side_out [get_ports sts_*]
 set_output_delay {*}$core -min 0 [get_ports sts_*]
 
 # scan chains
-set_input_delay {*}$core -max $top_side [get_ports scan_in*]
+set_input_delay {*}$core -max $top_side_in [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $top_side [get_ports scan_out*]
+set_output_delay {*}$core -max $top_side_out [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

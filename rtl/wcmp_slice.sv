@@ -96,6 +96,15 @@ module wcmp_slice
     bucket_bit <= 64'd1 << ctl_addr[5:0];
   end
 
+  // Give each lane its own copy of the address, because one register
+  // driving both lanes' macros and bucket compares missed the clock.
+  logic [CTL_ADDR_W-1:0] lane_address [2];
+
+  always_ff @(posedge write_clk) begin
+    lane_address[0] <= ctl_addr;
+    lane_address[1] <= ctl_addr;
+  end
+
   // enables, one cycle each
   logic [3:0] table_write;
   logic [1:0] desc_write;
@@ -210,11 +219,11 @@ module wcmp_slice
     .rsp_status     (rsp_status[0]),
     .sampled        (sampled[0]),
     .table_write    (table_write),
-    .table_row      (write_address[9:3]),
+    .table_row      (lane_address[0][9:3]),
     .table_member   (write_data[MEMBER_W-1:0]),
     .table_byte     (write_byte),
     .desc_write     (desc_write),
-    .desc_row       (write_address[6:0]),
+    .desc_row       (lane_address[0][6:0]),
     .desc_data      (write_data[DESC_W-1:0]),
     .live           (live),
     .epoch_clear    (epoch_clear),
@@ -222,7 +231,7 @@ module wcmp_slice
     .activity_word  (activity_word),
     .activity_data  (activity_data[0]),
     .activity_stale (activity_stale[0]),
-    .move_bucket    (write_address),
+    .move_bucket    (lane_address[0]),
     .move_member    (write_data[MEMBER_W-1:0]),
     .move_late      (|phase[6:3]),
     .move_commit    (move_commit),
@@ -248,11 +257,11 @@ module wcmp_slice
       .rsp_status     (rsp_status[1]),
       .sampled        (sampled[1]),
       .table_write    (table_write),
-      .table_row      (write_address[9:3]),
+      .table_row      (lane_address[1][9:3]),
       .table_member   (write_data[MEMBER_W-1:0]),
       .table_byte     (write_byte),
       .desc_write     (desc_write),
-      .desc_row       (write_address[6:0]),
+      .desc_row       (lane_address[1][6:0]),
       .desc_data      (write_data[DESC_W-1:0]),
       .live           (live),
       .epoch_clear    (epoch_clear),
@@ -260,7 +269,7 @@ module wcmp_slice
       .activity_word  (activity_word),
       .activity_data  (activity_data[1]),
       .activity_stale (activity_stale[1]),
-      .move_bucket    (write_address),
+      .move_bucket    (lane_address[1]),
       .move_member    (write_data[MEMBER_W-1:0]),
       .move_late      (|phase[6:3]),
       .move_commit    (move_commit),

@@ -41,7 +41,7 @@ load_ff = 10
 # Control bus, status, reset and scan run register to register with the top
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
