@@ -1,0 +1,15 @@
+date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,note
+2026-12-21,slice,base,synthesis,58ba566,13218,5825.1,-0.024,-0.221,,,,LANES=2 with the slice RTL before its first commit
+2026-12-21,slice,final,synthesis,58ba566,15935,6143.3,-0.025,-0.315,,,,base RTL with eco/final.patch
+2026-12-21,slice,base,synthesis,58ba566,7021,2988.8,-0.016,-0.048,,,,LANES=1 for the lane count only
+2026-12-21,rebalancer,base,synthesis,58ba566,25493,6553.2,-0.041,-0.642,,,,
+2026-12-21,engine,base,synthesis,58ba566,7692,1080.7,0.000,0.000,,,,top logic alone with the partitions as black boxes
+2026-12-21,slice,base,place,0807ed9,17489,6361.4,-0.0348,-0.2585,0.0071,0,,54.0% of 58.32 x 206.28 um; ideal clocks
+2026-12-21,slice,final,place,0807ed9,20196,6680.0,-0.0382,-0.2284,0.0074,0,,56.7%; macros and pins from the base
+2026-12-21,rebalancer,base,place,0807ed9,30671,7530.6,-0.0280,-0.3826,0.0067,0,,62.1% of 64.368 x 206.28 um less the keep-out
+2026-12-21,rebalancer,final,place,0807ed9,30671,7530.6,-0.0280,-0.3826,0.0067,0,,netlist equals the base
+2026-12-21,engine,base,place,0807ed9,15982,1571.9,0.0000,0.0000,-0.0065,0,,top cells only; 332.208 x 221.472 um; partitions from placed views
+2026-12-21,engine,final,place,0807ed9,16005,1572.4,0.0000,0.0000,-0.0064,0,,top cells only; macros and pins from the base
+2026-12-21,engine,final,place,0807ed9,,,-0.2876,,,11230,,failed: port feed wires buffered into the channels
+2026-12-21,slice,base,place,bcfedc7,,,-0.0117,,,0,,per-lane address copies and a 300 ps top share on ctl inputs
+2026-12-21,slice,final,place,bcfedc7,,,0.0000,,,0,,per-lane address copies and a 300 ps top share on ctl inputs
