@@ -1,0 +1,65 @@
+# Equivalence and four-state checks
+
+CHECK_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+EQUIV_AFTER ?= synth
+CHECKS_DIR := build/checks
+
+# netlists, the synthesized ones unless a layout netlist is named
+EQUIV_NETLIST ?= synth.v
+$(foreach level,$(levels),$(foreach revision,base final,\
+	$(eval NETLIST_$(level)_$(revision) ?= build/$(level)/$(revision)/$(EQUIV_NETLIST))))
+rtl_dir_base := rtl
+rtl_dir_final := build/final/rtl
+equiv_clocks_slice := clk
+equiv_clocks_rebalancer := clk
+equiv_clocks_engine := clk,pclk
+
+.PHONY: equiv $(levels:%=equiv-%) four-state four-state-fails
+
+# equivalence: $(call equivalence,LEVEL,REVISION,NETLIST)
+equivalence = python3 tools/equiv.py --name $1-$2 --top $(top_$1) --rtl $(rtl_dir_$2) \
+	--synthesized build/$1/$2/synth.v --netlist $3 \
+	--work $(CHECKS_DIR)/equiv/$1/$2 --platform $(PLATFORM_DIR) \
+	--clocks $(equiv_clocks_$1) --blackboxes "$(blackboxes_$1)" \
+	--scan-outputs scan_out --hold scan_en=0 \
+	--wall $(EQUIV_WALL_S) --threads $(CHECK_THREADS) \
+	--reference-tool "$(GATESYN)" --checker "$(EQCHECK)"
+
+equiv: $(levels:%=equiv-%)
+
+# The final revision is proved when synthesized, and at layout once it has been laid out.
+$(levels:%=equiv-%): equiv-%: $(EQUIV_AFTER)-%
+	@$(call equivalence,$*,base,$(NETLIST_$*_base))
+	@if [ -f $(NETLIST_$*_final) ]; then \
+		$(call equivalence,$*,final,$(NETLIST_$*_final)); \
+	elif [ -f build/$*/final/synth.v ]; then \
+		echo "equiv-$*: no $(NETLIST_$*_final), final synthesized netlist proved instead"; \
+		$(call equivalence,$*,final,build/$*/final/synth.v); \
+	else \
+		echo "equiv-$*: no final netlist, final revision skipped"; \
+	fi
+
+# four-state simulation of the engine
+xcheck_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv tb/wcmp_xcheck_tb.sv
+xcheck = $(simulate) $(xcheck_files) --timescale 1ns/1ps --top wcmp_xcheck_tb --seed 1
+
+four-state:
+	@mkdir -p $(CHECKS_DIR)/four-state
+	@echo "four-state: engine from reset, every control output checked for x and z"
+	@$(xcheck) > $(CHECKS_DIR)/four-state/pass.log 2>&1; status=$$?; \
+		grep "xcheck:\|ERROR\|Error" $(CHECKS_DIR)/four-state/pass.log; \
+		if [ $$status -ne 0 ]; then echo "four-state: FAIL, exit $$status"; exit 1; fi; \
+		echo "four-state: PASS"
+
+# The same bench must fail when one input is left unknown.
+four-state-fails:
+	@mkdir -p $(CHECKS_DIR)/four-state
+	@echo "four-state-fails: lk00_req_valid driven to x after the configuration"
+	@$(xcheck) +xinput=lk00_req_valid > $(CHECKS_DIR)/four-state/fails.log 2>&1; status=$$?; \
+		grep "xcheck:\|ERROR\|Error" $(CHECKS_DIR)/four-state/fails.log; \
+		if [ $$status -eq 0 ]; then echo "four-state-fails: FAIL, the bench passed with an unknown input"; exit 1; fi; \
+		if ! grep -q "unknown: lk00_rsp_valid" $(CHECKS_DIR)/four-state/fails.log; then \
+			echo "four-state-fails: FAIL, exit $$status without the unknown output"; exit 1; fi; \
+		echo "four-state-fails: PASS, the bench failed with exit $$status on the unknown lk00_rsp_valid"
