@@ -1,0 +1,244 @@
+# Checks of the reference model
+
+import random
+
+import pytest
+
+import wcmp_model as model
+
+
+def test_crc_check_value():
+    # CRC-32/POSIX of "123456789" is 0x765E7680; this hash has no final inversion
+    assert model.crc32_bytes(b"123456789") == 0x765E7680 ^ 0xFFFFFFFF
+
+
+def test_crc_zero_and_single_bit():
+    assert model.crc32(0) == 0
+    assert model.crc32(1, 1) == model.CRC_POLY
+    assert model.crc32(5, 320) == model.crc32(5, 3)
+    assert model.crc32(1 << 319) != model.crc32(1)
+
+
+def test_crc_is_linear():
+    rng = random.Random(5)
+    for _ in range(20):
+        first = rng.getrandbits(model.KEY_BITS)
+        second = rng.getrandbits(model.KEY_BITS)
+        assert model.crc32(first ^ second) == model.crc32(first) ^ model.crc32(second)
+
+
+def test_key_for_hash_reaches_every_target():
+    rng = random.Random(6)
+    for _ in range(50):
+        target = rng.getrandbits(32)
+        key = model.key_for_hash(target, rng.getrandbits(288))
+        assert model.crc32(key) == target
+
+
+def test_symmetric_swap_orders_the_pair():
+    forward = model.make_key(5, 9, 80, 443, 6)
+    backward = model.make_key(9, 5, 443, 80, 6)
+    assert model.symmetric_key(backward) == forward
+    assert model.symmetric_key(forward) == forward
+    assert model.key_hash(backward, symmetric=True) == model.key_hash(forward, symmetric=True)
+    assert model.key_hash(backward) != model.key_hash(forward)
+
+
+def test_symmetric_compares_address_before_port():
+    key = model.make_key(7, 6, 1, 9, 0)
+    assert model.symmetric_key(key) == model.make_key(6, 7, 9, 1, 0)
+
+
+def test_descriptor_word_round_trip():
+    descriptor = model.Descriptor(4095, 4096, 200, True)
+    data0, data1 = descriptor.op_data()
+    assert data1 == 0b11
+    again = model.Descriptor.from_word(data0 | data1 << 32)
+    assert (again.base, again.count, again.fallback, again.symmetric) == (4095, 4096, 200, True)
+
+
+@pytest.mark.parametrize("count", [1, 2, 7, 13, 3000, 4096])
+def test_index_stays_in_range(count):
+    descriptor = model.Descriptor(4090, count)
+    assert model.bucket_index(0, descriptor) == 4090
+    assert model.bucket_index(0xFFFF, descriptor) == (4090 + count - 1) % 4096
+    for bucket in descriptor.buckets():
+        key = model.key_for_bucket(bucket, descriptor, 3)
+        assert model.bucket_index(model.crc32(key), descriptor) == bucket
+
+
+def test_key_for_bucket_refuses_outside():
+    with pytest.raises(ValueError):
+        model.key_for_bucket(100, model.Descriptor(0, 8), 0)
+
+
+def make_tables(members, live, base=8, count=8, fallback=99):
+    tables = model.Tables()
+    for position, member in enumerate(members):
+        tables.table_write(8 + position, member)
+    tables.live = sum(1 << member for member in live)
+    tables.descriptors[1] = model.Descriptor(base, count, fallback)
+    return tables
+
+
+def lookup_bucket(tables, bucket):
+    key = model.key_for_bucket(bucket, tables.descriptors[1], 1)
+    return tables.lookup(key, 1)
+
+
+def test_hit_and_rotating_substitution():
+    tables = make_tables([1, 2, 3, 4, 5, 6, 7, 8], {1, 3, 6})
+    assert lookup_bucket(tables, 8) == (1, model.STATUS_HIT, 8)
+    assert lookup_bucket(tables, 9) == (3, model.STATUS_SUBST, 9)
+    assert lookup_bucket(tables, 11) == (6, model.STATUS_SUBST, 11)
+    assert lookup_bucket(tables, 14) == (1, model.STATUS_SUBST, 14)
+
+
+def test_substitution_skips_buckets_out_of_range():
+    tables = make_tables([1, 2, 3, 4, 5, 6, 7, 8], {1, 2, 3, 5}, base=11, count=3)
+    assert lookup_bucket(tables, 11) == (5, model.STATUS_SUBST, 11)
+    assert lookup_bucket(tables, 13) == (5, model.STATUS_SUBST, 13)
+    tables.live = sum(1 << member for member in (1, 2, 3))
+    assert lookup_bucket(tables, 12) == (0, model.STATUS_NONE, 12)
+
+
+def test_fallback_live_and_down():
+    tables = make_tables([1] * 8, {99})
+    assert lookup_bucket(tables, 10) == (99, model.STATUS_FALLBACK, 10)
+    tables.live = 0
+    assert lookup_bucket(tables, 10) == (0, model.STATUS_NONE, 10)
+
+
+def test_disabled_group():
+    tables = make_tables([1] * 8, {1, 99}, count=0)
+    assert tables.lookup(12345, 1) == (0, model.STATUS_NONE, None)
+
+
+def test_fill_wraps_and_counts_members():
+    tables = model.Tables()
+    tables.fill(4094, 4, 254, 3)
+    assert [tables.table[bucket] for bucket in (4094, 4095, 0, 1)] == [254, 255, 0, 254]
+    tables.fill(10, 3, 7, 0)
+    assert tables.table[10:13] == [7, 7, 7]
+
+
+def test_late_lookups_around_the_commit_point():
+    lock = 100
+    assert model.lookup_phase(lock - 2, lock) == "counted"
+    assert model.lookup_phase(lock - 1, lock) == "late"
+    assert model.lookup_phase(lock + 2, lock) == "late"
+    assert model.lookup_phase(lock + 3, lock) == "after"
+    assert model.move_commits(range(lock - 1, lock + 11), lock)
+    assert not model.move_commits([lock - 2], lock)
+    assert model.move_commits([lock - 50], lock, clear_edge=lock - 40)
+    assert model.move_lookup_member(lock, lock, 4, 9, True) == 9
+    assert model.move_lookup_member(lock - 2, lock, 4, 9, False) == 4
+
+
+def test_epoch_phases():
+    timer = model.EpochTimer(100, clear_edge=1000)
+    assert timer.phase(1000) == "gather"
+    assert timer.phase(1099) == "gather"
+    assert timer.phase(1100) == "move"
+    assert timer.phase(1200) == "gather"
+    assert timer.first_lock_edge(1001) == 1100
+    assert timer.first_lock_edge(1150) == 1150
+    assert model.EpochTimer(0).may_lock(5)
+
+
+def test_accumulator_saturates_and_fold_halves():
+    rebalancer = model.Rebalancer()
+    for _ in range(300):
+        rebalancer.sample(4, 65535)
+    assert rebalancer.accumulator[4] == model.ACCUMULATOR_MAX
+    rebalancer.sample(5, 7)
+    rebalancer.fold()
+    assert rebalancer.average[4] == model.ACCUMULATOR_MAX >> 1
+    assert rebalancer.average[5] == 3
+    assert rebalancer.accumulator[5] == 0
+
+
+def weighted_pair():
+    rebalancer = model.Rebalancer()
+    rebalancer.live = (1 << 1) | (1 << 2)
+    rebalancer.weight[1] = 3
+    rebalancer.weight[2] = 1
+    rebalancer.average[1] = 70
+    rebalancer.average[2] = 30
+    rebalancer.tolerance = 2
+    rebalancer.groups[0] = (0, 8)
+    for bucket in range(8):
+        rebalancer.shadow[bucket] = 1 if bucket % 2 == 0 else 2
+    rebalancer.set_bands()
+    return rebalancer
+
+
+def test_unequal_weights_move_from_light_weight_member():
+    rebalancer = weighted_pair()
+    assert rebalancer.band[1] == model.BAND_UNDER
+    assert rebalancer.band[2] == model.BAND_OVER
+    assert rebalancer.visit(0)[0] == (1, 1, 2)
+
+
+def test_down_member_is_within_and_never_a_target():
+    rebalancer = weighted_pair()
+    rebalancer.live = 1 << 2
+    rebalancer.set_bands()
+    assert rebalancer.band[1] == model.BAND_WITHIN
+    assert rebalancer.visit(0)[0] is None
+
+
+def test_last_bucket_is_kept():
+    rebalancer = weighted_pair()
+    for bucket in range(8):
+        rebalancer.shadow[bucket] = 1
+    rebalancer.shadow[5] = 2
+    assert rebalancer.visit(0) == (None, "last bucket")
+
+
+def test_word_with_down_member_is_skipped():
+    rebalancer = weighted_pair()
+    rebalancer.groups[0] = (0, 16)
+    for bucket in range(8, 16):
+        rebalancer.shadow[bucket] = 2
+    rebalancer.shadow[6] = 3
+    choice, _ = rebalancer.visit(0)
+    assert choice == (8, 1, 2)
+    rebalancer.groups[0] = (0, 6)
+    assert rebalancer.visit(0)[0] == (1, 1, 2)
+
+
+def test_busy_buckets_are_passed_over():
+    rebalancer = weighted_pair()
+    assert rebalancer.visit(0, lambda bucket: bucket < 5)[0] == (5, 1, 2)
+    assert rebalancer.visit(0, lambda bucket: True) == (None, "no idle bucket")
+
+
+def test_engine_move_vetoes_after_a_hit():
+    engine = model.Engine()
+    engine.operation(model.OP_FILL, 0, 4096, 1)
+    engine.operation(model.OP_DESC_WR, 0, model.Descriptor(0, 4096).word())
+    engine.operation(model.OP_LIVE_WR, 0, 0xFFFFFFFF)
+    key = model.key_for_bucket(77, engine.tables.descriptors[0], 9)
+    assert engine.lookup(key, 0) == (1, model.STATUS_HIT, 77)
+    assert engine.operation(model.OP_MOVE, 77, 2) == model.MOVE_VETOED
+    assert engine.operation(model.OP_ACT_RD, 1) == 1 << 13
+    engine.operation(model.OP_EPOCH_CLR, 0)
+    assert engine.operation(model.OP_MOVE, 77, 2) == model.MOVE_COMMITTED
+    assert engine.lookup(key, 0) == (2, model.STATUS_HIT, 77)
+
+
+def test_engine_rebalance_skips_a_hit_bucket():
+    engine = model.Engine()
+    engine.operation(model.OP_FILL, 0, 8, 1 | 2 << 8)
+    engine.operation(model.OP_DESC_WR, 0, model.Descriptor(0, 8).word())
+    engine.operation(model.OP_LIVE_WR, 0, 0b110)
+    engine.operation(model.OP_WEIGHT_WR, 1, 3)
+    engine.operation(model.OP_WEIGHT_WR, 2, 1)
+    engine.rebalancer.tolerance = 2
+    for member, load in ((1, 140), (2, 60)):
+        engine.rebalancer.sample(member, load)
+    engine.lookup(model.key_for_bucket(1, engine.tables.descriptors[0], 4), 0)
+    assert engine.rebalance() == [(0, 3, 1, 2, model.MOVE_COMMITTED)]
+    assert engine.operation(model.OP_MEMBER_RD, 2) >> 32 & 3 == model.BAND_OVER
+    assert engine.tables.table[3] == 1
