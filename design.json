@@ -61,6 +61,7 @@
     "top": "wcmp_engine_tb",
     "files": [
       "tb/wcmp_tb_pkg.sv",
+      "tb/wcmp_tb_clock.sv",
       "tb/wcmp_engine_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lookup",
+      "+test=move",
+      "+test=back_to_back",
+      "+test=epoch",
+      "+test=average",
+      "+test=rebalance",
+      "+test=stale",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,6 +49,7 @@
       "rtl/wcmp_substitute.sv",
       "rtl/wcmp_sync.sv",
       "tb/wcmp_tb_pkg.sv",
+      "tb/wcmp_tb_clock.sv",
       "tb/wcmp_engine_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,16 @@
     "seconds": 40,
     "instance": "dut.u_rebalancer",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lookup",
+      "+test=move",
+      "+test=back_to_back",
+      "+test=epoch",
+      "+test=average",
+      "+test=rebalance",
+      "+test=stale",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/plan.rst",
