@@ -29,14 +29,17 @@ Core reset alone
   the release, or later, is served. An access that was waiting for the core
   when ``rst_n`` fell ends with ``apb_pslverr``, however short the reset
   pulse, because the APB side captures the core reset asynchronously and holds
-  it until its own logic has seen it. A request sampled in the seven cycles
-  before ``rst_n`` falls may be answered or dropped; an answer is correct.
+  it until its own logic has seen it. A request whose result falls due after
+  ``rst_n`` falls may be answered or dropped; an answer is correct. A move
+  cut by a core reset leaves every copy with the old member or every copy
+  with the new one.
   The core configuration registers, the live mask, the counters and the move
   state return to their reset values. After the release the rebalancer
   clears its member state, and core-register accesses keep ending with
   ``apb_pslverr`` until that is done and CORE_STATE[1] (core ready) is set. SRAM contents survive a reset, except
   that the activity words read as zero (all stale) and the rebalancer clears
-  its member state.
+  its member state, group ranges included. Software must therefore write the
+  descriptors, live mask and weights again after a core reset.
 
 APB reset alone
   While ``presetn`` is low and for two ``pclk`` edges of its release, every
@@ -121,7 +124,8 @@ Live mask
 Activity
   Every served lookup of a group with a nonzero count sets the activity bit of
   its bucket ``index`` (the hashed bucket, not the substituted one) in its
-  lane's copy. An epoch clear makes every word of every copy read as zero.
+  lane's copy. A lookup of a group with count zero sets no bit and vetoes no
+  move. An epoch clear makes every word of every copy read as zero.
 
 Load-sample port
 ----------------
@@ -176,7 +180,8 @@ request. A read of a counter sees the count of some edge during the access.
 MOVE_STATUS describes the last move, from the rebalancer or from software:
 [0] committed, [1] vetoed, [2] stale (its candidate was invalidated before
 LOCK), [3] a move is in progress, [7:4] cycles from LOCK to the table write
-of the last committed move, [19:8] bucket, [27:20] new member.
+of the last committed move (kept by a vetoed or stale move), [19:8] bucket,
+[27:20] new member.
 
 Operations
 ~~~~~~~~~~
@@ -209,7 +214,8 @@ word: [23:0] average load, [31:24] weight, [33:32] band (0 within, 1 over,
 2 under), [45:34] base and [58:46] count of the group with the same number.
 
 A software MOVE runs exactly as a rebalancer move from LOCK on, with no
-candidate valid bit. MOVE_STATUS tells whether it committed. Note that a
+candidate valid bit. MOVE_STATUS tells whether it committed. A committed
+software MOVE reaches the rebalancer's shadow map as a table write. Note that a
 software MOVE does not apply the rebalancer's rule on substituted flows: a
 flow on a down bucket that is substituted onto B is not seen by the veto.
 Software must not move a bucket whose word holds an in-range bucket of a
@@ -218,7 +224,7 @@ down member.
 Move protocol at the ports
 --------------------------
 
-A move of bucket B to member N commits only if no served lookup hit B since
+A move of bucket B to member N commits if and only if no served lookup hit B since
 the last epoch clear (or since the core reset, with no clear since), up to
 its commit point. Lookups sampled after the MOVE access ends return N if it
 committed, and lookups sampled before its access begins return the old
@@ -269,8 +275,9 @@ two lanes, one bucket              both results follow the same table; both set 
 SRAM read and write, one word      a read in the cycle of a write returns the old word
                                    (read-first, every two-port macro)
 two load samples, one member       both add, in order
-lookup and epoch clear             a lookup sampled before the clear's access begins may count in
-                                   either epoch, one sampled after it ends counts in the new one
+lookup and epoch clear             a lookup sampled before the clear's access begins counts in the
+                                   old epoch, one sampled during it in either, one sampled after it
+                                   ends in the new one
 ================================== ====================================================================
 
 Rebalancer
@@ -284,7 +291,9 @@ Samples and averages
   2^24 - 1. With AVG_INTERVAL nonzero, at the end of each interval every
   member is folded in order 0 to 255: ``average = (average + accumulator)
   >> 1`` and the accumulator restarts from zero. A sample that arrives during
-  the fold walk may count in either interval.
+  the fold walk may count in either interval. A write to AVG_INTERVAL
+  restarts the interval count. Samples and folds go on while CTRL[0] is
+  clear, and CTRL[0] starts and stops only the group visits.
 
 Bands
   After each fold, with ``W`` the sum of the weights and ``L`` the sum of the
