@@ -96,7 +96,9 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "wcmp_slice",
+    "wcmp_rebalancer"
   ],
   "flow": {
     "config": null,
