@@ -55,12 +55,12 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# scan chains, 0 to 115 on clk and 116 to 117 on pclk
+# scan chains, 0 to 123 on clk and 124 to 125 on pclk
 # The scan ports take 200 ps outside the engine, and the wire to a
 # partition's own scan pins takes the next 200 ps of the 400 it allows.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 116} {incr chain} {
+for {set chain 0} {$chain < 124} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -68,10 +68,10 @@ set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb -max 200 [get_ports {scan_in[116] scan_in[117]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[116] scan_in[117]}]
-set_output_delay {*}$apb -max 200 [get_ports {scan_out[116] scan_out[117]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[116] scan_out[117]}]
+set_input_delay {*}$apb -max 200 [get_ports {scan_in[124] scan_in[125]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[124] scan_in[125]}]
+set_output_delay {*}$apb -max 200 [get_ports {scan_out[124] scan_out[125]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[124] scan_out[125]}]
 
 # resets
 # Both resets are asserted asynchronously and released through synchronizers,

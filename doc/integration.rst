@@ -167,10 +167,10 @@ Test interface
      - 1
      - 0
 
-The engine has 118 scan chains on ``scan_in[117:0]`` and
-``scan_out[117:0]``, each at most 200 flops long and each in one clock
-domain. Chains 0 to 63 are the slices', 64 to 103 the rebalancer's, 104 to
-115 the top's ``clk`` chains and 116 and 117 its ``pclk`` chains. The chains
+The engine has 126 scan chains on ``scan_in[125:0]`` and
+``scan_out[125:0]``, each at most 200 flops long and each in one clock
+domain. Chains 0 to 63 are the slices', 64 to 111 the rebalancer's, 112 to
+123 the top's ``clk`` chains and 124 and 125 its ``pclk`` chains. The chains
 are stitched in layout, so in the RTL ``scan_out`` is tied low, and you need
 the netlist and its chain description for any scan simulation. The SRAM
 writes are held off while ``scan_en`` is high. The macros have no built-in

@@ -354,8 +354,8 @@ Rebalancer partition ports
 --------------------------
 
 All ports are on the north edge and registered inside the partition. Besides
-``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[39:0]`` and
-``scan_out[39:0]``:
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[47:0]`` and
+``scan_out[47:0]``:
 
 =================== ========= ===== ==================================================
 Port                Direction Width Meaning
@@ -399,11 +399,11 @@ Port            Direction Width  Meaning
 =============== ========= ====== ==============================================
 ``test_mode``   in        1      clock gates open, for scan capture and shift
 ``scan_en``     in        1      shift; SRAM writes are held off
-``scan_in``     in        118    chain inputs
-``scan_out``    out       118    chain outputs
+``scan_in``     in        126    chain inputs
+``scan_out``    out       126    chain outputs
 =============== ========= ====== ==============================================
 
-Chains 0 to 63 are the slices' (16 each, slice 0 first), 64 to 103 the
-rebalancer's, 104 to 115 the top's ``clk`` chains and 116 to 117 its ``pclk``
+Chains 0 to 63 are the slices' (16 each, slice 0 first), 64 to 111 the
+rebalancer's, 112 to 123 the top's ``clk`` chains and 124 to 125 its ``pclk``
 chains. In RTL the scan outputs are tied low; chains are stitched in layout.
 In functional use ``test_mode`` and ``scan_en`` are low.

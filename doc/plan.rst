@@ -765,7 +765,7 @@ two asynchronously asserted stages of each reset synchronizer, for which the
 kit has no scan cell. None of these is on a chain, and a chain never ends on
 a synchronizer's first stage. Chains are kept per clock domain, are at most
 200 flops long and are stitched by location after global placement. The
-engine has 118 chains, numbered as the Engine interface lists them in
+engine has 126 chains, numbered as the Engine interface lists them in
 section "Test ports". That bounds each level's flop count, which trial
 synthesis must confirm:
 

@@ -32,3 +32,6 @@ set port_buffers 0
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Scan chains of the top's own flops by clock, first and last scan port
+set scan_ports {clk {112 123} pclk {124 125}}

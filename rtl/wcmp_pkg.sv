@@ -68,7 +68,7 @@ package wcmp_pkg;
 
   // scan chains per level
   localparam int SLICE_SCAN_CHAINS = 16;
-  localparam int REB_SCAN_CHAINS = 40;
+  localparam int REB_SCAN_CHAINS = 48;
   localparam int TOP_SCAN_CHAINS = 12;
   localparam int PCLK_SCAN_CHAINS = 2;
   localparam int ENGINE_SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + REB_SCAN_CHAINS + TOP_SCAN_CHAINS + PCLK_SCAN_CHAINS;
