@@ -340,6 +340,7 @@ module wcmp_engine
   wcmp_hub u_hub (
     .clk                  (clk),
     .rst_n                (hub_rst_n),
+    .checks_n             (rst_n),
     .issue_ctl            (issue_ctl),
     .issue_cfg            (issue_cfg),
     .issue_ctl_op         (issue_ctl_op),

@@ -4,6 +4,7 @@ module wcmp_hub
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              checks_n,
 
   // bus issue from the sequencer
   input  logic                              issue_ctl,
@@ -295,20 +296,22 @@ module wcmp_hub
   assign move_count = {veto_count, commit_count};
 
   // Check the move table on the bus: LOCK, four quiet edges, DECIDE, six quiet edges.
+  // The checks also wait for the engine's reset pin, because from a random power-up state the
+  // hub's own reset register can read high for the edges before the reset reaches it.
   for (genvar k = 1; k <= 6; k++) begin : g_move_table
     if (k <= 4) begin : g_lock
-      lock_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      lock_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_n !== 1'b1)
         $past(ctl_valid[0] && ctl_op[0] == CTL_LOCK, k) |-> !ctl_valid[0]);
     end else if (k == 5) begin : g_decide
-      decide_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      decide_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_n !== 1'b1)
         $past(ctl_valid[0] && ctl_op[0] == CTL_LOCK, k) |-> ctl_valid[0] && ctl_op[0] == CTL_DECIDE);
     end
-    decide_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    decide_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_n !== 1'b1)
       $past(ctl_valid[0] && ctl_op[0] == CTL_DECIDE, k) |-> !ctl_valid[0]);
   end
 
   // check that the four slices report together
-  slices_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  slices_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_n !== 1'b1)
     (act_valid_q == '0 || act_valid_q == '1) && (table_wr_q == '0 || table_wr_q == '1));
 
 endmodule
