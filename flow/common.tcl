@@ -10,6 +10,32 @@ if {[info exists ::env(REVISION)]} {
 }
 file mkdir $out_dir
 
+# The flow leaves scan_en free, so that it gets a buffer tree and shift paths
+# get hold repair, where sign-off holds it by case analysis in each mode
+set flow_sdc_drop {^\s*set_case_analysis .*scan_en}
+
+# Repair cells, with every flop kept in LVT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Clock tree, in LVT
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 45
+set macro_clock_pins {}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair margins in ps. Hold keeps 10 ps because a partition's hold reads a
+# few ps worse in flat timing than alone.
+set setup_margin 0
+set hold_margin 10
+
+# Fill of every flavour, so each filler matches its neighbours' implant
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
 # Load level settings
 source [file join $flow_dir $level.tcl]
 
@@ -27,36 +53,50 @@ proc read_abstracts {} {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-  foreach variable {SLICE_LEF REB_LEF} {
-    if {[info exists ::env($variable)]} {
-      read_lef $::env($variable)
-    }
+  foreach stem [partition_views] {
+    read_lef $stem.lef
   }
 }
 
-# Read the timing views of one corner
-proc read_timing_views {corner} {
-  global platform_dir macro_masters
-  set tag [string toupper $corner]
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach flavor {LVT RVT SLVT} {
-      foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*] {
-        read_liberty $file
-      }
+# List the view stems of the hardened partitions that the level holds
+proc partition_views {} {
+  set stems {}
+  foreach variable {SLICE_VIEWS REB_VIEWS} {
+    if {[info exists ::env($variable)]} {
+      lappend stems $::env($variable)
     }
   }
-  foreach master $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+  return $stems
+}
+
+# Read the timing views of one corner, or of several as separate corners
+proc read_timing_views {corners} {
+  global platform_dir macro_masters
+  set corners [lmap corner $corners {string toupper $corner}]
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  foreach variable {SLICE_LIB REB_LIB} {
-    if {[info exists ::env($variable)]} {
-      read_liberty $::env($variable)
+  foreach tag $corners {
+    set option [expr {$several ? [list -corner $tag] : {}}]
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach flavor {LVT RVT SLVT} {
+        # Take the oldest release where the kit ships two, as synthesis does
+        set file [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*]] 0]
+        read_liberty {*}$option $file
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty {*}$option $platform_dir/lib/NLDM/$master.lib
+    }
+    foreach stem [partition_views] {
+      read_liberty {*}$option ${stem}_$tag.lib
     }
   }
 }
 
 # Read the constraints, leaving out lines that match a pattern
-proc read_constraints {path {drop_pattern {}}} {
+proc read_constraints {path {drop_pattern {}} {tag views}} {
   global out_dir
   if {$drop_pattern eq ""} {
     read_sdc $path
@@ -71,7 +111,7 @@ proc read_constraints {path {drop_pattern {}}} {
       lappend kept $line
     }
   }
-  set copy [file join $out_dir [file rootname [file tail $path]]_views.sdc]
+  set copy [file join $out_dir [file rootname [file tail $path]]_$tag.sdc]
   set sink [open $copy w]
   puts $sink [join $kept \n]
   close $sink
@@ -120,4 +160,36 @@ proc place_pin_row {ports edge layers start end} {
     incr index
   }
   puts "pins: $count on the $edge edge from $start to $end um, [format %.3f $step] um apart"
+}
+
+# Write a stage's slack by corner, its limit checks and its constraint gaps
+proc report_stage_timing {stage} {
+  global out_dir
+  set report_dir $out_dir/reports
+  file mkdir $report_dir
+  set summary [open $report_dir/${stage}_summary.rpt w]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts $summary [format "setup_wns_%s %.1f" $scene [expr {min(0.0, [worst_slack -max -scene $scene])}]]
+    puts $summary [format "setup_tns_%s %.1f" $scene [total_negative_slack -max -scene $scene]]
+    puts $summary [format "setup_worst_%s %.1f" $scene [worst_slack -max -scene $scene]]
+    puts $summary [format "hold_worst_%s %.1f" $scene [worst_slack -min -scene $scene]]
+    puts $summary [format "hold_tns_%s %.1f" $scene [total_negative_slack -min -scene $scene]]
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/${stage}_hold.rpt
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/${stage}_limits.rpt
+  check_setup -verbose > $report_dir/${stage}_constraints.rpt
+  report_clock_skew > $report_dir/${stage}_skew.rpt
+  puts "timing: [string trim [exec cat $report_dir/${stage}_summary.rpt]]"
+}
+
+# Round a macro origin onto the M4 track grid, where the SRAM pins lie
+set macro_pin_pitch 0.048
+proc snap_to_pin_grid {value direction} {
+  global macro_pin_pitch
+  set steps [expr {$value / $macro_pin_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [format %.3f [expr {$steps * $macro_pin_pitch}]]
 }

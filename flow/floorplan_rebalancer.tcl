@@ -18,7 +18,7 @@ if {[llength $shadow] != 2 || [llength $state] != 1} {
 }
 
 # Stack the shadow map on the west edge, pins east
-set y [expr {$core_ury - $north_band - $ram_height}]
+set y [snap_to_pin_grid [expr {$core_ury - $north_band - $ram_height}] down]
 foreach name [lsort -dictionary $shadow] {
   place_macro -macro_name $name -location [list $core_llx $y] -orientation MY -exact
   puts "macro: $name at $core_llx $y MY"
@@ -26,7 +26,7 @@ foreach name [lsort -dictionary $shadow] {
 }
 
 # Put the member state on the east edge, pins west
-set y [expr {$core_ury - $north_band - $ram_height}]
+set y [snap_to_pin_grid [expr {$core_ury - $north_band - $ram_height}] down]
 set x [expr {$core_urx - $ram_width}]
 place_macro -macro_name $state -location [list $x $y] -orientation R0 -exact
 puts "macro: $state at $x $y R0"

@@ -22,7 +22,7 @@ proc place_column {names x orientation} {
     }
   }
   set height [lindex [master_size fakeregfile_128x64] 1]
-  set y $core_lly
+  set y [snap_to_pin_grid $core_lly up]
   foreach name [concat $descriptors $buckets] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     puts "macro: $name at $x $y $orientation"
@@ -40,7 +40,7 @@ place_column $lane1_tables [expr {$core_urx - $table_width}] R0
 # Place the activity macros back to back below the north band
 lassign [master_size fakeregfile_64x64] activity_width activity_height
 set middle [expr {$die_width / 2.0}]
-set activity_y [expr {$core_ury - $north_band - $activity_height}]
+set activity_y [snap_to_pin_grid [expr {$core_ury - $north_band - $activity_height}] down]
 set activity0 [lane_macros fakeregfile_64x64 [lindex $lane_patterns 0]]
 set activity1 [lane_macros fakeregfile_64x64 [lindex $lane_patterns 1]]
 place_macro -macro_name $activity0 -location [list [expr {$middle - $activity_width}] $activity_y] \

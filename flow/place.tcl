@@ -5,9 +5,9 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_abstracts
 read_timing_views ss
 read_db $::env(IN_DB)
-read_constraints $::env(SDC)
+read_constraints $::env(SDC) $flow_sdc_drop flow
 source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -36,6 +36,9 @@ puts "place: $feeds nets run from a port straight to partition pins"
 
 # Place globally for timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+source [file join $flow_dir scan_stitch.tcl]
 
 # Buffer the ports, so a partition's pins load its parent alike in every revision
 if {$port_buffers} {

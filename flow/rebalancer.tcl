@@ -2,6 +2,7 @@
 
 set design_top wcmp_rebalancer
 set macro_masters {fakeram_256x64}
+set macro_clock_pins {clk}
 
 # Outline
 set die_width 64.368
@@ -14,7 +15,7 @@ set keepout {17.184 56.664 47.184 86.664}
 
 # Macros
 set state_pattern *u_member_state.*
-set macro_gap 1.08
+set macro_gap 1.056
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set north_band 10.8
@@ -31,3 +32,6 @@ set port_buffers 1
 set place_density 0.65
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Scan chains by clock, first and last scan port
+set scan_ports {clk {0 47}}

@@ -15,39 +15,11 @@ proc scan_twin {master_name} {
   return ""
 }
 
-# Find the cell behind a D pin, looking through buffers and inverters
-proc data_source {inst} {
-  set iterm [$inst findITerm D]
-  for {set hops 0} {$hops < 4} {incr hops} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set iterm [$driver findITerm A]
-  }
-  return ""
-}
-
-# Tell a synchronizer's first stage: its data comes from outside the synchronizer
+# Tell a synchronizer's first stage by its name in the synchronizer wrappers.
+# The reset tree's assertion synchronizer counts too, although its input is a
+# flop of the same clock, because that flop is set asynchronously.
 proc first_sync_stage {inst} {
-  if {![string match -nocase *sync* [$inst getName]]} {
-    return 0
-  }
-  set source [data_source $inst]
-  if {$source ne "" && [string match -nocase *sync* [$source getName]] &&
-      [regexp {^(DFF|SDF)} [[$source getMaster] getName]]} {
-    return 0
-  }
-  return 1
+  return [string match -nocase {*sync.first_stage*} [$inst getName]]
 }
 
 # Swap every register but synchronizer first stages

@@ -2,6 +2,7 @@
 
 set design_top wcmp_slice
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_clock_pins {wclk rclk}
 
 # Outline
 set die_width 58.32
@@ -11,7 +12,7 @@ set core_margins {0.432 0.54 0.432 0.54}
 # Macro column
 set lane_patterns {*u_lane0.* *u_lane1.*}
 set descriptor_pattern *u_desc_*
-set macro_gap 0.54
+set macro_gap 0.576
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set north_band 6.48
@@ -29,3 +30,6 @@ set port_buffers 1
 set place_density 0.5
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Scan chains by clock, first and last scan port
+set scan_ports {clk {0 15}}

@@ -13,3 +13,11 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,engine,final,place,0807ed9,,,-0.2876,,,11230,,failed: port feed wires buffered into the channels
 2026-12-21,slice,base,place,bcfedc7,,,-0.0117,,,0,,per-lane address copies and a 300 ps top share on ctl inputs
 2026-12-21,slice,final,place,bcfedc7,,,0.0000,,,0,,per-lane address copies and a 300 ps top share on ctl inputs
+2026-12-21,slice,base,route,194c423,20464,2918.0,0.000,0.000,0.0092,0,0,first full pass: scan stitched; SRAMs on leaf-level clock buffers; 4388 hold buffers; whole sign-off on the layout ran
+2026-12-21,rebalancer,base,route,194c423,33384,5860.3,0.000,0.000,0.0046,0,0,first full pass: 40 chains of up to 208 flops; 3817 hold buffers
+2026-12-21,engine,base,route,194c423,13513,1715.2,0.000,0.000,0.0103,0,0,first full pass on the partitions' routed views; top's own cells; 2155 hold buffers
+2026-12-21,slice,base,signoff,194c423,20464,2918.0,0.000,0.000,0.0090,0,0,second whole sign-off FAIL: timing DRC and LVS pass; IR drop 1.67% over 0.8%; gatesim and mutants open
+2026-12-21,rebalancer,base,signoff,194c423,33384,5860.3,0.000,0.000,0.0056,0,0,whole sign-off FAIL: layout and timing pass; unread inputs coverage mutants and gatesim open
+2026-12-21,engine,base,signoff,194c423,13513,1715.2,0.000,0.000,0.0105,0,0,whole sign-off FAIL: timing DRC and LVS pass; port buffers and VSS drop 2.57% fail; run alone in 27 minutes
+2026-12-21,rebalancer,base,route,d26b46c,33281,5867.1,0.000,0.000,0.0095,0,0,48 scan chains after the RTL change: longest 174; flops held in LVT; not yet signed off
+2026-12-21,engine,base,route,d26b46c,13595,1727.6,0.000,0.000,0.0036,0,0,126 scan chains; reset synchronizer flops held in LVT; not yet signed off

@@ -23,6 +23,21 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# Hardened partitions, from their hand-off views
+[[macro]]
+name = "wcmp_slice"
+lef = "build/slice/$revision/handoff/wcmp_slice.lef"
+gds = "build/slice/$revision/handoff/wcmp_slice.gds"
+lib = { slow = "build/slice/$revision/handoff/wcmp_slice_SS.lib", typical = "build/slice/$revision/handoff/wcmp_slice_TT.lib", fast = "build/slice/$revision/handoff/wcmp_slice_FF.lib" }
+model = ["rtl/wcmp_pkg.sv", "rtl/wcmp_activity.sv", "rtl/wcmp_clock_gate.sv", "rtl/wcmp_hash.sv", "rtl/wcmp_lane.sv", "rtl/wcmp_rf128x64.sv", "rtl/wcmp_rf64x64.sv", "rtl/wcmp_scale.sv", "rtl/wcmp_slice.sv", "rtl/wcmp_substitute.sv"]
+
+[[macro]]
+name = "wcmp_rebalancer"
+lef = "build/rebalancer/$revision/handoff/wcmp_rebalancer.lef"
+gds = "build/rebalancer/$revision/handoff/wcmp_rebalancer.gds"
+lib = { slow = "build/rebalancer/$revision/handoff/wcmp_rebalancer_SS.lib", typical = "build/rebalancer/$revision/handoff/wcmp_rebalancer_TT.lib", fast = "build/rebalancer/$revision/handoff/wcmp_rebalancer_FF.lib" }
+model = ["rtl/wcmp_pkg.sv", "rtl/wcmp_accumulators.sv", "rtl/wcmp_bands.sv", "rtl/wcmp_clock_gate.sv", "rtl/wcmp_group_visit.sv", "rtl/wcmp_live_mask.sv", "rtl/wcmp_member_state.sv", "rtl/wcmp_multiplier.sv", "rtl/wcmp_ram256x64.sv", "rtl/wcmp_rebalancer.sv", "rtl/wcmp_shadow_map.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine.sdc"]
@@ -44,3 +59,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Bumps over the M9 straps, each rail's 40 um apart, written by scripts/bump_sources.py
+[power]
+sources.VDD = [["M9", 29.328, 30.000], ["M9", 29.328, 70.000], ["M9", 29.328, 110.000], ["M9", 29.328, 150.000], ["M9", 29.328, 190.000], ["M9", 69.328, 30.000], ["M9", 69.328, 70.000], ["M9", 69.328, 110.000], ["M9", 69.328, 150.000], ["M9", 69.328, 190.000], ["M9", 109.328, 30.000], ["M9", 109.328, 70.000], ["M9", 109.328, 110.000], ["M9", 109.328, 150.000], ["M9", 109.328, 190.000], ["M9", 149.328, 30.000], ["M9", 149.328, 70.000], ["M9", 149.328, 110.000], ["M9", 149.328, 150.000], ["M9", 149.328, 190.000], ["M9", 189.328, 30.000], ["M9", 189.328, 70.000], ["M9", 189.328, 110.000], ["M9", 189.328, 150.000], ["M9", 189.328, 190.000], ["M9", 229.328, 30.000], ["M9", 229.328, 70.000], ["M9", 229.328, 110.000], ["M9", 229.328, 150.000], ["M9", 229.328, 190.000], ["M9", 269.328, 30.000], ["M9", 269.328, 70.000], ["M9", 269.328, 110.000], ["M9", 269.328, 150.000], ["M9", 269.328, 190.000], ["M9", 309.328, 30.000], ["M9", 309.328, 70.000], ["M9", 309.328, 110.000], ["M9", 309.328, 150.000], ["M9", 309.328, 190.000]]
+sources.VSS = [["M9", 45.728, 30.000], ["M9", 45.728, 70.000], ["M9", 45.728, 110.000], ["M9", 45.728, 150.000], ["M9", 45.728, 190.000], ["M9", 85.728, 30.000], ["M9", 85.728, 70.000], ["M9", 85.728, 110.000], ["M9", 85.728, 150.000], ["M9", 85.728, 190.000], ["M9", 125.728, 30.000], ["M9", 125.728, 70.000], ["M9", 125.728, 110.000], ["M9", 125.728, 150.000], ["M9", 125.728, 190.000], ["M9", 165.728, 30.000], ["M9", 165.728, 70.000], ["M9", 165.728, 110.000], ["M9", 165.728, 150.000], ["M9", 165.728, 190.000], ["M9", 205.728, 30.000], ["M9", 205.728, 70.000], ["M9", 205.728, 110.000], ["M9", 205.728, 150.000], ["M9", 205.728, 190.000], ["M9", 245.728, 30.000], ["M9", 245.728, 70.000], ["M9", 245.728, 110.000], ["M9", 245.728, 150.000], ["M9", 245.728, 190.000], ["M9", 285.728, 30.000], ["M9", 285.728, 70.000], ["M9", 285.728, 110.000], ["M9", 285.728, 150.000], ["M9", 285.728, 190.000], ["M9", 325.728, 30.000], ["M9", 325.728, 70.000], ["M9", 325.728, 110.000], ["M9", 325.728, 150.000], ["M9", 325.728, 190.000]]
+
+# Crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_hold", "u_crossing.acknowledge", "u_crossing.core_ready", "u_crossing.request"]
+reason = "the four-phase handshake and the core state, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_capture.first_stage", "u_apb.u_core_reset_capture.second_stage", "u_reset_tree.u_release_sync.first_stage", "u_reset_tree.u_release_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin, into the core's reset synchronizer and into the APB side's capture of a core reset of any length"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_tree.crossing_rst_n"]
+modes = ["func"]
+reason = "the core's reset state, which clears the crossing's pclk side at once and is released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.request_write", "u_crossing.request_wdata", "u_crossing.request_addr"]
+to = ["u_crossing.cmd_write", "u_crossing.cmd_wdata", "u_crossing.cmd_addr"]
+reason = "held stable while the request is high, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.response_data"]
+to = ["u_apb.prdata_q"]
+reason = "held stable while the acknowledge is high, and taken only once the synchronized acknowledge is seen"

@@ -15,6 +15,15 @@ gds = "build/rebalancer/$revision/final.gds"
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# The rebalancer is tested inside the engine's bench, which holds the slices' SRAMs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rebalancer.sdc"]

@@ -19,6 +19,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The slice is tested inside the engine's bench, which holds the rebalancer's SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice.sdc"]
