@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_result", "cfg_data[32]", "cfg_data[33]"]
+reason = "every move result ends the group visit, so only cand_done is needed; the copy bus carries the whole descriptor, and the rebalancer keeps only the base and the count"
