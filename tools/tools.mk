@@ -16,12 +16,16 @@ synthesize = $(STAMP) $4/synth.stamp \
 
 # layout stage: $(call layout,LEVEL,STAGE,IN_DB,OUTPUTS,STAMP_NAME,MORE_INPUTS,MORE_ENVIRONMENT)
 layout = $(STAMP) build/$1/$(REVISION)/$5.stamp \
-	--in flow/$2.tcl $(flow_common) $(wildcard tools/hooks/*.tcl) constraints/$1.sdc build/$1/$(REVISION)/synth.v $3 $6 \
+	--in flow/$2.tcl $(call flow_settings,$1) $(wildcard tools/hooks/*.tcl) constraints/$1.sdc build/$1/$(REVISION)/synth.v $3 $6 \
 	--out $(addprefix build/$1/$(REVISION)/,$4) --log build/$1/$(REVISION)/$5.log -- \
 	env LEVEL=$1 REVISION=$(REVISION) NETLIST=build/$1/$(REVISION)/synth.v SDC=constraints/$1.sdc \
 	MODE=$(MODE) SIGNOFF_MODE=$(MODE) SIGNOFF_HOME=$(SIGNOFF_HOME) IN_DB=$3 OUT_DIR=build/$1/$(REVISION) \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=tools/hooks $7 \
 	$(LAYPNR) -threads $(THREADS) -exit flow/$2.tcl
+
+# timing session: $(call time_flat,SCRIPT,ENVIRONMENT)
+time_flat = env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME) THREADS=$(THREADS) $2 \
+	$(LAYPNR) -threads $(THREADS) -exit $1
 
 # simulation and equivalence
 simulate = $(POPPY) sim
