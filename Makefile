@@ -15,15 +15,17 @@ top_rebalancer := wcmp_rebalancer
 top_engine := wcmp_engine
 blackboxes_engine := wcmp_slice,wcmp_rebalancer
 
-layout_stages := floorplan place cts route handoff picture
-flow_common = $(filter-out $(layout_stages:%=flow/%.tcl),$(wildcard flow/*.tcl))
+power_grid_slice := flow/pdn_partition.tcl
+power_grid_rebalancer := flow/pdn_partition.tcl
+power_grid_engine := flow/pdn_engine.tcl
+flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1)
 view_corners := SS TT FF
 
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci signoff
-.PHONY: $(foreach stage,synth floorplan place cts route finish views handoff,$(levels:%=$(stage)-%))
+.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff
+.PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
 synth: $(levels:%=synth-%)
@@ -40,16 +42,19 @@ endif
 # final revision sources: a copy of the RTL with the change order applied
 final-rtl:
 ifneq ($(wildcard eco/final.patch),)
-	@rm -rf build/final/rtl
-	@mkdir -p build/final
-	@cp -r rtl build/final/rtl
-	@patch --quiet -p1 -d build/final < eco/final.patch
+	@scratch=build/final/patched.$$$$; rm -rf $$scratch; mkdir -p $$scratch && cp -r rtl $$scratch/rtl && \
+	patch --quiet -p1 -d $$scratch < eco/final.patch && \
+	if diff -rq $$scratch/rtl build/final/rtl > /dev/null 2>&1; then rm -rf $$scratch; \
+	else rm -rf build/final/rtl && mv $$scratch/rtl build/final/rtl && rm -rf $$scratch; fi
 	@echo "final-rtl: build/final/rtl is rtl with eco/final.patch"
 endif
 
 # layout stages
+# the final revision takes the base revision's macro and pin places
+frozen_places = $(if $(filter final,$(REVISION)),build/$1/base/2_floorplan_frozen.tcl)
+
 $(levels:%=floorplan-%): floorplan-%: synth-%
-	@$(call layout,$*,floorplan,,2_floorplan.odb,floorplan,$(views_$*),$(views_environment_$*))
+	@$(call layout,$*,floorplan,,2_floorplan.odb,floorplan,$(views_$*) $(call frozen_places,$*),$(views_environment_$*))
 
 $(levels:%=place-%): place-%: floorplan-%
 	@$(call layout,$*,place,build/$*/$(REVISION)/2_floorplan.odb,3_place.odb 3_place.def,place,$(views_$*),$(views_environment_$*))
@@ -59,6 +64,10 @@ $(levels:%=cts-%): cts-%: place-%
 
 $(levels:%=route-%): route-%: cts-%
 	@$(call layout,$*,route,build/$*/$(REVISION)/4_cts.odb,5_route.odb 5_route.def 5_route.v,route,$(views_$*),$(views_environment_$*))
+
+# hold and slew repair on the routed database, with only the changed nets routed again
+$(levels:%=eco-%): eco-%: route-%
+	@$(call layout,$*,eco,build/$*/$(REVISION)/5_route.odb,6_eco.odb 6_eco.def 6_eco.v 6_eco.spef,eco,$(views_$*) build/$*/$(REVISION)/5_route.spef,$(views_environment_$*))
 
 # GDS and picture of the routed layout
 macros_slice := fakeregfile_128x64 fakeregfile_64x64
@@ -71,9 +80,9 @@ block_gds_engine = $(slice_views).gds $(rebalancer_views).gds
 
 # The SRAM models of the kit have no layout, so their cells stay empty
 gds_merge = $(STAMP) build/$1/$(REVISION)/finish.stamp \
-	--in scripts/gds_merge.py build/$1/$(REVISION)/5_route.def $(block_gds_$1) \
+	--in scripts/gds_merge.py build/$1/$(REVISION)/6_eco.def $(block_gds_$1) \
 	--out build/$1/$(REVISION)/final.def build/$1/$(REVISION)/final.gds --log build/$1/$(REVISION)/finish.log -- \
-	sh -c 'cp build/$1/$(REVISION)/5_route.def build/$1/$(REVISION)/final.def && \
+	sh -c 'cp build/$1/$(REVISION)/6_eco.def build/$1/$(REVISION)/final.def && \
 	$(PYTHON_EXE) scripts/gds_merge.py --def build/$1/$(REVISION)/final.def --top $(top_$1) \
 	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty "fake.*" \
 	--lef $(cell_lefs) $(foreach macro,$(macros_$1),$(PLATFORM_DIR)/lef/$(macro).lef) $(block_lefs_$1) \
@@ -86,13 +95,13 @@ picture = $(STAMP) build/$1/$(REVISION)/picture.stamp \
 	PICTURE_DEF=build/$1/$(REVISION)/final.def $(views_environment_$1) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
-$(levels:%=finish-%): finish-%: route-%
+$(levels:%=finish-%): finish-%: eco-%
 	@$(call gds_merge,$*)
 	@$(call picture,$*)
 
 # hand-off views, one corner a session, the rest with the slow one
 define handoff_corner
-	@$(call layout,$1,handoff,build/$1/$(REVISION)/5_route.odb,handoff/$(top_$1)_$2.lib $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)
+	@$(call layout,$1,handoff,build/$1/$(REVISION)/6_eco.odb,handoff/$(top_$1)_$2.lib $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)
 
 endef
 
@@ -112,27 +121,49 @@ floorplan-engine: $(partitions:%=handoff-%)
 place: $(partitions:%=handoff-%) place-engine
 
 # scan chains traced through the layout netlists, and once through a broken one
-scan_netlists = wcmp_slice:build/slice/$(REVISION)/5_route.v:16 wcmp_rebalancer:build/rebalancer/$(REVISION)/5_route.v:48 \
-	wcmp_engine:build/engine/$(REVISION)/5_route.v:126
-scan-check: route-engine
+scan_netlists = wcmp_slice:build/slice/$(REVISION)/6_eco.v:16 wcmp_rebalancer:build/rebalancer/$(REVISION)/6_eco.v:48 \
+	wcmp_engine:build/engine/$(REVISION)/6_eco.v:126
+scan-check: eco-engine
 	@python3 scripts/scan_shift.py --platform $(PLATFORM_DIR) \
 		--level scan_shift_broken:tests/cases/scan_shift_broken.v:2 > build/scan_shift_broken.log; \
 		test $$? -eq 1 && echo "scan-check: the broken chains of tests/cases fail as they should"
 	python3 scripts/scan_shift.py --platform $(PLATFORM_DIR) --lef $(block_lefs_engine) \
 		$(addprefix --level ,$(scan_netlists))
 
-# the flow through detailed routing at every level, held to its reports
-flow-ci: route-engine
-	python3 scripts/check_flow.py --revision $(REVISION) $(levels)
+# the flow through detailed routing at every level and in both revisions, held to
+# its reports, and the final revision held to the base's pins, macros and outline
+flow-ci: finish-engine
+	python3 scripts/check_flow.py --revision base $(levels)
+	@$(MAKE) --no-print-directory finish-engine REVISION=final
+	python3 scripts/check_flow.py --revision final $(levels)
+	@$(foreach level,$(levels),python3 scripts/compare_revisions.py \
+		--base build/$(level)/base/final.def --final build/$(level)/final/final.def &&) true
 
-# every level from a clean checkout to GDS and a whole sign-off run, one at a time
+# every level from a clean checkout to GDS and a whole sign-off run, one at a time;
+# the final revision adds a hold on the base's pins and outline where a level's layout differs
 signoff: finish-engine
 	@status=0; \
 	for level in $(levels); do \
-		signoff run signoff/$$level.toml -j $(THREADS) -D revision=$(REVISION) || status=1; \
+		config=signoff/$$level.toml; out=build/signoff/$$level; \
+		if [ $(REVISION) = final ]; then \
+			out=$$out-final; test -f signoff/$$level-final.toml && config=signoff/$$level-final.toml; \
+		fi; \
+		signoff run $$config -j $(THREADS) -D revision=$(REVISION) --out $$out || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory scan-check flat-timing || status=1; \
 	exit $$status
+
+# flat timing of the engine over every level's routed netlist, one mode and corner a session
+flat_corners := SS FF
+flat-timing: eco-engine
+	@mkdir -p build/flat_timing/$(REVISION)
+	@for mode in func shift; do for corner in $(flat_corners); do \
+		stem=build/flat_timing/$(REVISION)/flat_$${mode}_$${corner}; \
+		echo "flat-timing: $$mode at $$corner"; \
+		$(call time_flat,scripts/flat_timing.tcl,SIGNOFF_MODE=$$mode CORNER=$$corner REVISION=$(REVISION) \
+			OUT_DIR=build/flat_timing/$(REVISION)) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
+		grep " worst " $$stem.rpt; \
+	done; done
 
 # protocol models, outside CI
 model:

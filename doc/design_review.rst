@@ -132,6 +132,18 @@ First review
      - None to the split (0.8% in each partition, 2.2% in the top). The top
        feeds its grid at strap points under each bump pad.
      - Sign-off ``ir`` at every level.
+   * - DR-14
+     - With no rows under the partitions, 3,160 engine ports ran straight
+       to partition pins about 2 um away, with no buffer of the engine's
+       own between the port and the logic that it meets.
+     - medium
+     - A band of eight rows (2.16 um) between the south edge and the
+       partition row holds a buffer for each lane port, and the north strip
+       holds those of the other ports. The partition row moves up 1.62 um,
+       and the channels grow from 7.78 to 8.64 um so that the 1.5:1 outline
+       grows and the north strip keeps its height. The pins keep their order.
+     - Sign-off ``electrical`` at the engine, in the run record 'Second
+       layout pass'.
 
 Second review
 -------------

@@ -664,6 +664,31 @@ outline are filled in from the trial synthesis runs of both revisions.
      - not applicable
      - not applicable
 
+Port buffer band
+~~~~~~~~~~~~~~~~
+
+Every engine port that switches drives or is driven by a buffer of the
+engine's own, so the lane ports cannot run straight to the slice pins above
+them. Their 2,912 buffers stand in a band of rows between the south edge and
+the partition row, each under its port. A ``BUFx3`` takes 0.087 um2, so a
+slice's 728 buffers need 63.7 um2, which is four rows of the slice's 58.3 um
+width when packed full. Because every buffer has a wire down to its port and
+one up to its slice pin, the band is planned at half that density, which
+gives eight rows (2.16 um). With a margin of 0.54 um below the band and the
+partitions' 1.08 um halo above it, the partition row starts at 3.78 um
+instead of 2.16 um.
+
+The north strip, which carries all the wiring between the partitions'
+north pins, cannot give up those 1.62 um: at 10.3 um its tightest part
+needed 136% of the tracks that detailed routing can fill, and nets were
+detoured through the band. The four channels therefore grow from 7.78 to
+8.64 um, still under the 12 um limit. A channel must be a whole number of
+0.432 um, which is a multiple of the M3 and M5 pitches on which the slices'
+pins lie and of the 0.054 um site. At 1.5:1 the outline becomes
+335.7 x 223.8 um, and the strip is 12.6 um tall. The pins
+keep their order and sides. The other ports have their buffers in the north
+strip (finding DR-14).
+
 Thermal monitor keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -4,10 +4,17 @@ set design_top wcmp_engine
 set macro_masters {}
 
 # Outline, 1.5 to 1, over the partition row and the north strip
-set die_width 332.208
+set die_width 335.664
 set die_height [expr {$die_width / 1.5}]
-set core_margins {1.728 2.16 1.728 1.08}
-set channel_width 7.776
+set core_margins {1.728 0.54 1.728 1.08}
+
+# Keep each channel a whole number of 0.432 um, a multiple of the M3 and M5
+# pitches and of the site, or the slices' pins fall off the tracks and the
+# partition row overruns the core
+set channel_width 8.64
+
+# Eight rows under the partition row for the lane ports' buffers
+set south_band 2.16
 
 # Monitor keep-out, 30 um square at half the width and a third of the height
 set keepout_centre [list [expr {$die_width / 2.0}] [expr {$die_height / 3.0}]]
@@ -23,12 +30,15 @@ set macro_halo_y 1.08
 set north_pin_layers {M5}
 set north_pin_pitch 0.192
 
-# Power grid
+# Power grid, with VDD and VSS bumps alternating every 20 um
 set power_grid pdn_engine.tcl
+set bump_pitch 40.0
+set bump_first_x 20.0
+set bump_strap_width 16.0
 set routing_top_layer M7
 
 # Placement and routing
-set port_buffers 0
+set port_buffers 1
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7

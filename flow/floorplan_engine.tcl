@@ -14,12 +14,13 @@ if {[llength $slices] != 4 || [llength $rebalancer] != 1} {
   error "expected four slices and one rebalancer, found [llength $slices] and [llength $rebalancer]"
 }
 
-# Stand them in one row along the south edge
+# Stand them in one row above the band of port buffer rows
 set x $core_llx
+set row_y [format %.3f [expr {$core_lly + $south_band + $macro_halo_y}]]
 foreach name [list {*}[lrange $slices 0 1] $rebalancer {*}[lrange $slices 2 3]] {
-  place_macro -macro_name $name -location [list $x $core_lly] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $row_y] -orientation R0 -exact
   set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $units}]
-  puts "macro: $name at $x $core_lly, [format %.3f $width] um wide"
+  puts "macro: $name at $x $row_y, [format %.3f $width] um wide"
   set x [expr {$x + $width + $channel_width}]
 }
 set row_end [expr {$x - $channel_width}]

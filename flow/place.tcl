@@ -12,27 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Leave the wires from ports straight to partition pins alone, since no rows
-# lie under them and repair buffers would pull them into the channels
 set block [ord::get_db_block]
-set feeds 0
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set to_blocks 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set to_blocks 0
-    }
-  }
-  if {$to_blocks} {
-    set_dont_touch [$net getName]
-    incr feeds
-  }
-}
-puts "place: $feeds nets run from a port straight to partition pins"
 
 # Place globally for timing
 global_placement -timing_driven -density $place_density

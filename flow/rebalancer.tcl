@@ -10,8 +10,8 @@ set die_height 206.28
 set core_margins {0.432 0.54 0.432 0.54}
 
 # Monitor keep-out, 30 um square at half the engine's width and a third of
-# its height, less the rebalancer's offset in the engine
-set keepout {17.184 56.664 47.184 86.664}
+# its height, less the rebalancer's offset in the engine (135.648, 3.78)
+set keepout {17.184 55.812 47.184 85.812}
 
 # Macros
 set state_pattern *u_member_state.*

@@ -21,3 +21,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,engine,base,signoff,194c423,13513,1715.2,0.000,0.000,0.0105,0,0,whole sign-off FAIL: timing DRC and LVS pass; port buffers and VSS drop 2.57% fail; run alone in 27 minutes
 2026-12-21,rebalancer,base,route,d26b46c,33281,5867.1,0.000,0.000,0.0095,0,0,48 scan chains after the RTL change: longest 174; flops held in LVT; not yet signed off
 2026-12-21,engine,base,route,d26b46c,13595,1727.6,0.000,0.000,0.0036,0,0,126 scan chains; reset synchronizer flops held in LVT; not yet signed off
+2026-12-21,slice,base,eco,49a0c8d,20421,2934.5,0.000,0.000,0.0113,0,0,second pass: SRAM M5 grid every 0.384 um and core M5/M6 every 2.7 um; ECO stage 632 cells
+2026-12-21,slice,final,eco,49a0c8d,23752,3296.9,0.000,0.000,0.0120,0,0,final revision on the base places; compare_revisions PASS
+2026-12-21,rebalancer,base,eco,49a0c8d,33184,5810.9,0.000,0.000,0.0117,0,0,second pass: keep-out moved with the partition row; ECO mended hold -5.8 ps at FF; 676 cells
+2026-12-21,rebalancer,final,eco,49a0c8d,33184,5810.9,0.000,0.000,0.0117,0,0,final revision equals the base; compare_revisions PASS
+2026-12-21,engine,base,eco,49a0c8d,16905,1978.4,0.000,0.000,0.0112,0,0,second pass: port buffer band of 8 rows; channels 8.64 um; 335.664 x 223.776 um; M8/M9 bump grid; ECO 278 cells
+2026-12-21,engine,final,eco,49a0c8d,18491,2084.9,0.000,0.000,0.0107,0,0,final revision on the base places; ECO setup margin 5 ps; compare_revisions PASS

@@ -38,12 +38,14 @@ def read_values(path):
 def check_level(level, folder, keys):
     failures = []
     reports = folder / "reports"
-    for name in ("route_checks.rpt", "route_summary.rpt", "route_constraints.rpt"):
+    stage = "eco" if (reports / "eco_checks.rpt").exists() else "route"
+    for name in (f"{stage}_checks.rpt", f"{stage}_summary.rpt", f"{stage}_constraints.rpt"):
         if not (reports / name).exists():
             return [f"{level}: {reports / name} is missing, so the level did not route"]
+    print(f"check_flow: {level} after the {stage} stage", flush=True)
 
     # router markers, antennas, open nets and supply pins
-    checks = read_values(reports / "route_checks.rpt")
+    checks = read_values(reports / f"{stage}_checks.rpt")
     for key, check in (("router_markers", "routing"), ("antennas", "antenna"),
                        ("unrouted_nets", "routing"), ("loose_supply_pins", "grid")):
         count = int(checks.get(key, "-1") or 0)
@@ -52,7 +54,7 @@ def check_level(level, folder, keys):
         print(f"check_flow: {level} {key} {count}", flush=True)
 
     # slack by corner
-    summary = read_values(reports / "route_summary.rpt")
+    summary = read_values(reports / f"{stage}_summary.rpt")
     for key, value in sorted(summary.items()):
         kind, measure, corner = (key.split("_") + ["", ""])[:3]
         if measure != "worst":
@@ -63,7 +65,7 @@ def check_level(level, folder, keys):
             failures.append(f"{level}: {kind} slack {slack:+.1f} ps at {corner}")
 
     # constraint gaps from the timer's own check, less inputs that the RTL never reads
-    gaps = (reports / "route_constraints.rpt").read_text()
+    gaps = (reports / f"{stage}_constraints.rpt").read_text()
     unread = keys.get(f"{level}:structure:unread_input", "")
     for warning, names in re.findall(r"^Warning: (.*)\n((?:  \S.*\n?)*)", gaps, re.M):
         names = names.split()

@@ -60,10 +60,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# Bumps over the M9 straps, each rail's 40 um apart, written by scripts/bump_sources.py
+# Bumps over the M9 straps, one 16 um pad on each strap every 40 um of its rail, written by scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 29.328, 30.000], ["M9", 29.328, 70.000], ["M9", 29.328, 110.000], ["M9", 29.328, 150.000], ["M9", 29.328, 190.000], ["M9", 69.328, 30.000], ["M9", 69.328, 70.000], ["M9", 69.328, 110.000], ["M9", 69.328, 150.000], ["M9", 69.328, 190.000], ["M9", 109.328, 30.000], ["M9", 109.328, 70.000], ["M9", 109.328, 110.000], ["M9", 109.328, 150.000], ["M9", 109.328, 190.000], ["M9", 149.328, 30.000], ["M9", 149.328, 70.000], ["M9", 149.328, 110.000], ["M9", 149.328, 150.000], ["M9", 149.328, 190.000], ["M9", 189.328, 30.000], ["M9", 189.328, 70.000], ["M9", 189.328, 110.000], ["M9", 189.328, 150.000], ["M9", 189.328, 190.000], ["M9", 229.328, 30.000], ["M9", 229.328, 70.000], ["M9", 229.328, 110.000], ["M9", 229.328, 150.000], ["M9", 229.328, 190.000], ["M9", 269.328, 30.000], ["M9", 269.328, 70.000], ["M9", 269.328, 110.000], ["M9", 269.328, 150.000], ["M9", 269.328, 190.000], ["M9", 309.328, 30.000], ["M9", 309.328, 70.000], ["M9", 309.328, 110.000], ["M9", 309.328, 150.000], ["M9", 309.328, 190.000]]
-sources.VSS = [["M9", 45.728, 30.000], ["M9", 45.728, 70.000], ["M9", 45.728, 110.000], ["M9", 45.728, 150.000], ["M9", 45.728, 190.000], ["M9", 85.728, 30.000], ["M9", 85.728, 70.000], ["M9", 85.728, 110.000], ["M9", 85.728, 150.000], ["M9", 85.728, 190.000], ["M9", 125.728, 30.000], ["M9", 125.728, 70.000], ["M9", 125.728, 110.000], ["M9", 125.728, 150.000], ["M9", 125.728, 190.000], ["M9", 165.728, 30.000], ["M9", 165.728, 70.000], ["M9", 165.728, 110.000], ["M9", 165.728, 150.000], ["M9", 165.728, 190.000], ["M9", 205.728, 30.000], ["M9", 205.728, 70.000], ["M9", 205.728, 110.000], ["M9", 205.728, 150.000], ["M9", 205.728, 190.000], ["M9", 245.728, 30.000], ["M9", 245.728, 70.000], ["M9", 245.728, 110.000], ["M9", 245.728, 150.000], ["M9", 245.728, 190.000], ["M9", 285.728, 30.000], ["M9", 285.728, 70.000], ["M9", 285.728, 110.000], ["M9", 285.728, 150.000], ["M9", 285.728, 190.000], ["M9", 325.728, 30.000], ["M9", 325.728, 70.000], ["M9", 325.728, 110.000], ["M9", 325.728, 150.000], ["M9", 325.728, 190.000]]
+sources.VDD = [["M9", 20.000, 30.000], ["M9", 20.000, 70.000], ["M9", 20.000, 110.000], ["M9", 20.000, 150.000], ["M9", 20.000, 190.000], ["M9", 60.000, 30.000], ["M9", 60.000, 70.000], ["M9", 60.000, 110.000], ["M9", 60.000, 150.000], ["M9", 60.000, 190.000], ["M9", 100.000, 30.000], ["M9", 100.000, 70.000], ["M9", 100.000, 110.000], ["M9", 100.000, 150.000], ["M9", 100.000, 190.000], ["M9", 140.000, 30.000], ["M9", 140.000, 70.000], ["M9", 140.000, 110.000], ["M9", 140.000, 150.000], ["M9", 140.000, 190.000], ["M9", 180.000, 30.000], ["M9", 180.000, 70.000], ["M9", 180.000, 110.000], ["M9", 180.000, 150.000], ["M9", 180.000, 190.000], ["M9", 220.000, 30.000], ["M9", 220.000, 70.000], ["M9", 220.000, 110.000], ["M9", 220.000, 150.000], ["M9", 220.000, 190.000], ["M9", 260.000, 30.000], ["M9", 260.000, 70.000], ["M9", 260.000, 110.000], ["M9", 260.000, 150.000], ["M9", 260.000, 190.000], ["M9", 300.000, 30.000], ["M9", 300.000, 70.000], ["M9", 300.000, 110.000], ["M9", 300.000, 150.000], ["M9", 300.000, 190.000]]
+sources.VSS = [["M9", 40.000, 30.000], ["M9", 40.000, 70.000], ["M9", 40.000, 110.000], ["M9", 40.000, 150.000], ["M9", 40.000, 190.000], ["M9", 80.000, 30.000], ["M9", 80.000, 70.000], ["M9", 80.000, 110.000], ["M9", 80.000, 150.000], ["M9", 80.000, 190.000], ["M9", 120.000, 30.000], ["M9", 120.000, 70.000], ["M9", 120.000, 110.000], ["M9", 120.000, 150.000], ["M9", 120.000, 190.000], ["M9", 160.000, 30.000], ["M9", 160.000, 70.000], ["M9", 160.000, 110.000], ["M9", 160.000, 150.000], ["M9", 160.000, 190.000], ["M9", 200.000, 30.000], ["M9", 200.000, 70.000], ["M9", 200.000, 110.000], ["M9", 200.000, 150.000], ["M9", 200.000, 190.000], ["M9", 240.000, 30.000], ["M9", 240.000, 70.000], ["M9", 240.000, 110.000], ["M9", 240.000, 150.000], ["M9", 240.000, 190.000], ["M9", 280.000, 30.000], ["M9", 280.000, 70.000], ["M9", 280.000, 110.000], ["M9", 280.000, 150.000], ["M9", 280.000, 190.000], ["M9", 320.000, 30.000], ["M9", 320.000, 70.000], ["M9", 320.000, 110.000], ["M9", 320.000, 150.000], ["M9", 320.000, 190.000]]
 
 # Crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
