@@ -24,7 +24,7 @@ view_corners := SS TT FF
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff
+.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff checks model-test mutants-ci
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
@@ -176,7 +176,29 @@ bench:
 early:
 	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) --early $(firstword $(wildcard build/$(level)/base/3_place.def) build/$(level)/base/synth.v) &&) true
 
-test: bench synth place early
+
+# own checks of the laid-out design, each seen to fail once on a bad input
+floorplan_args_engine = --lef $(slice_views).lef --lef $(rebalancer_views).lef \
+	--rebalancer-def build/rebalancer/$(REVISION)/3_place.def
+checks: flow-ci
+	python3 scripts/check_floorplan.py --self-test
+	$(foreach level,$(levels),python3 scripts/check_floorplan.py --level $(level) --revision $(REVISION) \
+		--def build/$(level)/$(REVISION)/3_place.def $(floorplan_args_$(level)) &&) true
+	python3 scripts/check_vt.py --self-test build/slice/base/final.def
+	python3 scripts/check_vt.py $(foreach level,$(levels),build/$(level)/base/final.def build/$(level)/final/final.def)
+	python3 scripts/compare_revisions.py --self-test build/slice/base/final.def
+
+# the reference model's own tests
+model-test:
+	python3 -m pytest -q model
+
+# mutants over every module, drawn at the engine
+mutants-ci:
+	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
+
+# what CI runs
+test: bench model-test flow-ci checks scan-check early four-state four-state-fails mutants-ci
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
 	rm -rf build/slice build/rebalancer build/engine build/final build/signoff
