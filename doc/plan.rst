@@ -616,53 +616,68 @@ RTL.
 Outline from trial synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate columns are from this plan, and the hold cells are not in them
-because they are added after synthesis. The measured columns and the frozen
-outline are filled in from the trial synthesis runs of both revisions.
+The estimate columns are from this plan. The measured cell counts come from
+the first synthesis of both revisions (the run record 'First synthesis'),
+and the utilization from the final revision's routed layout after its ECO
+stage (the run record 'Second layout pass'), counted as the floorplan check
+counts it. Trial synthesis gave a quarter of the estimated cells, so the
+outlines were derived again from the measured counts, with room for hold
+buffers on every SRAM input. The outlines below are frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesized cells, final, estimate
-     - Synthesized cells, base, measured
-     - Synthesized cells, final, measured
+     - Cells, final, estimate
+     - Cells, base, measured
+     - Cells, final, measured
      - Outline, estimate
-     - Outline, frozen
-     - Utilization, final, estimate
+     - Die, frozen
+     - Core, frozen
+     - Utilization, final, target
      - Utilization, final, measured
    * - slice
      - 58,300
-     - open
-     - open
+     - 13,395
+     - 15,955
      - 72 x 230 um
-     - open
-     - 62.7%
-     - open
+     - 58.32 x 206.28 um
+     - 57.456 x 205.2 um
+     - 63%
+     - 61.0% (base 58.0%)
    * - rebalancer
      - 35,000
-     - open
-     - open
+     - 25,308
+     - 25,308
      - 54 x 230 um
-     - open
-     - 64.3%
-     - open
-   * - top strip
+     - 64.368 x 206.28 um
+     - 63.504 x 205.2 um, less the keep-out
+     - 64%
+     - 65.8%
+   * - top logic
      - 25,000
-     - open
-     - open
-     - 370 x 12 um
-     - open
-     - 59%
-     - open
+     - 7,977
+     - 7,977
+     - 370 x 12 um strip
+     - 12.6 um strip and an eight-row port band
+     - not applicable
+     - not applicable
+     - not applicable
    * - engine
      - 293,200
-     - open
-     - open
+     - 86,865 at all levels
+     - 97,105 at all levels
      - 370 x 247 um
-     - open
+     - 335.664 x 223.776 um
+     - 332.208 x 222.156 um
      - not applicable
      - not applicable
+
+The final slice reaches 61.0% against the 63% target, because its layout
+needed fewer hold buffers on the SRAM inputs than the allowance of five an
+input, and the rebalancer reaches 65.8% against 64%. Both are listed as open
+items. A partition's core lies 0.432 um inside its die at the sides and
+0.54 um at the top and bottom.
 
 Port buffer band
 ~~~~~~~~~~~~~~~~
