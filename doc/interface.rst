@@ -43,7 +43,9 @@ Core reset alone
 
 APB reset alone
   While ``presetn`` is low and for two ``pclk`` edges of its release, every
-  APB access completes at once with ``apb_pslverr`` set and changes nothing.
+  APB access completes at once with ``apb_pslverr`` set and changes nothing. An access
+  phase whose setup phase fell in that time also ends at once with
+  ``apb_pslverr`` and changes nothing.
   The core keeps looking up with the configuration it holds. An operation
   that the core had accepted still completes in the core; its result is lost.
 

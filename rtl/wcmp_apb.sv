@@ -50,7 +50,7 @@ module wcmp_apb
   logic                   pslverr_q;
   logic [31:0]            prdata_q;
   logic [31:0]            local_data;
-  logic                   unused_penable;
+  logic                   orphan;
 
   // Capture a core reset of any length. The synchronizer holds it for at least one pclk
   // edge after the pin rises, and core_hold keeps it until the core's ready has been seen low.
@@ -75,8 +75,8 @@ module wcmp_apb
 
   assign core_down = core_reset_seen || core_hold || !core_ready_pclk;
 
-  // Every access is taken on psel alone, so that one whose setup fell in a reset is still answered.
-  assign unused_penable = apb_penable;
+  // An access phase with no setup phase seen began in an APB reset, so it ends with an error.
+  assign orphan = state == APB_IDLE && apb_penable;
 
   // decode the address
   assign hit_id = apb_paddr == OFFSET_ID;
@@ -96,15 +96,15 @@ module wcmp_apb
   end
 
   // start a core access
-  assign req_start = (state == APB_IDLE || state == APB_START) && apb_psel && hit_core && !bad_code
+  assign req_start = (state == APB_IDLE || state == APB_START) && apb_psel && !orphan && hit_core && !bad_code
                      && !core_down && req_idle;
   assign req_abort = state == APB_WAIT && core_down;
   assign req_write = apb_pwrite;
   assign req_addr = apb_paddr;
   assign req_wdata = apb_pwdata;
 
-  // Take an access in its setup phase, or in its access phase when the setup fell in an APB
-  // reset. Local registers, errors and accesses while the core is down answer with no wait.
+  // Take an access in its setup phase. Local registers, errors, orphaned access phases and
+  // accesses while the core is down answer with no wait.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       state <= APB_IDLE;
@@ -114,10 +114,10 @@ module wcmp_apb
       case (state)
         APB_IDLE, APB_START: begin
           if (apb_psel) begin
-            if (local_access || !hit_core || bad_code || core_down) begin
+            if (orphan || local_access || !hit_core || bad_code || core_down) begin
               state <= APB_RESPOND;
               pready_q <= 1'b1;
-              pslverr_q <= !local_access;
+              pslverr_q <= orphan || !local_access;
             end else if (req_idle) begin
               state <= APB_WAIT;
             end else begin
@@ -154,7 +154,7 @@ module wcmp_apb
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       prdata_q <= '0;
-    end else if ((state == APB_IDLE || state == APB_START) && apb_psel && local_access) begin
+    end else if ((state == APB_IDLE || state == APB_START) && apb_psel && !orphan && local_access) begin
       prdata_q <= local_data;
     end else if (state == APB_WAIT && !core_down && req_done && !apb_pwrite) begin
       prdata_q <= req_rdata;

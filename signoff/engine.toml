@@ -103,7 +103,3 @@ from = ["u_crossing.response_data"]
 to = ["u_apb.prdata_q"]
 reason = "held stable while the acknowledge is high, and taken only once the synchronized acknowledge is seen"
 
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the APB slave takes each transfer on apb_psel in its setup phase and answers with a registered apb_pready, so the access phase always follows and the enable carries nothing the slave needs"
