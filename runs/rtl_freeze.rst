@@ -1,0 +1,41 @@
+RTL changes called for by the layout
+====================================
+
+Three RTL changes followed from layout and sign-off runs before the RTL was
+frozen at commit fbfa45d. Each is recorded in its own commit as well.
+
+Rebalancer scan chains
+----------------------
+
+The first full pass stitched the rebalancer's 8,312 scan flops into the 40
+chains that its ports allowed, and the longest chain held 208 flops against
+the limit of 200::
+
+   scan_shift: FAIL wcmp_rebalancer: longest chain 208 is over 200 flops
+
+The rebalancer now has 48 scan ports and the engine 126 (commit c00a467).
+The second pass stitched chains of at most 174 flops.
+
+Hub assertions from a random start
+----------------------------------
+
+The netlist simulations of sign-off start from random register states. The
+hub's move-table assertions were disabled by the hub's own reset input,
+which comes from a register and can read high for the few edges before the
+core reset reaches it, so ``u_hub.slices_agree`` fired at 2 ns from seeds 1
+and 3. The assertions now also wait for the engine's reset pin (commit
+9cb8fbc).
+
+APB enable
+----------
+
+Once the engine buffered its ports, the routed flow's report check failed::
+
+   check_flow: engine constraints: There is 1 unconstrained endpoint. apb_penable
+   check_flow: FAIL engine: There is 1 unconstrained endpoint.
+
+The APB slave took every access on ``apb_psel`` and never read
+``apb_penable``, so the port's buffer drove nothing. The slave now ends an
+access phase whose setup phase it did not see (one that began in an APB
+reset) at once with ``apb_pslverr``, as the interface states, and all ten
+testbench runs pass (commit fbfa45d).
