@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
+REVISION = "base"
 
 
 def pending_rows(path):
@@ -22,7 +23,8 @@ def pending_rows(path):
 
 
 def listed(keys, level, check, item=""):
-    wanted = [f"{level}:{check}", f"{level}:{check}:{item}"]
+    names = [level, f"{level}-{REVISION}"]
+    wanted = [f"{name}:{check}" for name in names] + [f"{name}:{check}:{item}" for name in names]
     return any(fnmatch.fnmatchcase(key_wanted, key) for key in keys for key_wanted in wanted)
 
 
@@ -90,6 +92,8 @@ def main():
     parser.add_argument("levels", nargs="+")
     arguments = parser.parse_args()
 
+    global REVISION
+    REVISION = arguments.revision
     keys = pending_rows(Path(arguments.pending))
     failures = []
     for level in arguments.levels:
