@@ -28,11 +28,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold to the flow's margin in the rows that fill had taken. Slew
-# repair stays out, because its long-wire buffers cost the top's setup.
+# Repair hold to the flow's margin in the rows that fill had taken, leaving
+# setup 5 ps. Slew repair stays out, because its long-wire buffers cost the
+# top's setup.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
 
 # Repair setup with 5 ps in hand, since the new cells' wires are estimated
 # here and come out a few ps slower once routed

@@ -34,7 +34,8 @@ set north_pin_pitch 0.192
 set power_grid pdn_engine.tcl
 set bump_pitch 40.0
 set bump_first_x 20.0
-set bump_strap_width 16.0
+set bump_strap_width 2.0
+set bump_strap_shifts {-6.4 0.0 6.4}
 set routing_top_layer M7
 
 # Placement and routing

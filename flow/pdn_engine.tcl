@@ -18,10 +18,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # the nearest M7 strap of its net, at most 1.35 um away.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 
-# Wide M8 and M9 straps, each M9 strap under one column of its rail's bumps
+# Wide M8 straps, and M9 straps at their 2 um maximum width in groups under
+# each column of their rail's bumps
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing [expr {$bump_pitch / 2.0 - $bump_strap_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_first_x - $core_llx}] -starts_with POWER
+foreach {net column} [list VDD $bump_first_x VSS [expr {$bump_first_x + $bump_pitch / 2.0}]] {
+  foreach shift $bump_strap_shifts {
+    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $bump_pitch \
+      -offset [expr {$column + $shift - $core_llx}] -nets $net
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -19,7 +19,8 @@ that cross between levels. The four sessions took 34 seconds in all.
 Results
 -------
 
-Base revision, the layouts of the second layout pass, slack in ps:
+Base revision, the layouts of the second layout pass with the engine on the
+RTL that reads ``apb_penable``, slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -37,40 +38,41 @@ Base revision, the layouts of the second layout pass, slack in ps:
      - +11.7
      - +16.0 and +11.7
    * - inside the engine's top logic
-     - +23.5
-     - +11.2
-     - +23.5 and +11.2
+     - +28.7
+     - +11.9
+     - +28.7 and +11.9
    * - engine into the slices
-     - +49.6
-     - +24.7
+     - +67.3
+     - +22.0
      - not separate
    * - slices into the engine
-     - +42.9
+     - +26.0
      - not in the worst 20,000
      - not separate
    * - engine into the rebalancer
-     - +173.9
-     - +26.3
+     - +165.6
+     - +26.0
      - not separate
    * - rebalancer into the engine
-     - +28.6
+     - +45.9
      - not in the worst 20,000
      - not separate
    * - worst
      - +11.3
-     - +11.2
+     - +11.3
      -
 
-In shift mode every path meets setup by more than 5 ns, and hold is +31.3 ps
-at SS and +11.2 ps at FF. The own-run column gives the level's setup at SS
-and hold at FF after its ECO stage.
+In shift mode every path meets setup by more than 4.9 ns, and hold is
++31.3 ps at SS and +11.3 ps at FF. The own-run column gives the level's
+setup at SS and hold at FF after its ECO stage.
 
 Every level's own worst path is also its worst path in the flat design,
 and hold inside a partition reads the same flat as alone, so the 10 ps hold
-margin that the partitions keep was not needed here. The rebalancer's
-setup reads 23.9 ps flat against 16.0 ps alone, because its own run times
-its inputs against the full port budget, which the engine's wires do not
-use. The boundary paths keep at least 24 ps of hold and 28 ps of setup.
+margin that the partitions keep was not needed here. The rebalancer's worst
+path alone is an input port path (``act_valid``), timed against its full
+port budget; flat, that path starts in the engine and meets setup with room,
+so the rebalancer's internal worst of +23.9 ps shows instead. The boundary
+paths keep at least 22 ps of hold and 26 ps of setup.
 
 Not checked
 -----------

@@ -25,5 +25,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,slice,final,eco,49a0c8d,23752,3296.9,0.000,0.000,0.0120,0,0,final revision on the base places; compare_revisions PASS
 2026-12-21,rebalancer,base,eco,49a0c8d,33184,5810.9,0.000,0.000,0.0117,0,0,second pass: keep-out moved with the partition row; ECO mended hold -5.8 ps at FF; 676 cells
 2026-12-21,rebalancer,final,eco,49a0c8d,33184,5810.9,0.000,0.000,0.0117,0,0,final revision equals the base; compare_revisions PASS
-2026-12-21,engine,base,eco,49a0c8d,16905,1978.4,0.000,0.000,0.0112,0,0,second pass: port buffer band of 8 rows; channels 8.64 um; 335.664 x 223.776 um; M8/M9 bump grid; ECO 278 cells
-2026-12-21,engine,final,eco,49a0c8d,18491,2084.9,0.000,0.000,0.0107,0,0,final revision on the base places; ECO setup margin 5 ps; compare_revisions PASS
+2026-12-21,engine,base,eco,fbfa45d,16204,1891.8,0.000,0.000,0.0119,0,0,second pass on the RTL that reads apb_penable: 8-row port buffer band; channels 8.64 um; 335.664 x 223.776 um; M8/M9 bump grid; ECO 221 cells
+2026-12-21,engine,final,eco,fbfa45d,17487,1962.0,0.000,0.000,0.0108,0,0,final revision on the base places and the RTL that reads apb_penable; ECO keeps 5 ps of setup; compare_revisions PASS
+2026-12-21,slice,base,signoff,49a0c8d,20421,2934.5,0.000,0.000,0.0111,0,0,second pass whole sign-off OPEN: 26 checks pass with IR 0.51%; gatesim (member-state assertion) and mutants open; 11 min 49 s alone
+2026-12-21,rebalancer,base,signoff,49a0c8d,33184,5810.9,0.000,0.000,0.0109,0,0,second pass whole sign-off FAIL: 24 checks pass with IR 0.54%; coverage and gatesim pass under stale pending rows; mutants cannot run; 11 min 57 s alone
+2026-12-21,engine,base,signoff,fbfa45d,16204,1891.8,0.000,0.000,0.0116,0,16,second pass whole sign-off FAIL: electrical port buffers and IR 1.23% pass at 681 mW; drc M9.W.5 on the 16 um M9 straps; mutants cannot run; 19 min 13 s alone
+2026-12-21,engine,base,signoff,fbfa45d,16204,1891.8,0.000,0.000,0.0119,0,0,second pass with three 2 um M9 straps a bump column: --only power,ir 1.38% PASS and --only drc PASS (M9.W.5 gone); whole run not repeated

@@ -44,18 +44,24 @@ def main():
         points = []
         x = arguments.first_x + offset
         while x + arguments.pad / 2 <= width:
-            x_stripe, strap, low, high = min(lines.get(net, []), key=lambda line: abs(line[0] - x))
-            if abs(x_stripe - x) > (arguments.pad - strap) / 2 + 1e-6:
-                print(f"bump_sources: the {net} pad at x {x:.3f} um does not cover a {net} strap "
-                      f"(nearest at {x_stripe:.3f} um, {strap:.3f} um wide)", file=sys.stderr)
+            under = [line for line in lines.get(net, [])
+                     if abs(line[0] - x) + line[1] / 2 <= arguments.pad / 2 + 1e-6]
+            if not under:
+                print(f"bump_sources: the {net} pad at x {x:.3f} um covers no {net} strap", file=sys.stderr)
                 faults += 1
             y = arguments.first_y
             while y + arguments.pad / 2 <= height:
-                if low <= y - arguments.pad / 2 and y + arguments.pad / 2 <= high:
-                    points.append(f'["{arguments.layer}", {x_stripe:.3f}, {y:.3f}]')
+                # tile each strap under the pad with squares of the strap's width
+                for x_stripe, strap, low, high in under:
+                    if not low <= y - arguments.pad / 2 or not y + arguments.pad / 2 <= high:
+                        continue
+                    steps = int(round(arguments.pad / strap))
+                    for step in range(steps):
+                        y_point = y - arguments.pad / 2 + strap * (step + 0.5)
+                        points.append(f'["{arguments.layer}", {x_stripe:.3f}, {y_point:.3f}]')
                 y += arguments.pitch
             x += arguments.pitch
-        print(f"bump_sources: {net} {len(points)} bumps", file=sys.stderr)
+        print(f"bump_sources: {net} {len(points)} points", file=sys.stderr)
         print(f"sources.{net} = [{', '.join(points)}]")
     return 1 if faults else 0
 

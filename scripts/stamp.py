@@ -24,12 +24,25 @@ def contents(paths):
     return {path: digest(path) for path in paths}
 
 
+def without_threads(command):
+    """The command less its thread counts, which do not change what a stage writes."""
+    kept, skip = [], False
+    for word in command:
+        if skip:
+            skip = False
+        elif word in ("-threads", "--threads"):
+            skip = True
+        elif not word.startswith("THREADS="):
+            kept.append(word)
+    return kept
+
+
 def stale(stamp, command, inputs, outputs):
     """The reason to run again, or None."""
     if not stamp.exists():
         return "never run"
     recorded = json.loads(stamp.read_text())
-    if recorded.get("command") != command:
+    if without_threads(recorded.get("command", [])) != without_threads(command):
         return "command changed"
     if recorded.get("inputs") != inputs:
         changed = sorted(set(inputs.items()) ^ set(recorded.get("inputs", {}).items()))
