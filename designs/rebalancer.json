@@ -68,7 +68,9 @@
       "+test=rebalance",
       "+test=stale",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=protocol",
+      "+test=rank"
     ]
   },
   "spec": "doc/plan.rst",

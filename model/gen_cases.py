@@ -401,7 +401,92 @@ def lookup_script(rng):
         for _ in range(2):
             script.lookup(targeted(rng, script, 0, bucket), 0)
     script.flush()
+
+    # Descriptors in the upper bank, and the live word of members 224 to 255 written first
+    script.label(10)
+    script.live_word(7, 0xB6DB6DB6)
+    script.live_word(6, (script.base.tables.live >> 192) & MASK32)
+    script.fill(3200, 64, 224, 32)
+    script.descriptor(201, 3200, 64, 201)
+    script.descriptor(128, 3264, 5, 210)
+    script.descriptor(255, 3271, 1, 200)
+    for group in (201, 128, 255):
+        for bucket in script.base.tables.descriptors[group].buckets():
+            script.lookup(targeted(rng, script, group, bucket), group)
+    for group in (0, 73, 127):
+        for _ in range(LANES):
+            script.lookup(random_key(rng), group)
+    script.flush()
+
+    # Whole-table groups whose range wraps inside a word, every bucket of that word
+    script.label(11)
+    for group, base, members in ((16, 1003, (25, 30, 35, 17, 40, 45, 18, 50)),
+                                 (17, 2045, (55, 19, 60, 65, 70, 75, 20, 25))):
+        word = base - base % 8
+        for position, member in enumerate(members):
+            script.core_op(model.OP_TABLE_WR, word + position, member)
+        script.descriptor(group, base, 4096, 210)
+        for bucket in range(word, word + 8):
+            for _ in range(2):
+                script.lookup(targeted(rng, script, group, bucket), group)
+    script.flush()
+
+    # Hashes whose scaled product lies just beside a bucket edge, on both lanes of a slice
+    script.label(12)
+    for group, count in ((18, 3000), (19, 129), (20, 4095), (21, 2049), (22, 1911)):
+        script.descriptor(group, 0, count, 200)
+        for hash_low in edge_hashes(count):
+            key = model.key_for_hash(rng.getrandbits(16) << 16 | hash_low, rng.getrandbits(288))
+            for _ in range(2):
+                script.lookup(key, group)
+    script.flush()
+
+    # One live member in the word at a range's end, looked up from every other position
+    script.label(13)
+    for group, base, count in ((23, 1505, 4096), (24, 1519, 4096), (25, 1532, 4095), (26, 1541, 4093),
+                               (27, 1551, 4090)):
+        script.descriptor(group, base, count, 210)
+        word = base - base % 8
+        descriptor = script.base.tables.descriptors[group]
+        script.fill(word, 8, 20, 0)
+        for live in range(8):
+            script.core_op(model.OP_TABLE_WR, word + live, 17)
+            for bucket in range(word, word + 8):
+                if bucket != word + live and descriptor.in_range(bucket):
+                    for _ in range(2):
+                        script.lookup(targeted(rng, script, group, bucket), group)
+            script.core_op(model.OP_TABLE_WR, word + live, 20)
+    script.flush()
+
+    # A group of count zero sets no activity bit, so a move of its base bucket commits
+    script.label(14)
+    script.core_op(model.OP_EPOCH_CLR, 0)
+    for _ in range(LANES):
+        script.lookup(random_key(rng), 9)
+    script.flush()
+    script.activity_read(500 // 64)
+    assert script.software_move(500, 101) == model.MOVE_COMMITTED
+
+    # A fill longer than the table writes its first buckets twice
+    script.label(15)
+    script.fill(100, 4100, 16, 60)
+    for bucket in (98, 99, 100, 101, 102, 103, 104, 105, 2000, 4095, 0):
+        for _ in range(2):
+            script.lookup(targeted(rng, script, 0, bucket), 0)
+    script.flush()
     return script
+
+
+def edge_hashes(count):
+    """Odd and even hashes whose product with count ends just above or just below 2^16."""
+    above = [value for value in range(1, 1 << 16) if (value * count) & 0xFFFF < 128]
+    below = [value for value in range(1, 1 << 16) if (value * count) & 0xFFFF >= (1 << 16) - 128]
+    picked = []
+    for candidates in (above, below):
+        odd = [value for value in candidates if value & 1]
+        even = [value for value in candidates if not value & 1]
+        picked += odd[:3] + even[:1] + odd[-2:]
+    return picked
 
 
 # Averages and unequal weights
@@ -593,7 +678,78 @@ def stale_script(rng):
     return script
 
 
-GENERATORS = (lookup_script, average_script, rebalance_script, stale_script)
+# Every member's accumulator, and sources and targets chosen among several members
+
+RANK_GROUPS = {
+    # group: (base, members of the buckets in ascending order)
+    40: (1024, (100, 100, 101, 101, 102, 102, 110, 110, 111, 111, 112, 112, 100, 101, 102, 110)),
+    41: (1040, (104, 104, 106, 106, 105, 105, 113, 113, 114, 114, 115, 115, 104, 106, 105, 113)),
+    42: (1056, (120, 120, 108, 108, 116, 116, 117, 117)),
+}
+RANK_LOADS = {100: 3000, 101: 4000, 102: 5000, 104: 3000, 106: 5000, 105: 4000, 120: 9000, 108: 4500,
+              110: 100, 111: 50, 112: 20, 113: 100, 114: 60, 115: 30, 116: 10, 117: 40}
+RANK_LOADS.update({32 * word + 13: 3500 + 300 * word if word % 2 else 200 + 10 * word for word in range(8)})
+RANK_DOWN = [32 * word + 14 for word in range(8) if word != 3] + [127]
+RANK_LOADS.update({member: 3000 for member in RANK_DOWN})
+RANK_WEIGHTS = {120: 2, 117: 2}
+
+
+def rank_script(rng):
+    script = Script("rank")
+
+    # Samples to every member but those of the groups below, one fold, and every member's state
+    script.label(1)
+    loads = [0 if member in RANK_LOADS else 100 + 37 * member for member in range(model.MEMBERS)]
+    for member in range(0, model.MEMBERS, 2):
+        script.samples(member, loads[member], 2, member + 1, loads[member + 1])
+    script.sample_flush()
+    script.fold(FOLD_INTERVAL)
+    for member in range(model.MEMBERS):
+        script.member_expect(member)
+
+    # Groups whose over members meet in every order, and a tie broken by the lower number.
+    # Members 32w+13 and 32w+14 of each live word w hold no bucket, but their bands change if
+    # their live bits are lost or never written. The first is live but in word 7, the second down.
+    script.label(2)
+    script.live_word(3, 0x7FFFFFFF)
+    for word in (0, 1, 2, 4, 5, 6, 7):
+        script.live_word(word, 1 << 13 if word != 7 else 0)
+    for member in sorted(RANK_LOADS):
+        script.weight(member, RANK_WEIGHTS.get(member, 1))
+    for group, (base, members) in RANK_GROUPS.items():
+        for offset, member in enumerate(members):
+            script.core_op(model.OP_TABLE_WR, base + offset, member)
+        script.descriptor(group, base, len(members), members[0])
+    # Member 99's weight goes last, so that the copy bus is left on an address in the live word
+    # of the group members.
+    script.weight(99, 1)
+    for member, load in RANK_LOADS.items():
+        script.samples(member, load, 1)
+    script.sample_flush()
+    script.fold(FOLD_INTERVAL)
+    for member in sorted(RANK_LOADS):
+        script.member_expect(member)
+
+    # a lookup makes the first bucket of group 40's source busy
+    script.lookup(targeted(rng, script, 40, 1028), 40)
+    script.flush()
+
+    # No visit while CTRL[0] is clear; once set, one move in each group
+    script.label(3)
+    script.wait(6000)
+    script.move_count_expect()
+    script.reg_write(REG_CTRL, 1)
+    moves = script.visits()
+    assert [(bucket, target, source) for bucket, target, source in moves] == [
+        (1029, 112, 102), (1042, 115, 106), (1058, 116, 108)], moves
+    script.rebalancer_moves(moves)
+    script.move_count_expect()
+    for group in RANK_GROUPS:
+        script.check_range(group)
+    return script
+
+
+GENERATORS = (lookup_script, average_script, rebalance_script, stale_script, rank_script)
 
 
 def main():

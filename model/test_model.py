@@ -242,3 +242,38 @@ def test_engine_rebalance_skips_a_hit_bucket():
     assert engine.rebalance() == [(0, 3, 1, 2, model.MOVE_COMMITTED)]
     assert engine.operation(model.OP_MEMBER_RD, 2) >> 32 & 3 == model.BAND_OVER
     assert engine.tables.table[3] == 1
+
+
+def test_whole_table_range_wraps_inside_a_word():
+    tables = make_tables([5, 5, 5, 7, 5, 5, 5, 5], {7}, base=11, count=4096)
+    assert lookup_bucket(tables, 8) == (7, model.STATUS_SUBST, 8)
+    assert lookup_bucket(tables, 10) == (7, model.STATUS_SUBST, 10)
+    tables.descriptors[1] = model.Descriptor(12, 4095)
+    assert lookup_bucket(tables, 10) == (0, model.STATUS_NONE, 10)
+
+
+def test_source_and_target_among_several_members():
+    rebalancer = model.Rebalancer()
+    loads = {10: 3000, 11: 5000, 12: 4000, 20: 100, 21: 20, 22: 60}
+    for member, load in loads.items():
+        rebalancer.live |= 1 << member
+        rebalancer.weight[member] = 1
+        rebalancer.average[member] = load
+    rebalancer.groups[0] = (0, 12)
+    for bucket, member in enumerate((10, 10, 11, 11, 12, 12, 20, 20, 21, 21, 22, 22)):
+        rebalancer.shadow[bucket] = member
+    rebalancer.set_bands()
+    assert rebalancer.visit(0)[0] == (2, 21, 11)
+
+
+def test_equal_ratios_go_to_the_lower_member():
+    rebalancer = model.Rebalancer()
+    for member, load, weight in ((30, 9000, 2), (8, 4500, 1), (40, 10, 1)):
+        rebalancer.live |= 1 << member
+        rebalancer.weight[member] = weight
+        rebalancer.average[member] = load
+    rebalancer.groups[0] = (0, 6)
+    for bucket, member in enumerate((30, 30, 8, 8, 40, 40)):
+        rebalancer.shadow[bucket] = member
+    rebalancer.set_bands()
+    assert rebalancer.visit(0)[0] == (2, 40, 8)

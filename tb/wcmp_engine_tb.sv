@@ -171,9 +171,11 @@ module wcmp_engine_tb;
     $display("[%0s] cycle %0d: %0s", test_name, cycle, message);
   endfunction
 
+  // Give the protocol run, which takes about 180 us, twice the usual time
   initial begin
+    string run;
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
-      watchdog_ns = 200000;
+      watchdog_ns = $value$plusargs("test=%s", run) && run == "protocol" ? 400000 : 200000;
     #(real'(watchdog_ns));
     if (!finished) begin
       $display("ERROR [%0s] watchdog after %0d ns", test_name, watchdog_ns);
@@ -500,6 +502,9 @@ module wcmp_engine_tb;
   longint probe_change [LANES];
   int probe_changes [LANES];
 
+  // last result of each lane
+  int last_member [LANES];
+
   // statistics
   longint tag_sample [LANES][4096];
   longint lane_lookups [LANES];
@@ -639,6 +644,7 @@ module wcmp_engine_tb;
       if (all_new != all_old)
         move_seen(int'(entry.move_id[16*slot +: 16]), all_new);
     end
+    last_member[lane] = int'(member);
     if (status != 2'(ST_HIT))
       lane_subst[lane]++;
     if (probe_on[lane] && int'(member) != probe_member[lane]) begin
@@ -1038,6 +1044,8 @@ module wcmp_engine_tb;
   } core_request_t;
 
   core_request_t core_requests [$];
+  bit streams_to_op_end = 1'b0;
+  bit move_unsettled = 1'b0;
   int core_issued = 0;
   int core_done = 0;
   bit core_error_last;
@@ -1092,11 +1100,19 @@ module wcmp_engine_tb;
     endcase
     apb_transfer(1'b1, REG_OP_CMD, 32'(code), unused, slave_error);
     op_end_cycle = apb_end_cycle;
+    if (streams_to_op_end)
+      for (int lane = 0; lane < LANES; lane++)
+        if (stream_stop[lane] > op_end_cycle)
+          stream_stop[lane] = op_end_cycle;
     if (!slave_error)
       case (code)
         OP_TABLE_WR, OP_FILL, OP_DESC_WR, OP_LIVE_WR: change_apply(0);
         OP_EPOCH_CLR: act_clear_done();
-        OP_MOVE: move_finish(0);
+        OP_MOVE:
+          if (move_unsettled)
+            change_park(0, 2);
+          else
+            move_finish(0);
         default: ;
       endcase
     core_error_last = slave_error;
@@ -1921,8 +1937,8 @@ module wcmp_engine_tb;
 
   // A hit on another bucket of the moving bucket's activity word, swept across the cycle in
   // which the move reads that word, after a clear that erased the moving bucket's own hit
-  task automatic clear_read_race();
-    int bucket = 2048 + 64 * 5 + 3;
+  task automatic clear_read_race(input int lane);
+    int bucket = 2048 + 64 * (5 + lane) + 3;
     int neighbour = bucket + 20;
     int result;
     for (int offset = 4; offset <= 36; offset++) begin
@@ -1932,26 +1948,43 @@ module wcmp_engine_tb;
       int member = live_member_after(int'(m_table[bucket]));
       request.key = key_for_bucket(bucket, GROUP_B);
       request.group = 8'(GROUP_B);
-      lane_script[0].push_back(request);
+      lane_script[lane].push_back(request);
       drain();
       wait_cycles(40);
       core(OP_EPOCH_CLR, 0);
       set_operands(bucket, 32'(member), 32'h0, 3'b011);
       edge_fs = steady_pclk_edge(now_fs() + 6 * clk_period_fs);
       reference = clk_edges_at(edge_fs);
-      stream_key[0] = key_for_bucket(neighbour, GROUP_B);
-      stream_group[0] = GROUP_B;
-      stream_start[0] = reference + offset;
-      stream_stop[0] = reference + offset;
-      stream_period[0] = 1;
-      lane_source[0] = SOURCE_STREAM;
+      stream_key[lane] = key_for_bucket(neighbour, GROUP_B);
+      stream_group[lane] = GROUP_B;
+      stream_start[lane] = reference + offset;
+      stream_stop[lane] = reference + offset;
+      stream_period[lane] = 1;
+      lane_source[lane] = SOURCE_STREAM;
       wait_pclk_edge(edge_fs);
       software_move(bucket, member, result);
       if (result != MOVE_COMMITTED)
         fail($sformatf("a hit on bucket %0d %0d cycles into the move vetoed the move of bucket %0d", neighbour,
                        offset, bucket));
-      lane_source[0] = SOURCE_RANDOM;
+      lane_source[lane] = SOURCE_RANDOM;
     end
+  endtask
+
+  // Every lane fills its own activity word one bucket a cycle after a clear
+  task automatic activity_words();
+    longint first;
+    core(OP_EPOCH_CLR, 0);
+    first = cycle + 4;
+    for (int lane = 0; lane < LANES; lane++) begin
+      walk_group[lane] = GROUP_ALL;
+      walk_base[lane] = 64 * (20 + lane);
+      walk_start[lane] = first;
+      walk_stop[lane] = first + 63;
+      lane_source[lane] = SOURCE_WALK;
+    end
+    wait_until_cycle(first + 64 + LATENCY + 2);
+    for (int lane = 0; lane < LANES; lane++)
+      activity_check(20 + lane);
   endtask
 
   // No LOCK in a gathering phase, which every clear and every EPOCH write starts
@@ -2004,9 +2037,11 @@ module wcmp_engine_tb;
     traffic(GROUP_C);
     wait_cycles(100);
     clear_walk();
+    activity_words();
     for (int lane = 0; lane < LANES; lane++)
       lane_source[lane] = SOURCE_RANDOM;
-    clear_read_race();
+    clear_read_race(0);
+    clear_read_race(1);
     gathering();
   endtask
 
@@ -2372,6 +2407,324 @@ module wcmp_engine_tb;
     check_range(GROUP_B);
   endtask
 
+  // Runs from the move protocol models
+
+  localparam int MODEL_GROUP = 1;
+  localparam int MODEL_BUCKET = 'h100;
+  localparam longint FOREVER = 64'h3FFFFFFFFFFFFFFF;
+
+  task automatic model_stream(input int lane, input int bucket, input longint start, input longint stop,
+                              input int period);
+    stream_key[lane] = key_for_bucket(bucket, MODEL_GROUP);
+    stream_group[lane] = MODEL_GROUP;
+    stream_start[lane] = start;
+    stream_stop[lane] = stop;
+    stream_period[lane] = period;
+    lane_source[lane] = SOURCE_STREAM;
+  endtask
+
+  task automatic model_lookup(input int lane, input int bucket);
+    request_t request = '0;
+    request.key = key_for_bucket(bucket, MODEL_GROUP);
+    request.group = 8'(MODEL_GROUP);
+    lane_script[lane].push_back(request);
+  endtask
+
+  // A flow whose lookups are at most EPOCH cycles apart vetoes every MOVE
+  task automatic model_gathering();
+    localparam int EPOCH_LENGTH = 64;
+    descriptor(MODEL_GROUP, MODEL_BUCKET, 16, 0);
+    fill(MODEL_BUCKET, 16, 1, 1);
+    live_word(0, 32'b110);
+    reg_write(REG_EPOCH, 32'(EPOCH_LENGTH));
+    for (int part = 0; part < 2; part++) begin
+      int lane = part == 0 ? 0 : 7;
+      int period = part == 0 ? EPOCH_LENGTH : 47;
+      logic [31:0] counts;
+      int result;
+      note($sformatf("gathering phase: a lookup every %0d cycles on lane %0d", period, lane));
+      model_stream(lane, MODEL_BUCKET, cycle + 2, FOREVER, period);
+      wait_cycles(2 * EPOCH_LENGTH + 10);
+      reg_read(REG_MOVE_COUNT, counts);
+      for (int access = 0; access < 40; access++) begin
+        software_move(MODEL_BUCKET, 2, result);
+        if (result != MOVE_VETOED)
+          fail($sformatf("MOVE %0d of bucket %0d did not veto with lookups every %0d cycles", access, MODEL_BUCKET,
+                         period));
+      end
+      reg_expect(REG_MOVE_COUNT, counts + 32'h0028_0000);
+      lane_source[lane] = SOURCE_IDLE;
+      wait_cycles(LATENCY + 3);
+    end
+    reg_write(REG_EPOCH, 32'h0);
+  endtask
+
+  // Lookups on bucket 0x100 from offset cycles after the OP_CMD write, on one lane once or on
+  // every lane until the access ends, with an optional MOVE back at once. A MOVE to the down
+  // member 3 makes the late lookups substitute.
+  task automatic model_sweep(input bit every_lane, input bit move_back, input bit to_down = 1'b0);
+    int committed = 0;
+    int vetoed = 0;
+    streams_to_op_end = every_lane;
+    for (int offset = 0; offset <= 40; offset++) begin
+      int old_member = int'(m_table[MODEL_BUCKET]);
+      int member = old_member == 1 ? (to_down ? 3 : 2) : 1;
+      int result;
+      longint edge_fs;
+      longint reference;
+      core(OP_EPOCH_CLR, 0);
+      set_operands(MODEL_BUCKET, 32'(member), 32'h0, 3'b011);
+      edge_fs = steady_pclk_edge(now_fs() + 6 * clk_period_fs);
+      reference = clk_edges_at(edge_fs);
+      for (int lane = 0; lane < (every_lane ? LANES : 1); lane++)
+        model_stream(lane, MODEL_BUCKET, reference + offset, every_lane ? FOREVER : reference + offset, 1);
+      wait_pclk_edge(edge_fs);
+      software_move(MODEL_BUCKET, member, result);
+      if (result == MOVE_COMMITTED)
+        committed++;
+      else
+        vetoed++;
+      if (move_back) begin
+        int back;
+        software_move(MODEL_BUCKET, old_member, back);
+      end
+      wait_cycles(LATENCY + 3);
+      for (int lane = 0; lane < LANES; lane++)
+        lane_source[lane] = SOURCE_IDLE;
+    end
+    streams_to_op_end = 1'b0;
+    note($sformatf("%0s: %0d moves committed and %0d vetoed", every_lane ? "late lookups" : "veto window edge",
+                   committed, vetoed));
+    if (committed == 0 || vetoed == 0)
+      fail("the sweep of lookup offsets did not give both outcomes");
+  endtask
+
+  // Lookups that substitute onto the moving bucket see each member in turn, once
+  task automatic model_substitution();
+    int result;
+    descriptor(MODEL_GROUP, MODEL_BUCKET, 8, 0);
+    fill(MODEL_BUCKET, 8, 2, 1);
+    core(OP_TABLE_WR, MODEL_BUCKET + 1, 32'd3);
+    core(OP_TABLE_WR, MODEL_BUCKET + 2, 32'd1);
+    live_word(0, 32'b110);
+    core(OP_EPOCH_CLR, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      model_stream(lane, MODEL_BUCKET + 1, cycle + 2, FOREVER, 1);
+      probe_on[lane] = 1'b1;
+      probe_member[lane] = -1;
+      probe_changes[lane] = 0;
+    end
+    wait_cycles(50 + LATENCY);
+    software_move(MODEL_BUCKET + 2, 2, result);
+    if (result != MOVE_COMMITTED)
+      fail("a MOVE next to a substituted flow did not commit");
+    wait_cycles(50);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_source[lane] = SOURCE_IDLE;
+    wait_cycles(LATENCY + 3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (probe_changes[lane] != 2 || probe_member[lane] != 2)
+        fail($sformatf("lane %0d changed member %0d times, ending with %0d", lane, probe_changes[lane] - 1,
+                       probe_member[lane]));
+      probe_on[lane] = 1'b0;
+    end
+  endtask
+
+  // Members 1 over and 2 under from the samples, member 3 of zero weight
+  task automatic model_rebalancer();
+    live_word(0, 32'b1110);
+    core(OP_WEIGHT_WR, 1, 32'd1);
+    core(OP_WEIGHT_WR, 2, 32'd1);
+    core(OP_WEIGHT_WR, 3, 32'd0);
+    for (int slot = 0; slot < 4; slot++) begin
+      rotation_member[slot] = slot % 2 == 0 ? 1 : 2;
+      rotation_load[slot] = slot % 2 == 0 ? 4000 : 100;
+    end
+    sample_rotation = 1'b1;
+    reg_write(REG_TOLERANCE, 32'd64);
+  endtask
+
+  // Each trial has one fold and so one visit of group 1, about 2,600 cycles after the fold
+  // starts. Rounds are ended by CTRL[0] so that none runs on into the next trial.
+  localparam int RACE_FOLD = 400;
+  localparam int RACE_END = 4400;
+  localparam int RACE_SCRATCH = 'h200;
+  localparam int RACE_BEFORE = 0;
+  localparam int RACE_STALE = 1;
+  localparam int RACE_AFTER = 2;
+
+  int race_offset [$];
+  int race_outcome [$];
+  int scratch_member = 1;
+
+  // Software's event at offset cycles from the trial's start: a table write of bucket 0x100
+  // to member 3, or a MOVE of bucket 0x101 to member 2
+  task automatic race_trial(input bit software, input int offset, input int epoch, output int outcome);
+    longint edge_fs;
+    longint start;
+    logic [31:0] status;
+    int result;
+    int first;
+    int second;
+    outcome = -1;
+    fill(MODEL_BUCKET, software ? 2 : 12, 1, 1);
+    scratch_member = 3 - scratch_member;
+    software_move(RACE_SCRATCH, scratch_member, result);
+
+    // one fold at the start
+    edge_fs = steady_pclk_edge(now_fs() + 6 * clk_period_fs);
+    wait_pclk_edge(edge_fs);
+    start = clk_edges_at(edge_fs);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_EPOCH, 32'(epoch));
+    reg_write(REG_AVG_INTERVAL, 32'(RACE_FOLD));
+    wait_until_cycle(start + RACE_FOLD + 300);
+    reg_write(REG_AVG_INTERVAL, 32'h0);
+
+    // software's event
+    wait_until_cycle(start + offset);
+    if (software) begin
+      move_unsettled = 1'b1;
+      software_move(MODEL_BUCKET + 1, 2, result);
+      move_unsettled = 1'b0;
+    end else begin
+      core(OP_TABLE_WR, MODEL_BUCKET, 32'd3);
+    end
+    wait_until_cycle(start + RACE_END);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_EPOCH, 32'h0);
+    reg_read(REG_MOVE_STATUS, status);
+
+    // members of both buckets
+    model_lookup(0, MODEL_BUCKET);
+    model_lookup(1, MODEL_BUCKET + 1);
+    if (software)
+      void'(change_open(1, CHANGE_MOVE, MODEL_BUCKET, 34'd2, 0, 0, 0));
+    else
+      void'(change_open(1, CHANGE_MOVE, MODEL_BUCKET + 1, 34'd2, 0, 0, 0));
+    change_start();
+    drain();
+    first = last_member[0];
+    second = last_member[1];
+    if (status[3])
+      fail($sformatf("offset %0d: a move is still in progress %0d cycles after the trial began", offset, RACE_END));
+
+    if (!software) begin
+      // A table write seen by the visit, a stale candidate, or a LOCK before the write. A write
+      // taken just after the visit began may be seen by it and still make its candidate stale.
+      if (first != 3)
+        fail($sformatf("offset %0d: bucket %0d gives member %0d after its table write to 3", offset, MODEL_BUCKET,
+                       first));
+      if (status[2:0] == 3'b001 && int'(status[19:8]) == MODEL_BUCKET + 1)
+        outcome = RACE_BEFORE;
+      else if (status[2:0] == 3'b100 && int'(status[19:8]) <= MODEL_BUCKET + 1)
+        outcome = RACE_STALE;
+      else if (status[2:0] == 3'b001 && int'(status[19:8]) == MODEL_BUCKET)
+        outcome = RACE_AFTER;
+      if (outcome < 0 || int'(status[27:20]) != 2)
+        fail($sformatf("offset %0d: MOVE_STATUS %h is not a move of bucket %0d or %0d to member 2", offset, status,
+                       MODEL_BUCKET, MODEL_BUCKET + 1));
+      if (outcome == RACE_BEFORE)
+        change_apply(1);
+      else
+        change_drop(1);
+    end else begin
+      // the MOVE before the visit, a stale candidate, or the rebalancer's move first
+      if (second != 2)
+        fail($sformatf("offset %0d: the MOVE of bucket %0d did not commit", offset, MODEL_BUCKET + 1));
+      if (status[2:0] == 3'b100 && int'(status[19:8]) == MODEL_BUCKET && int'(status[27:20]) == 2)
+        outcome = RACE_STALE;
+      else if (status[2:0] == 3'b001 && int'(status[19:8]) == MODEL_BUCKET + 1 && int'(status[27:20]) == 2)
+        outcome = first == 1 ? RACE_BEFORE : RACE_AFTER;
+      else if (status[2:0] == 3'b001 && int'(status[19:8]) == MODEL_BUCKET)
+        fail($sformatf("offset %0d: the rebalancer moved member 1's last bucket after the software MOVE", offset));
+      else
+        fail($sformatf("offset %0d: MOVE_STATUS %h after the software MOVE", offset, status));
+      move_close(change_move[2], second == 2 ? MOVE_COMMITTED : MOVE_VETOED);
+      if (second == 2)
+        change_apply(2);
+      else
+        change_drop(2);
+      move_close(change_move[1], first == 2 ? MOVE_COMMITTED : MOVE_VETOED);
+      if (first == 2)
+        change_apply(1);
+      else
+        change_drop(1);
+    end
+    race_offset.push_back(offset);
+    race_outcome.push_back(outcome);
+  endtask
+
+  // Find the first offset, to a pclk period, whose outcome reaches the given one
+  task automatic race_search(input bit software, input int epoch, input int level, inout int low, inout int high);
+    int outcome;
+    while (high - low > 15) begin
+      int middle = (low + high) / 2;
+      race_trial(software, middle, epoch, outcome);
+      if (outcome >= level)
+        high = middle;
+      else
+        low = middle;
+    end
+  endtask
+
+  // Sweep software's event across the visit: outcomes must never go back as the offset grows,
+  // and the stale candidate must be met
+  task automatic race_sweep(input bit software, input int epoch);
+    int outcome;
+    int low = RACE_FOLD + 400;
+    int high = RACE_END - 300;
+    int stale_low;
+    int stale_high;
+    int after_low;
+    int after_high;
+    race_offset.delete();
+    race_outcome.delete();
+    race_trial(software, low, epoch, outcome);
+    if (outcome != RACE_BEFORE)
+      fail($sformatf("at offset %0d the visit did not see software's event first", low));
+    race_trial(software, high, epoch, outcome);
+    if (outcome != RACE_AFTER)
+      fail($sformatf("at offset %0d the visit's move did not come first", high));
+    stale_low = low;
+    stale_high = high;
+    race_search(software, epoch, RACE_STALE, stale_low, stale_high);
+    after_low = stale_high;
+    after_high = high;
+    race_search(software, epoch, RACE_AFTER, after_low, after_high);
+    note($sformatf("%0s: stale from offset %0d, the visit's move first from %0d",
+                   software ? "software MOVE" : "table write", stale_high, after_high));
+    if (after_high <= stale_high + 15)
+      fail("no offset made the candidate stale");
+    foreach (race_offset[first])
+      foreach (race_offset[second])
+        if (race_offset[first] < race_offset[second] && race_outcome[first] > race_outcome[second])
+          fail($sformatf("outcome %0d at offset %0d but %0d at offset %0d", race_outcome[first], race_offset[first],
+                         race_outcome[second], race_offset[second]));
+  endtask
+
+  task automatic valid_bit();
+    descriptor(MODEL_GROUP, MODEL_BUCKET, 16, 0);
+    fill(MODEL_BUCKET + 12, 4, 2, 1);
+    model_rebalancer();
+    race_sweep(1'b0, 512);
+    descriptor(MODEL_GROUP, MODEL_BUCKET, 3, 0);
+    core(OP_TABLE_WR, MODEL_BUCKET + 2, 32'd2);
+    race_sweep(1'b1, 128);
+    reg_write(REG_EPOCH, 32'h0);
+    sample_rotation = 1'b0;
+  endtask
+
+  task automatic run_protocol();
+    model_gathering();
+    model_sweep(1'b0, 1'b0);
+    model_sweep(1'b1, 1'b0);
+    model_sweep(1'b1, 1'b1);
+    model_sweep(1'b1, 1'b0, 1'b1);
+    model_substitution();
+    valid_bit();
+  endtask
+
   initial begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       change_active[slot] = 1'b0;
@@ -2416,12 +2769,14 @@ module wcmp_engine_tb;
       "average": run_script("average");
       "rebalance": run_script("rebalance");
       "stale": run_script("stale");
+      "rank": run_script("rank");
       "workload": run_workload();
       "move": run_move();
       "back_to_back": run_back_to_back();
       "epoch": run_epoch();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "protocol": run_protocol();
       default: fatal($sformatf("no run named %0s", test_name));
     endcase
     stop_traffic();
