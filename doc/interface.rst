@@ -39,7 +39,9 @@ Core reset alone
   ``apb_pslverr`` until that is done and CORE_STATE[1] (core ready) is set. SRAM contents survive a reset, except
   that the activity words read as zero (all stale) and the rebalancer clears
   its member state, group ranges included. Software must therefore write the
-  descriptors, live mask and weights again after a core reset.
+  descriptors, live mask and weights again after a core reset. At power-up
+  the SRAMs hold no known value, so a group must not be looked up before its
+  descriptor and buckets are written.
 
 APB reset alone
   While ``presetn`` is low and for two ``pclk`` edges of its release, every

@@ -402,8 +402,13 @@ def lookup_script(rng):
             script.lookup(targeted(rng, script, 0, bucket), 0)
     script.flush()
 
-    # Descriptors in the upper bank, and the live word of members 224 to 255 written first
+    # Descriptors in the upper bank, and the live word of members 224 to 255 written first.
+    # Groups 73, 0 and 127 share their index with 201, 128 and 255 in the lower bank: they
+    # are written first, since an SRAM holds no known value from power-up, and must keep
+    # their descriptors.
     script.label(10)
+    script.descriptor(73, 1500, 40, 200)
+    script.descriptor(127, 2500, 7, 201)
     script.live_word(7, 0xB6DB6DB6)
     script.live_word(6, (script.base.tables.live >> 192) & MASK32)
     script.fill(3200, 64, 224, 32)

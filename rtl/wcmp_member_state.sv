@@ -148,12 +148,21 @@ module wcmp_member_state
     end
   end
 
-  // The top sends a second request only after the first has been served.
+  // The top sends a second request only after the first has been served. The check
+  // starts once a reset has been seen, since the reset register itself starts from any
+  // state at power-up and can read low for the edges before the core reset reaches it.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && request_valid) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst && request_valid) begin
       assert (!request_pending || request_done);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (request_take) begin

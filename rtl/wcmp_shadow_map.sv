@@ -107,12 +107,20 @@ module wcmp_shadow_map
   end
 
   // A new word can only arrive while the flush is idle, because writes to three words never
-  // come within the three cycles of one flush.
+  // come within the three cycles of one flush. The check starts once a reset has been seen,
+  // since the reset register itself starts from any state at power-up.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && write_valid && collect_valid && !same_word) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst && write_valid && collect_valid && !same_word) begin
       assert (flush_state == FLUSH_IDLE);
     end
   end
+`endif
 
   // read, merge and write back one word
   always_ff @(posedge clk) begin

@@ -39,3 +39,39 @@ The APB slave took every access on ``apb_psel`` and never read
 access phase whose setup phase it did not see (one that began in an APB
 reset) at once with ``apb_pslverr``, as the interface states, and all ten
 testbench runs pass (commit fbfa45d).
+
+Changes after freeze
+--------------------
+
+After the RTL freeze at fbfa45d, only the changes below were made, each for
+the failing report it names.
+
+Rebalancer assertions from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's netlist simulation in sign-off (the slice's netlist beside the
+RTL of the rest) failed from seeds 1 and 2::
+
+   fail synth/test=lookup: fails from seed1, seed2 ... wcmp_member_state.sv:154
+
+The assertion that the top sends one request at a time was gated by the
+rebalancer's own reset register, which can read low from a random power-up
+for the edges before the core reset reaches it. The shadow map's assertion
+on the flush had the same weakness. Both now start once a reset has been
+seen, by a flag that only simulation reads. Synthesis sees no change.
+
+Unwritten descriptors in the lookup run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the assertions mended, the same simulation failed in every seed and
+with all ones::
+
+   ERROR [lookup] cycle 24376: lane 4 group 73 bucket 0 sampled at 24367: member 21 status 1, expected 0/3
+
+The lookup run looked up groups 73 and 127, whose descriptors it never
+wrote, and expected the descriptor that an SRAM holds at zero. An SRAM holds
+no known value from power-up, so the run was wrong, not the design. The
+generator now writes those two descriptors before the upper-bank descriptors
+that share their index (201 and 255), which also tests that those writes
+leave the lower bank alone. With both changes the simulation passes from
+every start state, 24 of 24 runs (--only gatesim at the slice).
