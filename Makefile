@@ -139,16 +139,26 @@ flow-ci: finish-engine
 	@$(foreach level,$(levels),python3 scripts/compare_revisions.py \
 		--base build/$(level)/base/final.def --final build/$(level)/final/final.def &&) true
 
+# the final revision's design descriptions name the patched copy of the RTL
+design_engine := design.json
+design_slice := designs/slice.json
+design_rebalancer := designs/rebalancer.json
+final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo $(design_engine);; \
+	slice) echo $(design_slice);; *) echo $(design_rebalancer);; esac) --out build/final/designs/$1.json
+
 # every level from a clean checkout to GDS and a whole sign-off run, one at a time;
 # the final revision adds a hold on the base's pins and outline where a level's layout differs
 signoff: finish-engine
 	@status=0; \
 	for level in $(levels); do \
-		config=signoff/$$level.toml; out=build/signoff/$$level; \
+		config=signoff/$$level.toml; out=build/signoff/$$level; defines="-D revision=$(REVISION)"; \
 		if [ $(REVISION) = final ]; then \
 			out=$$out-final; test -f signoff/$$level-final.toml && config=signoff/$$level-final.toml; \
+			$(call final_design,$$level) || status=1; \
+			defines="$$defines -D suffix=-final -D design=build/final/designs/$$level.json"; \
+			test $$level = engine && defines="$$defines -D rtl=build/final/rtl"; \
 		fi; \
-		signoff run $$config -j $(THREADS) -D revision=$(REVISION) --out $$out || status=1; \
+		signoff run $$config -j $(THREADS) $$defines --out $$out || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-check flat-timing || status=1; \
 	exit $$status

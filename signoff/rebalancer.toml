@@ -1,10 +1,12 @@
 # Rebalancer partition, as built
 include = "signoff/rebalancer.limits.toml"
 design = "designs/rebalancer.json"
-name = "rebalancer"
+name = "rebalancer$suffix"
 
 [vars]
 revision = "base"
+# the final revision passes -D suffix=-final, so that its figures are recorded apart
+suffix = ""
 
 [files]
 synth = "build/rebalancer/$revision/synth.v"
@@ -50,3 +52,10 @@ reason = "scan chains are stitched by location after global placement"
 what = "unread_input"
 names = ["cand_result", "cfg_data[32]", "cfg_data[33]"]
 reason = "every move result ends the group visit, so only cand_done is needed; the copy bus carries the whole descriptor, and the rebalancer keeps only the base and the count"
+
+# The mutant runner's own netlist of the shadow map's byte write at a variable
+# position (collect_data[8*write_byte +: 8]) writes byte 0 only, so the bench
+# fails on it with no mutant on. The module runs as written and gets no mutants.
+[[mutants.keep]]
+module = "wcmp_shadow_map"
+reason = "the mutant runner's netlist of its variable-position byte write writes byte 0 only, and test=back_to_back then fails with no mutant on; the module is simulated as written and is not mutated"

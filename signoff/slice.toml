@@ -1,10 +1,14 @@
 # Lookup slice, as built
 include = "signoff/slice.limits.toml"
-design = "designs/slice.json"
-name = "slice"
+design = "$design"
+name = "slice$suffix"
 
 [vars]
 revision = "base"
+# the final revision passes -D suffix=-final, so that its figures are recorded apart
+suffix = ""
+# the final revision passes -D design=build/final/designs/slice.json (make signoff)
+design = "designs/slice.json"
 
 [files]
 synth = "build/slice/$revision/synth.v"
