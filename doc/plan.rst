@@ -617,12 +617,16 @@ Outline from trial synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimate columns are from this plan. The measured cell counts come from
-the first synthesis of both revisions (the run record 'First synthesis'),
-and the utilization from the final revision's routed layout after its ECO
-stage (the run record 'Second layout pass'), counted as the floorplan check
-counts it. Trial synthesis gave a quarter of the estimated cells, so the
-outlines were derived again from the measured counts, with room for hold
-buffers on every SRAM input. The outlines below are frozen with the RTL.
+the first synthesis of both revisions (the run record 'First synthesis').
+Trial synthesis gave a quarter of the estimated cells, so the outlines were
+derived again from the measured counts, with room for hold buffers on every
+SRAM input, and frozen with the RTL. The first routed layouts then showed
+that the final slice needed fewer hold buffers than that room allowed
+(61.0%) and that the rebalancer grew more in layout than its outline allowed
+(65.8%). The partition widths were therefore derived once more from the
+routed cell areas (the run record 'Outlines for the utilization targets').
+The utilization is that of the routed layout after its ECO stage, counted as
+the floorplan check counts it.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +636,8 @@ buffers on every SRAM input. The outlines below are frozen with the RTL.
      - Cells, base, measured
      - Cells, final, measured
      - Outline, estimate
-     - Die, frozen
-     - Core, frozen
+     - Die
+     - Core
      - Utilization, final, target
      - Utilization, final, measured
    * - slice
@@ -641,19 +645,19 @@ buffers on every SRAM input. The outlines below are frozen with the RTL.
      - 13,395
      - 15,955
      - 72 x 230 um
-     - 58.32 x 206.28 um
-     - 57.456 x 205.2 um
+     - 56.16 x 206.28 um
+     - 55.296 x 205.2 um
      - 63%
-     - 61.0% (base 58.0%)
+     - 63.4% (base 60.1%)
    * - rebalancer
      - 35,000
      - 25,308
      - 25,308
      - 54 x 230 um
-     - 64.368 x 206.28 um
-     - 63.504 x 205.2 um, less the keep-out
+     - 67.392 x 206.28 um
+     - 66.528 x 205.2 um, less the keep-out
      - 64%
-     - 65.8%
+     - 63.9%
    * - top logic
      - 25,000
      - 7,977
@@ -669,15 +673,21 @@ buffers on every SRAM input. The outlines below are frozen with the RTL.
      - 97,105 at all levels
      - 370 x 247 um
      - 335.664 x 223.776 um
-     - 332.208 x 222.156 um
+     - 331.776 x 222.156 um
      - not applicable
      - not applicable
 
-The final slice reaches 61.0% against the 63% target, because its layout
-needed fewer hold buffers on the SRAM inputs than the allowance of five an
-input, and the rebalancer reaches 65.8% against 64%. Both are listed as open
-items. A partition's core lies 0.432 um inside its die at the sides and
-0.54 um at the top and bottom.
+A partition's core lies 0.432 um inside its die at the sides and 0.54 um at
+the top and bottom. The width of the slice follows from its routed final
+revision: 3,358 um2 of cells and 3,839 um2 of SRAMs need 11,424 um2 at 63%,
+or 55.7 um of core at 205.2 um, and the next width on the 0.432 um grid
+below that is 55.296 um. The base revision then reaches 60.1%, three points
+below the final rather than the five that the requirements expect, because
+the final revision adds 19% to the slice's cells but the SRAMs, which it
+leaves alone, take more than half of the area. The rebalancer's 6,036 um2 of
+cells and 2,107 um2 of SRAMs need 12,723 um2 at 64%, plus the 900 um2
+keep-out, or 66.4 um of core, and the width is rounded to 66.528 um so that
+the channels stay whole steps (below).
 
 Port buffer band
 ~~~~~~~~~~~~~~~~
@@ -696,13 +706,19 @@ instead of 2.16 um.
 The north strip, which carries all the wiring between the partitions'
 north pins, cannot give up those 1.62 um: at 10.3 um its tightest part
 needed 136% of the tracks that detailed routing can fill, and nets were
-detoured through the band. The four channels therefore grow from 7.78 to
-8.64 um, still under the 12 um limit. A channel must be a whole number of
-0.432 um, which is a multiple of the M3 and M5 pitches on which the slices'
-pins lie and of the 0.054 um site. At 1.5:1 the outline becomes
-335.7 x 223.8 um, and the strip is 12.6 um tall. The pins
-keep their order and sides. The other ports have their buffers in the north
-strip (finding DR-14).
+detoured through the band. The four channels therefore grew from 7.78 to
+8.64 um, and at 1.5:1 the outline became 335.7 x 223.8 um, with a strip
+12.6 um tall. The pins keep their order and sides. The other ports have
+their buffers in the north strip (finding DR-14).
+
+A channel must be a whole number of 0.432 um, which is a multiple of the M3
+and M5 pitches on which the slices' pins lie and of the 0.054 um site. When
+the partitions were resized for their utilization targets, the engine's
+outline stayed as it was. The four slices gave up 8.64 um and the
+rebalancer took 3.024 um, so the channels grew to 9.936 um, still under the
+12 um limit, and the core's east margin grew by one step to 2.16 um to take
+up the rest. The rebalancer now starts 133.92 um from the west edge, which
+moves the keep-out inside it to 18.912 um from its own west edge.
 
 Thermal monitor keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~

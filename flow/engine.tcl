@@ -6,12 +6,14 @@ set macro_masters {}
 # Outline, 1.5 to 1, over the partition row and the north strip
 set die_width 335.664
 set die_height [expr {$die_width / 1.5}]
-set core_margins {1.728 0.54 1.728 1.08}
+# The east margin is one 0.432 um step wider than the west, so that the
+# partition row with whole-step channels fills the core exactly
+set core_margins {1.728 0.54 2.16 1.08}
 
 # Keep each channel a whole number of 0.432 um, a multiple of the M3 and M5
 # pitches and of the site, or the slices' pins fall off the tracks and the
 # partition row overruns the core
-set channel_width 8.64
+set channel_width 9.936
 
 # Eight rows under the partition row for the lane ports' buffers
 set south_band 2.16

@@ -5,13 +5,13 @@ set macro_masters {fakeram_256x64}
 set macro_clock_pins {clk}
 
 # Outline
-set die_width 64.368
+set die_width 67.392
 set die_height 206.28
 set core_margins {0.432 0.54 0.432 0.54}
 
 # Monitor keep-out, 30 um square at half the engine's width and a third of
-# its height, less the rebalancer's offset in the engine (135.648, 3.78)
-set keepout {17.184 55.812 47.184 85.812}
+# its height, less the rebalancer's offset in the engine (133.92, 3.78)
+set keepout {18.912 55.812 48.912 85.812}
 
 # Macros
 set state_pattern *u_member_state.*
