@@ -1,4 +1,4 @@
-# Equivalence and four-state checks
+# Equivalence, four-state and scan shift checks
 
 CHECK_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
@@ -63,3 +63,39 @@ four-state-fails:
 		if ! grep -q "unknown: lk00_rsp_valid" $(CHECKS_DIR)/four-state/fails.log; then \
 			echo "four-state-fails: FAIL, exit $$status without the unknown output"; exit 1; fi; \
 		echo "four-state-fails: PASS, the bench failed with exit $$status on the unknown lk00_rsp_valid"
+
+# scan shift simulation of the layout netlists, the engine with its partitions
+SCAN_SIM_DIR ?= $(CHECKS_DIR)/scan-sim
+$(foreach level,$(levels),$(eval SCAN_NETLIST_$(level) ?= build/$(level)/$(REVISION)/6_eco.v))
+scan_chains_slice := 16
+scan_chains_rebalancer := 48
+scan_chains_engine := 126
+scan_partitions_engine := --partition wcmp_slice:$(SCAN_NETLIST_slice):$(scan_chains_slice) \
+	--partition wcmp_rebalancer:$(SCAN_NETLIST_rebalancer):$(scan_chains_rebalancer)
+scan_clocks_engine := --clock clk --clock pclk:124-125 --hold presetn=0
+scan_simulator = $(simulate) -f {files} --top {top} --seed 1 -nospecify --timescale 1ns/1ps \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+scan_sim = python3 scripts/scan_sim.py --platform $(PLATFORM_DIR) --models $(wildcard rtl/macros/*.sv) \
+	--simulator "$(scan_simulator)"
+
+.PHONY: scan-sim $(levels:%=scan-sim-%) scan-sim-fails
+
+scan-sim: $(levels:%=scan-sim-%)
+
+$(levels:%=scan-sim-%): scan-sim-%:
+	@$(scan_sim) --name $* --netlist $(top_$*):$(SCAN_NETLIST_$*):$(scan_chains_$*) $(scan_partitions_$*) \
+		$(scan_clocks_$*) --hold rst_n=0 --work $(SCAN_SIM_DIR)/$*
+
+# The same simulation must fail on the cut second chain of the broken case, and on it alone.
+scan-sim-fails:
+	@mkdir -p $(SCAN_SIM_DIR)/broken
+	@echo "scan-sim-fails: tests/cases/scan_shift_broken.v, chain 1 cut between its flops"
+	@$(scan_sim) --name scan_shift_broken --netlist scan_shift_broken:tests/cases/scan_shift_broken.v:2 \
+		--work $(SCAN_SIM_DIR)/broken > $(SCAN_SIM_DIR)/broken/run.log 2>&1; status=$$?; \
+		grep "FAIL\|PASS\| chains, " $(SCAN_SIM_DIR)/broken/run.log; \
+		if [ $$status -ne 1 ]; then echo "scan-sim-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		if ! grep -q "FAIL scan_shift_broken chain 1: output is no delayed copy" $(SCAN_SIM_DIR)/broken/run.log; then \
+			echo "scan-sim-fails: FAIL, chain 1 was not found broken"; exit 1; fi; \
+		if grep -q "FAIL scan_shift_broken chain 0" $(SCAN_SIM_DIR)/broken/run.log; then \
+			echo "scan-sim-fails: FAIL, chain 0, which is whole, failed too"; exit 1; fi; \
+		echo "scan-sim-fails: PASS, the simulation failed on chain 1 alone"
