@@ -130,6 +130,9 @@ scan-check: eco-engine
 	python3 scripts/scan_shift.py --platform $(PLATFORM_DIR) --lef $(block_lefs_engine) \
 		$(addprefix --level ,$(scan_netlists))
 
+# scan shift simulated through the layout netlists
+$(levels:%=scan-sim-%): eco-engine
+
 # the flow through detailed routing at every level and in both revisions, held to
 # its reports, and the final revision held to the base's pins, macros and outline
 flow-ci: finish-engine
@@ -160,7 +163,7 @@ signoff: finish-engine
 		fi; \
 		signoff run $$config -j $(THREADS) $$defines --out $$out || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-check flat-timing || status=1; \
+	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-fails flat-timing || status=1; \
 	exit $$status
 
 # flat timing of the engine over every level's routed netlist, one mode and corner a session
@@ -207,7 +210,7 @@ mutants-ci:
 	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
-test: bench model-test flow-ci checks scan-check early four-state four-state-fails mutants-ci
+test: bench model-test flow-ci checks scan-check scan-sim scan-sim-fails early four-state four-state-fails mutants-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
