@@ -321,6 +321,9 @@ Group visit
   bucket whose bit is clear in all eight copies is the candidate. The visit
   sends it to the top for a move to the target and ends with the move's
   result: committed, vetoed or stale.
+  A visit waits while a fold is due. A fold and its band walk take about
+  2,600 ``clk`` cycles, so with AVG_INTERVAL shorter than that a new fold
+  is always due when a walk ends and no group is ever visited.
 
 Slice partition ports
 ---------------------

@@ -410,6 +410,11 @@ on bucket X is a key whose index, by the reference model, is X in the
 group's range. The testbench cannot see edge T, so each run sweeps the
 offset of its lookups or writes over the cycles in which T can fall.
 
+A fold and its band walk take about 2,600 cycles, so at an AVG_INTERVAL
+shorter than that a new fold is always due when a walk ends and no group is
+ever visited. The two valid bit runs therefore start one fold for each
+trial instead of setting an interval.
+
 .. list-table::
    :header-rows: 1
 
@@ -428,21 +433,28 @@ offset of its lookups or writes over the cycles in which T can fall.
    * - Valid bit from the visit
      - group 1 base 0x100 count 16, member 1 holds 0x100 to 0x10B and member
        2 the rest, members 1 to 3 live, weight 1 for members 1 and 2 and 0
-       for member 3, TOLERANCE 64, AVG_INTERVAL 256, EPOCH 512, CTRL[0] set,
-       and load samples in every cycle alternating 4,000 for member 1 and 100
-       for member 2, which put member 1 over and member 2 under
-     - no lookups on group 1. For each offset k from 0 to 1,023 in steps of
-       7, TABLE_WR 0x100 to member 1, wait k cycles, TABLE_WR 0x100 to member
-       3, wait two intervals and two epochs, then one lookup on 0x100
+       for member 3, TOLERANCE 64, EPOCH 512, CTRL[0] set, and load samples
+       in every cycle alternating 4,000 for member 1 and 100 for member 2,
+       which put member 1 over and member 2 under. Each trial starts one
+       fold by writing AVG_INTERVAL 400 and then 0, and clears CTRL[0] at its
+       end
+     - no lookups on group 1. TABLE_WR 0x100 to member 1, wait k cycles,
+       TABLE_WR 0x100 to member 3, wait for the visit to end, then one lookup
+       on 0x100. The offsets k at which the outcome changes are searched for,
+       to within a ``pclk`` period
      - the last lookup returns member 3, so no move of 0x100 commits after
-       the second write
+       the second write, and as k grows the outcomes come in one order
    * - Software MOVE and the valid bit
-     - group 1 base 0x100 count 2, both buckets member 1, members, weights,
-       samples and AVG_INTERVAL as above, EPOCH 128, CTRL[0] set
-     - for each offset k from 0 to 511 in steps of 3, TABLE_WR both buckets
-       to member 1, wait k cycles, software MOVE of 0x101 to member 2, wait
-       two intervals, then one lookup on each bucket
-     - member 1 still holds one of the two buckets
+     - group 1 base 0x100 count 3, 0x100 and 0x101 member 1 and 0x102
+       member 2 (with no bucket on a member under its band the rebalancer
+       has no target), members, weights, samples and the fold as above,
+       EPOCH 128, CTRL[0] set
+     - TABLE_WR 0x100 and 0x101 to member 1, wait k cycles, software MOVE of
+       0x101 to member 2, wait for the visit to end, then one lookup on each
+       bucket, with k searched as above
+     - member 1 still holds one of its two buckets, unless the rebalancer's
+       own move of 0x100 committed before the MOVE, which software then
+       asked for
    * - Substitution during a MOVE
      - group 1 base 0x100 count 8, 0x101 member 3, 0x102 member 1, the rest
        member 2, LIVE_WR members 1 and 2 live and 3 down, EPOCH 0, one
