@@ -19,8 +19,8 @@ that cross between levels. The four sessions took 34 seconds in all.
 Results
 -------
 
-Base revision, the layouts of the second layout pass with the engine on the
-RTL that reads ``apb_penable``, slack in ps:
+Base revision, the layouts on the outlines of the run record 'Outlines for
+the utilization targets' (commit 5f86f3d), slice in ps:
 
 .. list-table::
    :header-rows: 1
@@ -30,52 +30,58 @@ RTL that reads ``apb_penable``, slack in ps:
      - Hold, func, FF
      - Own run
    * - inside a slice
-     - +11.3
-     - +11.3
-     - +11.3 and +11.3
-   * - inside the rebalancer
-     - +23.9
-     - +11.7
-     - +16.0 and +11.7
-   * - inside the engine's top logic
-     - +28.7
+     - +14.4
      - +11.9
-     - +28.7 and +11.9
+     - +14.4 and +11.9
+   * - inside the rebalancer
+     - +9.5
+     - +10.4
+     - +9.5 and +9.1
+   * - inside the engine's top logic
+     - +33.8
+     - +11.0
+     - +25.7 and +11.0
    * - engine into the slices
-     - +67.3
-     - +22.0
+     - +66.1
+     - +24.9
      - not separate
    * - slices into the engine
-     - +26.0
+     - +30.0
      - not in the worst 20,000
      - not separate
    * - engine into the rebalancer
-     - +165.6
-     - +26.0
+     - +166.1
+     - +20.7
      - not separate
    * - rebalancer into the engine
-     - +45.9
+     - +26.2
      - not in the worst 20,000
      - not separate
    * - worst
-     - +11.3
-     - +11.3
+     - +9.5
+     - +10.4
      -
 
-In shift mode every path meets setup by more than 4.9 ns, and hold is
-+31.3 ps at SS and +11.3 ps at FF. The own-run column gives the level's
-setup at SS and hold at FF after its ECO stage.
+In shift mode every path meets setup by more than 5.1 ns, and hold is
++30.4 ps at SS and +10.4 ps at FF. The own-run column gives the level's
+setup at SS and hold at FF after its ECO stage, from the flow's report
+check.
 
-Every level's own worst path is also its worst path in the flat design,
-and hold inside a partition reads the same flat as alone, so the 10 ps hold
-margin that the partitions keep was not needed here. The rebalancer's worst
-path alone is an input port path (``act_valid``), timed against its full
-port budget; flat, that path starts in the engine and meets setup with room,
-so the rebalancer's internal worst of +23.9 ps shows instead. The boundary
-paths keep at least 22 ps of hold and 26 ps of setup.
+Every level's own worst setup path is also its worst path in the flat
+design. The engine's own worst setup path is a port path timed against its
+full budget, which flat timing replaces by the real partition, so the top's
+internal worst of +33.8 ps shows instead. Hold inside the rebalancer reads
+1.3 ps better flat than alone, and no partition's hold reads worse flat.
+The boundary paths keep at least 20 ps of hold and 26 ps of setup.
+
+The final revision (``make flat-timing REVISION=final``) gives +9.5 ps of
+setup at SS, in the rebalancer, and +10.4 ps of hold at FF, also in the
+rebalancer. Inside a final slice setup is +21.2 ps and hold +11.4 ps, and
+the top's logic has +43.3 ps and +11.3 ps. In shift mode setup is met by
+more than 5.2 ns, and hold is +30.4 ps at SS and +10.4 ps at FF.
 
 Not checked
 -----------
 
-The final revision was not run flat yet. The timer links the fill and tap
+The timer links the fill and tap
 cells as empty boxes, which do not take part in timing.

@@ -18,30 +18,30 @@ engine,wire_length_um,116235
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
-rebalancer,cell_area_um2,5810.9
-rebalancer,core_area_um2,13031
-rebalancer,die_area_um2,13277.8
+rebalancer,cell_area_um2,5970.67
+rebalancer,core_area_um2,13651.5
+rebalancer,die_area_um2,13901.6
 rebalancer,excepted_endpoints,0
 rebalancer,exceptions,2
-rebalancer,hold_slack_ns,0.010922
+rebalancer,hold_slack_ns,0.006623
 rebalancer,period_ns,0.671
-rebalancer,power_mw,31.577
-rebalancer,setup_slack_ns,0.017971
+rebalancer,power_mw,32.3676
+rebalancer,setup_slack_ns,0.014458
 rebalancer,synth_cells,25305
 rebalancer,timed_endpoints,34503
-rebalancer,wire_length_um,251949
+rebalancer,wire_length_um,262181
 slice,bench_lock_commit_cycles,7
 slice,bench_lookup_latency_cycles,9
 slice,bench_slice_lookup_gps,2.9806
-slice,cell_area_um2,2934.47
-slice,core_area_um2,7468.46
-slice,die_area_um2,12030.2
+slice,cell_area_um2,2923.12
+slice,core_area_um2,7025.23
+slice,die_area_um2,11584.7
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.011083
+slice,hold_slack_ns,0.01008
 slice,period_ns,0.671
-slice,power_mw,160.883
-slice,setup_slack_ns,0.015352
+slice,power_mw,160.468
+slice,setup_slack_ns,0.018432
 slice,synth_cells,13381
 slice,timed_endpoints,14832
-slice,wire_length_um,176446
+slice,wire_length_um,171653
