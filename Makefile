@@ -163,7 +163,7 @@ signoff: finish-engine
 		fi; \
 		signoff run $$config -j $(THREADS) $$defines --out $$out || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-fails flat-timing || status=1; \
+	$(MAKE) --no-print-directory checks scan-check scan-sim scan-sim-fails flat-timing || status=1; \
 	exit $$status
 
 # flat timing of the engine over every level's routed netlist, one mode and corner a session

@@ -33,3 +33,4 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,engine,base,signoff,fbfa45d,16204,1891.8,0.000,0.000,0.0119,0,0,second pass with three 2 um M9 straps a bump column: --only power,ir 1.38% PASS and --only drc PASS (M9.W.5 gone); whole run not repeated
 2026-12-21,slice,base,signoff,5f86f3d,20448,2923.1,0.000,0.000,0.0101,0,0,outline 56.16 x 206.28 um for 63% in the final revision; whole sign-off PASS with IR 0.36%; utilization 60.1% (final 63.4%)
 2026-12-21,rebalancer,base,signoff,5f86f3d,34586,5970.7,0.000,0.000,0.0066,0,0,outline 67.392 x 206.28 um for 64%; whole sign-off PASS with IR 0.61%; utilization 63.9%; mutants with the shadow map kept as written
+2026-12-21,engine,base,signoff,5f86f3d,16422,1896.8,0.000,0.000,0.0107,0,0,channels 9.936 um; whole sign-off FAIL only on the stale engine:levels pending row (all 28 checks pass; levels passes on the partitions' PASS runs); IR 1.41%

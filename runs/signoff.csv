@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_lock_commit_cycles,7
 engine,bench_lookup_latency_cycles,9
 engine,bench_slice_lookup_gps,2.9806
-engine,cell_area_um2,1891.8
-engine,core_area_um2,73730.2
+engine,cell_area_um2,1896.79
+engine,core_area_um2,73634.4
 engine,die_area_um2,75113.5
 engine,excepted_endpoints,352
 engine,exceptions,8
-engine,hold_slack_ns,0.011614
+engine,hold_slack_ns,0.010735
 engine,max_delays_ns,10.671
 engine,period_ns,0.671
-engine,power_mw,680.675
-engine,setup_slack_ns,0.031308
+engine,power_mw,679.743
+engine,setup_slack_ns,0.02946
 engine,synth_cells,6969
 engine,timed_endpoints,14418
-engine,wire_length_um,116235
+engine,wire_length_um,122144
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
