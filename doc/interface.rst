@@ -413,4 +413,9 @@ Port            Direction Width  Meaning
 Chains 0 to 63 are the slices' (16 each, slice 0 first), 64 to 111 the
 rebalancer's, 112 to 123 the top's ``clk`` chains and 124 to 125 its ``pclk``
 chains. In RTL the scan outputs are tied low; chains are stitched in layout.
-In functional use ``test_mode`` and ``scan_en`` are low.
+In functional use ``test_mode`` and ``scan_en`` are low. SRAM writes are
+held off only while ``scan_en`` is high. In capture cycles, and in the cycles
+between the end of shift and a core reset reaching the registers, the
+scrambled registers can write the SRAMs, so their contents are undefined
+after a scan test. Software writes the tables again after the core reset
+that must follow a scan test.

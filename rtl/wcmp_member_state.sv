@@ -149,13 +149,15 @@ module wcmp_member_state
   end
 
   // The top sends a second request only after the first has been served. The check
-  // starts once a reset has been seen, since the reset register itself starts from any
-  // state at power-up and can read low for the edges before the core reset reaches it.
+  // starts once a reset has been seen and stops in shift, since the reset register itself
+  // starts from any state at power-up and shift scrambles the registers that send requests.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (rst) begin
       reset_seen <= 1'b1;
     end
     if (reset_seen && !rst && request_valid) begin

@@ -107,13 +107,15 @@ module wcmp_shadow_map
   end
 
   // A new word can only arrive while the flush is idle, because writes to three words never
-  // come within the three cycles of one flush. The check starts once a reset has been seen,
-  // since the reset register itself starts from any state at power-up.
+  // come within the three cycles of one flush. The check starts once a reset has been seen
+  // and stops in shift, since the registers start from any state at power-up and after shift.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (rst) begin
       reset_seen <= 1'b1;
     end
     if (reset_seen && !rst && write_valid && collect_valid && !same_word) begin

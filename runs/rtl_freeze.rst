@@ -75,3 +75,17 @@ generator now writes those two descriptors before the upper-bank descriptors
 that share their index (201 and 255), which also tests that those writes
 leave the lower bank alone. With both changes the simulation passes from
 every start state, 24 of 24 runs (--only gatesim at the slice).
+
+Rebalancer assertions in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's new scan window shifts random data through the layout
+netlists. In the engine's netlist simulation, with the top's netlist
+shifting beside the rebalancer's RTL, the member state's assertion fired::
+
+   fail final/test=core_reset: fails from seed1, seed2, seed3, ones: %Error: wcmp_member_state.sv:162: Assertion failed
+
+Shift scrambles the top's registers, which then send requests of any kind,
+and the rebalancer's own reset register. Both rebalancer assertions now stop
+while ``scan_en`` is high and start again at the next reset. The flag is
+read only by simulation, and synthesis sees no change.
