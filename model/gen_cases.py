@@ -690,9 +690,11 @@ RANK_GROUPS = {
     40: (1024, (100, 100, 101, 101, 102, 102, 110, 110, 111, 111, 112, 112, 100, 101, 102, 110)),
     41: (1040, (104, 104, 106, 106, 105, 105, 113, 113, 114, 114, 115, 115, 104, 106, 105, 113)),
     42: (1056, (120, 120, 108, 108, 116, 116, 117, 117)),
+    43: (1144, (121, 123, 124, 123, 124, 123, 124, 123, 121, 121, 122, 123, 124, 122, 123, 124)),
 }
 RANK_LOADS = {100: 3000, 101: 4000, 102: 5000, 104: 3000, 106: 5000, 105: 4000, 120: 9000, 108: 4500,
-              110: 100, 111: 50, 112: 20, 113: 100, 114: 60, 115: 30, 116: 10, 117: 40}
+              110: 100, 111: 50, 112: 20, 113: 100, 114: 60, 115: 30, 116: 10, 117: 40,
+              121: 6000, 122: 15, 123: 2500, 124: 2000}
 RANK_LOADS.update({32 * word + 13: 3500 + 300 * word if word % 2 else 200 + 10 * word for word in range(8)})
 RANK_DOWN = [32 * word + 14 for word in range(8) if word != 3] + [127]
 RANK_LOADS.update({member: 3000 for member in RANK_DOWN})
@@ -737,6 +739,12 @@ def rank_script(rng):
 
     # a lookup makes the first bucket of group 40's source busy
     script.lookup(targeted(rng, script, 40, 1028), 40)
+
+    # Group 43's source holds bucket 1144 at bit 56 of activity word 17, then buckets 1152 and
+    # 1153 at bits 0 and 1 of word 18. Bit 0 of word 17 stays clear, so the visit must read word
+    # 18 to see that 1152 is busy and move 1153.
+    script.lookup(targeted(rng, script, 43, 1144), 43)
+    script.lookup(targeted(rng, script, 43, 1152), 43)
     script.flush()
 
     # No visit while CTRL[0] is clear; once set, one move in each group
@@ -746,7 +754,7 @@ def rank_script(rng):
     script.reg_write(REG_CTRL, 1)
     moves = script.visits()
     assert [(bucket, target, source) for bucket, target, source in moves] == [
-        (1029, 112, 102), (1042, 115, 106), (1058, 116, 108)], moves
+        (1029, 112, 102), (1042, 115, 106), (1058, 116, 108), (1153, 122, 121)], moves
     script.rebalancer_moves(moves)
     script.move_count_expect()
     for group in RANK_GROUPS:

@@ -50,7 +50,10 @@ module wcmp_engine_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
-  logic [117:0] scan_out;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [125:0] scan_in = '0;
+  logic [125:0] scan_out;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -82,7 +85,7 @@ module wcmp_engine_tb;
     .ld_valid(ld_valid), .ld_member(ld_member), .ld_load(ld_load),
     .apb_paddr(apb_paddr), .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(scan_out)
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
   // Clocks
@@ -2299,6 +2302,156 @@ module wcmp_engine_tb;
     refill_cut_check(reached);
     wait_cycles(200);
     counter_bounds(0);
+
+    scan_window();
+  endtask
+
+  // Shift leaves the SRAMs as they were: writes issued while scan_en is high are dropped, and
+  // the tables and descriptors written before it survive the core reset that follows
+  localparam int SCAN_GROUPS [4] = '{GROUP_B, GROUP_C, 200, 201};
+
+  localparam int SCAN_WINDOW_CYCLES = 600;
+  bit scan_writes_done;
+  int scan_write_errors;
+  bit chains_seen;
+
+  function automatic int scan_group_bucket(input int index, input int lane);
+    return 1024 * (2 + index % 2) + 64 * lane + 17 * index;
+  endfunction
+
+  task automatic rewrite_descriptor(input int group);
+    logic [33:0] word = m_desc[group];
+    core(OP_DESC_WR, group, word[31:0], 32'(word[33:32]));
+  endtask
+
+  task automatic scan_window_writes(input int buckets [4], input int members [4]);
+    logic [31:0] unused;
+    bit slave_error;
+    for (int index = 0; index < 4; index++) begin
+      apb_transfer(1'b1, REG_OP_ADDR, 32'(buckets[index]), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+      apb_transfer(1'b1, REG_OP_DATA0, 32'(members[index]), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+      apb_transfer(1'b1, REG_OP_CMD, 32'(OP_TABLE_WR), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+    end
+    foreach (SCAN_GROUPS[index]) begin
+      logic [33:0] word = pack_descriptor(1024 * index + 512, 0, 0, 1'b0);
+      apb_transfer(1'b1, REG_OP_ADDR, 32'(SCAN_GROUPS[index]), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+      apb_transfer(1'b1, REG_OP_DATA0, word[31:0], unused, slave_error);
+      scan_write_errors += int'(slave_error);
+      apb_transfer(1'b1, REG_OP_DATA1, 32'(word[33:32]), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+      apb_transfer(1'b1, REG_OP_CMD, 32'(OP_DESC_WR), unused, slave_error);
+      scan_write_errors += int'(slave_error);
+    end
+    scan_writes_done = 1'b1;
+  endtask
+
+  task automatic scan_window();
+    int buckets [4];
+    int members [4];
+    stop_traffic();
+    descriptor(200, 2048, 1024, FALLBACK_MEMBER);
+    descriptor(201, 3072, 1024, FALLBACK_MEMBER);
+
+    // One bucket in each quarter of the table, with word numbers of every value mod 4
+    for (int index = 0; index < 4; index++) begin
+      buckets[index] = 8 * (128 * index + 37 + index) + 5;
+      members[index] = live_member_after(int'(m_table[buckets[index]]));
+    end
+
+    // Shift random data in with the core held in reset, and look for scan chains. A netlist
+    // with chains scrambles its registers here, so that any write enable not held off in
+    // shift writes the SRAMs.
+    note("scan shift window");
+    @(negedge clk);
+    core_reset_assert();
+    judging = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    chains_seen = 1'b0;
+    repeat (SCAN_WINDOW_CYCLES) begin
+      @(negedge clk);
+      scan_in = {$urandom, $urandom, $urandom, $urandom};
+      if (scan_out !== '0)
+        chains_seen = 1'b1;
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // With no chains (the RTL, whose scan outputs stay low), send table and descriptor writes
+    // while scan_en is high instead: they must be dropped.
+    if (chains_seen) begin
+      note("scan chains shifted for the window");
+    end else begin
+      #11.3;
+      rst_n = 1'b1;
+      wait_core_ready();
+      @(negedge clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_writes_done = 1'b0;
+      scan_write_errors = 0;
+      fork
+        scan_window_writes(buckets, members);
+      join_none
+      for (int edge_count = 0; !scan_writes_done; edge_count++) begin
+        @(negedge clk);
+        if (edge_count > 20 * SCAN_WINDOW_CYCLES)
+          fatal("the writes of the scan window did not end");
+      end
+      if (scan_write_errors != 0)
+        fail($sformatf("%0d accesses of the scan window ended with apb_pslverr", scan_write_errors));
+      note("no scan chain in the design, writes sent with scan_en high");
+      wait_cycles(20);
+      @(negedge clk);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      core_reset_assert();
+    end
+
+    // Reset both domains, as after a scan test, and write the live mask again. Results in
+    // shift are scan data, so the lanes are judged again from the release on.
+    presetn = 1'b0;
+    #23.7;
+    presetn = 1'b1;
+    #11.3;
+    rst_n = 1'b1;
+    judging = 1'b1;
+    wait_core_ready();
+    restore_live();
+
+    // In a netlist the scrambled registers may write the SRAMs between the end of shift and
+    // the reset, so write again, with the values already held, what the lookups below read
+    if (chains_seen) begin
+      foreach (SCAN_GROUPS[index])
+        rewrite_descriptor(SCAN_GROUPS[index]);
+      rewrite_descriptor(GROUP_ALL);
+      for (int index = 0; index < 4; index++) begin
+        core(OP_TABLE_WR, buckets[index], 32'(m_table[buckets[index]]));
+        for (int lane = 0; lane < LANES; lane++)
+          core(OP_TABLE_WR, scan_group_bucket(index, lane), 32'(m_table[scan_group_bucket(index, lane)]));
+      end
+      note("tables and descriptors read below written again after shift");
+    end
+
+    // Every lane still sees the old members and descriptors
+    for (int index = 0; index < 4; index++)
+      lookup_everywhere(buckets[index]);
+    foreach (SCAN_GROUPS[index])
+      for (int lane = 0; lane < LANES; lane++) begin
+        request_t request = '0;
+        request.key = key_for_bucket(scan_group_bucket(index, lane), SCAN_GROUPS[index]);
+        request.group = 8'(SCAN_GROUPS[index]);
+        lane_script[lane].push_back(request);
+      end
+    drain();
+    activity_check(buckets[0] / 64);
+    note(chains_seen ? "lookups correct after shift, reset and the tables written again"
+                     : "tables and descriptors unchanged by the writes during shift");
   endtask
 
   // Wait for a pclk edge without driving the bus
@@ -2715,6 +2868,68 @@ module wcmp_engine_tb;
     sample_rotation = 1'b0;
   endtask
 
+  // A WEIGHT_WR taken by the core just before a rebalancer move's LOCK, while the member state
+  // port is busy with the band walk of a second fold. The move's decision reloads the copy bus
+  // before the waiting request is served, and the weight must still be the one written.
+  localparam int RACE_GROUP = 30;
+  localparam int RACE_BASE = 'h700;
+  localparam int RACE_INTERVAL = 4000;
+  localparam int RACE_PHASE = 10000;
+
+  task automatic weight_race();
+    descriptor(1, 256, 0, 0);
+    live_word(1, 32'h700);
+    core(OP_WEIGHT_WR, 40, 32'd1);
+    core(OP_WEIGHT_WR, 41, 32'd1);
+    reg_write(REG_TOLERANCE, 32'd2);
+    for (int shift = 4; shift < 16; shift++) begin
+      longint edge_fs;
+      longint start;
+      logic [63:0] word;
+      logic [31:0] moves_before;
+      logic [31:0] moves_after;
+      int weight = 100 + shift;
+
+      // Source 40 holds four idle buckets, target 41 the other four
+      note($sformatf("weight write race, move phase shifted by %0d cycles", shift));
+      fill(RACE_BASE, 8, 40, 2);
+      descriptor(RACE_GROUP, RACE_BASE, 8, 41);
+      for (int count = 0; count < 2; count++) begin
+        sample_queue.push_back('{member: 8'd40, load: 16'd5000, gap: 16'd0});
+        sample_queue.push_back('{member: 8'd41, load: 16'd10, gap: 16'd0});
+      end
+      while (sample_queue.size() != 0 || sample_wait != 0)
+        @(posedge clk);
+      reg_read(REG_MOVE_COUNT, moves_before);
+      set_operands(42, 32'(weight), 32'h0, 3'b011);
+
+      // The first fold's visit holds its candidate through the gathering phase
+      edge_fs = steady_pclk_edge(now_fs() + 6 * clk_period_fs);
+      wait_pclk_edge(edge_fs);
+      start = clk_edges_at(edge_fs);
+      reg_write(REG_EPOCH, 32'(RACE_PHASE + shift));
+      reg_write(REG_AVG_INTERVAL, 32'(RACE_INTERVAL));
+      reg_write(REG_CTRL, 32'h1);
+
+      // Write the weight in the last cycles of the gathering phase
+      wait_until_cycle(start + RACE_PHASE + 10);
+      core(OP_WEIGHT_WR, 42, 32'(weight));
+      wait_cycles(400);
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_AVG_INTERVAL, 32'h0);
+      reg_write(REG_EPOCH, 32'h0);
+      member_read(42, word);
+      if (word[31:24] !== 8'(weight))
+        fail($sformatf("member 42 has weight %0d after a WEIGHT_WR of %0d", word[31:24], weight));
+
+      // The race needs the rebalancer's move in this move phase
+      reg_read(REG_MOVE_COUNT, moves_after);
+      if (moves_after[15:0] != moves_before[15:0] + 16'd1)
+        fail($sformatf("%0d moves committed in the race, expected one", moves_after[15:0] - moves_before[15:0]));
+    end
+    fill(RACE_BASE, 8, 40, 2);
+  endtask
+
   task automatic run_protocol();
     model_gathering();
     model_sweep(1'b0, 1'b0);
@@ -2766,7 +2981,10 @@ module wcmp_engine_tb;
     power_on();
     case (test_name)
       "lookup": run_lookup();
-      "average": run_script("average");
+      "average": begin
+        run_script("average");
+        weight_race();
+      end
       "rebalance": run_script("rebalance");
       "stale": run_script("stale");
       "rank": run_script("rank");
