@@ -34,3 +34,6 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,slice,base,signoff,5f86f3d,20448,2923.1,0.000,0.000,0.0101,0,0,outline 56.16 x 206.28 um for 63% in the final revision; whole sign-off PASS with IR 0.36%; utilization 60.1% (final 63.4%)
 2026-12-21,rebalancer,base,signoff,5f86f3d,34586,5970.7,0.000,0.000,0.0066,0,0,outline 67.392 x 206.28 um for 64%; whole sign-off PASS with IR 0.61%; utilization 63.9%; mutants with the shadow map kept as written
 2026-12-21,engine,base,signoff,5f86f3d,16422,1896.8,0.000,0.000,0.0107,0,0,channels 9.936 um; whole sign-off FAIL only on the stale engine:levels pending row (all 28 checks pass; levels passes on the partitions' PASS runs); IR 1.41%
+2026-12-21,slice,base,signoff,c388dde,20448,2923.1,0.000,0.000,0.0101,0,0,whole sign-off PASS on the testbench with the scan window; mutants 29 of 30 and 20 of 20; 11 min 50 s alone
+2026-12-21,rebalancer,base,signoff,c388dde,34586,5970.7,0.000,0.000,0.0066,0,0,whole sign-off PASS; mutants 29 of 30 and 18 of 20 with the shadow map kept as written; 21 min 11 s beside CI
+2026-12-21,engine,base,signoff,c388dde,16422,1896.8,0.000,0.000,0.0107,0,0,whole sign-off PASS at every level (levels passes on the partitions' runs); IR 1.41%; mutants 28 of 30 and 19 of 20; 34 min 49 s alone
