@@ -45,3 +45,18 @@ slice,setup_slack_ns,0.018432
 slice,synth_cells,13381
 slice,timed_endpoints,14832
 slice,wire_length_um,171653
+slice-final,bench_lock_commit_cycles,7
+slice-final,bench_lookup_latency_cycles,9
+slice-final,bench_slice_lookup_gps,2.9806
+slice-final,cell_area_um2,3297.88
+slice-final,core_area_um2,7025.23
+slice-final,die_area_um2,11584.7
+slice-final,excepted_endpoints,0
+slice-final,exceptions,2
+slice-final,hold_slack_ns,0.011159
+slice-final,period_ns,0.671
+slice-final,power_mw,162.559
+slice-final,setup_slack_ns,0.021548
+slice-final,synth_cells,15941
+slice-final,timed_endpoints,14968
+slice-final,wire_length_um,203194

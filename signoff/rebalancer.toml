@@ -1,10 +1,12 @@
 # Rebalancer partition, as built
 include = "signoff/rebalancer.limits.toml"
-design = "designs/rebalancer.json"
+design = "$design"
 name = "rebalancer$suffix"
 
 [vars]
 revision = "base"
+# the final revision passes -D design=build/final/designs/rebalancer.json (make signoff)
+design = "designs/rebalancer.json"
 # the final revision passes -D suffix=-final, so that its figures are recorded apart
 suffix = ""
 
