@@ -37,3 +37,5 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,slice,base,signoff,c388dde,20448,2923.1,0.000,0.000,0.0101,0,0,whole sign-off PASS on the testbench with the scan window; mutants 29 of 30 and 20 of 20; 11 min 50 s alone
 2026-12-21,rebalancer,base,signoff,c388dde,34586,5970.7,0.000,0.000,0.0066,0,0,whole sign-off PASS; mutants 29 of 30 and 18 of 20 with the shadow map kept as written; 21 min 11 s beside CI
 2026-12-21,engine,base,signoff,c388dde,16422,1896.8,0.000,0.000,0.0107,0,0,whole sign-off PASS at every level (levels passes on the partitions' runs); IR 1.41%; mutants 28 of 30 and 19 of 20; 34 min 49 s alone
+2026-12-21,slice,final,signoff,c388dde,23667,3297.9,0.000,0.000,0.0112,0,0,final revision whole sign-off PASS with the frozen outline and pins; utilization 63.4%; 14 min 13 s alone
+2026-12-21,rebalancer,final,signoff,c388dde,34586,5970.7,0.000,0.000,0.0066,0,0,final revision whole sign-off PASS (RTL as the base); 21 min 40 s alone

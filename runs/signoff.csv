@@ -30,6 +30,21 @@ rebalancer,setup_slack_ns,0.014458
 rebalancer,synth_cells,25305
 rebalancer,timed_endpoints,34503
 rebalancer,wire_length_um,262181
+rebalancer-final,bench_lock_commit_cycles,7
+rebalancer-final,bench_lookup_latency_cycles,9
+rebalancer-final,bench_slice_lookup_gps,2.9806
+rebalancer-final,cell_area_um2,5970.67
+rebalancer-final,core_area_um2,13651.5
+rebalancer-final,die_area_um2,13901.6
+rebalancer-final,excepted_endpoints,0
+rebalancer-final,exceptions,2
+rebalancer-final,hold_slack_ns,0.006623
+rebalancer-final,period_ns,0.671
+rebalancer-final,power_mw,32.3676
+rebalancer-final,setup_slack_ns,0.014458
+rebalancer-final,synth_cells,25305
+rebalancer-final,timed_endpoints,34503
+rebalancer-final,wire_length_um,262181
 slice,bench_lock_commit_cycles,7
 slice,bench_lookup_latency_cycles,9
 slice,bench_slice_lookup_gps,2.9806
