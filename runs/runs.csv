@@ -39,3 +39,4 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,engine,base,signoff,c388dde,16422,1896.8,0.000,0.000,0.0107,0,0,whole sign-off PASS at every level (levels passes on the partitions' runs); IR 1.41%; mutants 28 of 30 and 19 of 20; 34 min 49 s alone
 2026-12-21,slice,final,signoff,c388dde,23667,3297.9,0.000,0.000,0.0112,0,0,final revision whole sign-off PASS with the frozen outline and pins; utilization 63.4%; 14 min 13 s alone
 2026-12-21,rebalancer,final,signoff,c388dde,34586,5970.7,0.000,0.000,0.0066,0,0,final revision whole sign-off PASS (RTL as the base); 21 min 40 s alone
+2026-12-21,engine,final,signoff,c388dde,15784,1822.6,0.000,0.000,0.0109,0,0,final revision whole sign-off PASS on the final partitions' PASS runs, frozen outline and pins; IR 1.43%; mutants 27 of 30 and 19 of 20; 33 min 9 s alone

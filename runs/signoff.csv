@@ -15,6 +15,22 @@ engine,setup_slack_ns,0.02946
 engine,synth_cells,6969
 engine,timed_endpoints,14418
 engine,wire_length_um,122144
+engine-final,bench_lock_commit_cycles,7
+engine-final,bench_lookup_latency_cycles,9
+engine-final,bench_slice_lookup_gps,2.9806
+engine-final,cell_area_um2,1822.65
+engine-final,core_area_um2,73634.4
+engine-final,die_area_um2,75113.5
+engine-final,excepted_endpoints,352
+engine-final,exceptions,8
+engine-final,hold_slack_ns,0.010867
+engine-final,max_delays_ns,10.671
+engine-final,period_ns,0.671
+engine-final,power_mw,688.044
+engine-final,setup_slack_ns,0.04829
+engine-final,synth_cells,6969
+engine-final,timed_endpoints,14418
+engine-final,wire_length_um,119682
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
