@@ -141,9 +141,10 @@ First review
        partition row holds a buffer for each lane port, and the north strip
        holds those of the other ports. The partition row moves up 1.62 um,
        and the channels grow from 7.78 to 8.64 um so that the 1.5:1 outline
-       grows and the north strip keeps its height. The pins keep their order.
-     - Sign-off ``electrical`` at the engine, in the run record 'Second
-       layout pass'.
+       grows and the north strip keeps its height (9.936 um since the
+       partitions were resized). The pins keep their order.
+     - Sign-off ``electrical`` at the engine, in the run records 'Second
+       layout pass' and 'Outlines for the utilization targets'.
 
 Second review
 -------------
