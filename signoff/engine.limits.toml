@@ -68,3 +68,7 @@ max = 12
 [[goal]]
 figure = "bench_lock_commit_cycles"     # FIGURE lock_commit_cycles: longest LOCK-to-table-write time seen
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                 # frozen outline 335.664 x 223.776 um (1.5:1), partition row with channels under 12 um
+max = 75120

@@ -32,3 +32,7 @@ min = 2.98
 [[goal]]
 figure = "bench_lookup_latency_cycles"  # FIGURE lookup_latency_cycles: longest request-to-result latency seen
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                 # frozen outline 56.16 x 206.28 um: the final netlist at 63% utilization
+max = 11600
