@@ -280,6 +280,10 @@ LOOKUP_GROUPS = {
 }
 
 
+# symmetric groups for the swap sum: (group, base, count)
+SENSITIVE_GROUPS = ((28, 2000, 3000), (29, 1000, 4095))
+
+
 def random_key(rng):
     return rng.getrandbits(model.KEY_BITS)
 
@@ -297,6 +301,29 @@ def ordered_key(rng, swap):
 def targeted(rng, script, group, bucket):
     descriptor = script.base.tables.descriptors[group]
     return model.key_for_bucket(bucket, descriptor, rng.getrandbits(288), rng.getrandbits(16))
+
+
+def mirror(key):
+    address_a, address_b, port_a, port_b, rest = model.key_fields(key)
+    return model.make_key(address_b, address_a, port_b, port_a, rest)
+
+
+def flow_key(rng, hash_value):
+    """A key below its mirror, so that the mirror is the one swapped, with the given hash."""
+    while True:
+        key = model.key_for_hash(hash_value, rng.getrandbits(288))
+        reverse = mirror(key)
+        if reverse != key and model.symmetric_key(reverse) == key:
+            return key
+
+
+def sensitive_hash(rng, tables, group):
+    """A hash whose result changes when any one of its low 16 bits is inverted."""
+    while True:
+        value = rng.getrandbits(32)
+        result = tables.resolve(value, group)[:2]
+        if all(tables.resolve(value ^ 1 << bit, group)[:2] != result for bit in range(16)):
+            return value
 
 
 def lookup_script(rng):
@@ -478,6 +505,20 @@ def lookup_script(rng):
     for bucket in (98, 99, 100, 101, 102, 103, 104, 105, 2000, 4095, 0):
         for _ in range(2):
             script.lookup(targeted(rng, script, 0, bucket), 0)
+    script.flush()
+
+    # Both directions of a flow on every lane, in symmetric groups whose count is no power of two.
+    # Inverting any one hash bit of the swapped direction must change its result, because a
+    # power-of-two count drops the low hash bits and hides a wrong swap sum.
+    script.label(16)
+    for group, base, count in SENSITIVE_GROUPS:
+        script.descriptor(group, base, count, 201, True)
+    for lane in range(LANES):
+        for group, _, _ in SENSITIVE_GROUPS:
+            for _ in range(2):
+                key = flow_key(rng, sensitive_hash(rng, script.final.tables, group))
+                script.lookup(key, group, lane)
+                script.lookup(mirror(key), group, lane)
     script.flush()
     return script
 

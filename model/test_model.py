@@ -67,6 +67,23 @@ def test_index_stays_in_range(count):
         assert model.bucket_index(model.crc32(key), descriptor) == bucket
 
 
+def test_low_hash_bits_move_no_bucket_at_a_power_of_two_count():
+    for count, dropped in ((8, 13), (4096, 4)):
+        descriptor = model.Descriptor(0, count)
+        for value in range(0, 1 << 16, 97):
+            index = model.bucket_index(value, descriptor)
+            for bit in range(dropped):
+                assert model.bucket_index(value ^ 1 << bit, descriptor) == index
+            assert model.bucket_index(value ^ 1 << dropped, descriptor) != index
+
+
+def test_hash_bit_0_moves_a_bucket_beside_an_edge():
+    descriptor = model.Descriptor(0, 3000)
+    assert model.bucket_index(152, descriptor) == 6
+    assert model.bucket_index(153, descriptor) == 7
+    assert model.bucket_index(154, descriptor) == model.bucket_index(155, descriptor)
+
+
 def test_key_for_bucket_refuses_outside():
     with pytest.raises(ValueError):
         model.key_for_bucket(100, model.Descriptor(0, 8), 0)
@@ -107,6 +124,19 @@ def test_fallback_live_and_down():
     assert lookup_bucket(tables, 10) == (99, model.STATUS_FALLBACK, 10)
     tables.live = 0
     assert lookup_bucket(tables, 10) == (0, model.STATUS_NONE, 10)
+
+
+def test_resolve_agrees_with_lookup():
+    tables = model.Tables()
+    tables.fill(0, 4096, 16, 64)
+    tables.live_write(0, 0xFFFF0000)
+    tables.live_write(1, 0x0000FFFF)
+    tables.descriptor_write(3, model.Descriptor(2000, 3000, 20, True).word())
+    rng = random.Random(7)
+    for _ in range(50):
+        key = rng.getrandbits(model.KEY_BITS)
+        assert tables.lookup(key, 3) == tables.resolve(model.crc32(key), 3)
+        assert tables.lookup(key, 3, True) == tables.resolve(model.key_hash(key, True), 3)
 
 
 def test_disabled_group():

@@ -198,7 +198,11 @@ class Tables:
         descriptor = self.descriptors[group]
         if descriptor.count == 0:
             return 0, STATUS_NONE, None
-        hash_value = key_hash(key, symmetric_revision and descriptor.symmetric)
+        return self.resolve(key_hash(key, symmetric_revision and descriptor.symmetric), group)
+
+    def resolve(self, hash_value, group):
+        """Return (member, status, index) for a hash in a group of nonzero count."""
+        descriptor = self.descriptors[group]
         index = bucket_index(hash_value, descriptor)
         member = self.table[index]
         if self.is_live(member):

@@ -52,3 +52,38 @@ Three survivors could be shown at the engine's ports and got checks:
 
 The rest, with the reason no run can show them, are listed in the test plan
 (``tb/README.rst``, 'Mutants that no run catches').
+
+Swap sum of the final revision
+------------------------------
+
+In the final engine's check on commit c388dde, mutant 4 survived. It inverts
+bit 65 of a constant in ``swap_sum[0]`` of lane ``lk11`` (``wcmp_hash.sv``
+line 57, as patched)::
+
+   4,all,survived,,"...wcmp_hash.sv:57: bit 65 of a constant inverted in '^(address_difference & (MASKS[b][ADDR_A_LSB +: ADDR_W] ^ MASKS[b][ADDR_B_LSB +: ADDR_W]))', in the logic of u_slice1.g_lane1.u_lane1.u_hash.swap_sum (Yosys's $reduce_xor, pin A, bit 65 of 128)"
+
+That input is a constant 0, so the mutant inverts hash bit 0 of every swapped
+lookup in ``lk11``. The ``lookup`` run's symmetric groups have counts of 4096
+and 8, which drop the low hash bits, and only one swapped key reached
+``lk11``. Part 16 of the run now looks up both directions of flows on every
+lane in two symmetric groups of counts 3000 and 4095, with hashes that move
+to another result when any one bit is inverted. The test plan gives the
+analysis (``tb/README.rst``, 'Swap sum of the symmetric hash').
+
+The final engine's check was run again alone with the new vectors
+(``--only mutants``, 4 threads, sign-off 1.6d, 412 s). Mutant 4 fails the
+``lookup`` run with four errors on lane 3, the first of them::
+
+   ERROR [lookup] cycle 58153: lane 3 group 28 bucket 2873 sampled at 58144: member 28 status 0, expected 29/0
+
+============================ ==================== ====================
+Final engine                 All mutants          Control mutants
+============================ ==================== ====================
+before, commit c388dde       27 of 30 (90%)       19 of 20 (95%)
+with part 16 of ``lookup``   28 of 30 (93.3%)     19 of 20 (95%)
+============================ ==================== ====================
+
+Every other mutant of the draw has the same verdict and the same catching
+run as before. Mutants 16 and 26 (all) and 110 (control) still survive, for
+the reasons in the test plan. The bench of every level passes in both
+revisions with the new vectors (``--only lock,design,bench``).
