@@ -149,10 +149,14 @@ design_rebalancer := designs/rebalancer.json
 final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo $(design_engine);; \
 	slice) echo $(design_slice);; *) echo $(design_rebalancer);; esac) --out build/final/designs/$1.json
 
-# every level from a clean checkout to GDS and a whole sign-off run, one at a time;
-# the final revision adds a hold on the base's pins and outline where a level's layout differs
+# every level from a clean checkout to GDS and a whole sign-off run at the release bars, one at a time;
+# the final revision adds a hold on the base's pins and outline where a level's layout differs.
+# RECORD=1 renews runs/signoff.csv, which a run from a clean checkout then hands back for a commit.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_BARS ?= --release
+signoff_record = $(if $(filter 1,$(RECORD)),--record)
 signoff: finish-engine
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
 	for level in $(levels); do \
 		config=signoff/$$level.toml; out=build/signoff/$$level; defines="-D revision=$(REVISION)"; \
 		if [ $(REVISION) = final ]; then \
@@ -161,7 +165,11 @@ signoff: finish-engine
 			defines="$$defines -D suffix=-final -D design=build/final/designs/$$level.json"; \
 			test $$level = engine && defines="$$defines -D rtl=build/final/rtl"; \
 		fi; \
-		signoff run $$config -j $(THREADS) $$defines --out $$out || status=1; \
+		start=$$(date +%s); echo "signoff: $$level $(REVISION) started $$(date -u +%H:%M:%S)"; \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(signoff_record) $$defines --out $$out; \
+		code=$$?; test $$code -eq 0 || status=1; \
+		echo "$$level,$(REVISION),$$code,$$(( $$(date +%s) - start ))" >> build/signoff/wall_$(REVISION).csv; \
+		echo "signoff: $$level $(REVISION) exit $$code after $$(( $$(date +%s) - start )) s"; \
 	done; \
 	$(MAKE) --no-print-directory checks scan-check scan-sim scan-sim-fails flat-timing || status=1; \
 	exit $$status
