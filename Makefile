@@ -25,6 +25,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff checks model-test mutants-ci
+.PHONY: handoff check-views check-views-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
@@ -186,6 +187,79 @@ flat-timing: eco-engine
 		grep " worst " $$stem.rpt; \
 	done; done
 
+# hand-off views of the engine: the abstract from its routed database, and the timing
+# models, netlist, parasitics and constraints with the engine linked flat over every level
+engine_handoff = build/engine/$(REVISION)/handoff
+engine_netlists = $(foreach level,$(partitions),build/$(level)/$(REVISION)/6_eco.v)
+engine_parasitics = $(foreach level,$(partitions),$(top_$(level)):build/$(level)/$(REVISION)/6_eco.spef)
+engine_timing_inputs = $(foreach level,$(levels),build/$(level)/$(REVISION)/6_eco.v build/$(level)/$(REVISION)/6_eco.spef)
+engine_timing_environment = MACROS="$(macros_slice) $(macros_rebalancer)" \
+	PARTITION_NETLISTS="$(engine_netlists)" PARTITION_SPEFS="$(engine_parasitics)"
+engine_view_files = $(addprefix $(engine_handoff)/$(top_engine),.gds .lef .v .spef _func.sdc _shift.sdc \
+	$(view_corners:%=_%.lib)) $(foreach level,$(partitions),$(engine_handoff)/$(top_$(level)).spef)
+
+engine_slow_views = $(addprefix handoff/$(top_engine),.v .spef _func.sdc _shift.sdc) \
+	$(foreach level,$(partitions),handoff/$(top_$(level)).spef)
+
+# the slow corner's session also writes the netlist, parasitics and constraints
+define engine_timing_view
+	@$(call layout,engine,handoff_engine,build/engine/$(REVISION)/6_eco.odb,handoff/$(top_engine)_$1.lib $(if $(filter SS,$1),$(engine_slow_views)),handoff_$1,$(engine_timing_inputs),VIEW=$1 $(engine_timing_environment))
+
+endef
+
+# reports that the hand-off gathers where they exist, and the state of the checkout
+signoff_suffix = $(if $(filter final,$(REVISION)),-final)
+handoff_reports = $(wildcard $(levels:%=runs/signoff/%$(signoff_suffix).txt) \
+	$(levels:%=build/signoff/%$(signoff_suffix)/report.json) build/flat_timing/$(REVISION)/*.rpt \
+	$(foreach level,$(levels),build/$(level)/base/final.def build/$(level)/final/final.def))
+git_commit = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+git_tree = $(shell git rev-parse HEAD > /dev/null 2>&1 || { echo unknown; exit; }; \
+	test -z "$$(git status --porcelain)" && echo clean || echo modified)
+
+handoff: handoff-engine
+
+handoff-engine: finish-engine flat-timing
+	@$(call layout,engine,handoff_engine,build/engine/$(REVISION)/6_eco.odb,handoff/$(top_engine).lef,handoff_abstract,$(block_lefs_engine),VIEW=abstract $(views_environment_engine))
+	$(foreach corner,$(view_corners),$(call engine_timing_view,$(corner)))
+	@$(STAMP) build/engine/$(REVISION)/handoff_gds.stamp --in build/engine/$(REVISION)/final.gds \
+		--out $(engine_handoff)/$(top_engine).gds -- cp build/engine/$(REVISION)/final.gds $(engine_handoff)/$(top_engine).gds
+	@$(STAMP) build/engine/$(REVISION)/handoff_manifest.stamp --in scripts/handoff_manifest.py scripts/compare_revisions.py \
+		$(engine_view_files) $(handoff_reports) --out $(engine_handoff)/MANIFEST.txt --log build/engine/$(REVISION)/handoff_manifest.log -- \
+		python3 scripts/handoff_manifest.py --folder $(engine_handoff) --revision $(REVISION) --top $(top_engine) \
+		--levels $(levels) --flat-corners $(flat_corners) \
+		--commit $(git_commit) --tree $(git_tree)
+
+# own check of the engine's views against its routed layout, in both revisions
+view_check_lefs = $(cell_lefs) $(foreach level,$(partitions),$(foreach macro,$(macros_$(level)),$(PLATFORM_DIR)/lef/$(macro).lef))
+check-views: flow-ci
+	@for revision in base final; do \
+		$(MAKE) --no-print-directory handoff-engine REVISION=$$revision || exit 1; \
+		views=build/engine/$$revision/handoff; \
+		python3 scripts/check_views.py --def build/engine/$$revision/final.def --abstract $$views/$(top_engine).lef \
+			--liberty $(foreach corner,$(view_corners),$$views/$(top_engine)_$(corner).lib) \
+			--sdc $$views/$(top_engine)_func.sdc --inner u_rebalancer:build/rebalancer/$$revision/final.def \
+			--lef $(view_check_lefs) $(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef) \
+			|| exit 1; \
+	done
+
+# The same check must fail on the bad views of tests/cases, for their three faults alone.
+bad_views = tests/cases/check_views_bad
+check-views-fails:
+	@mkdir -p build/checks
+	@echo "check-views-fails: $(bad_views), a pin moved, M2 blocked over the keep-out and a setup past its budget"
+	@python3 scripts/check_views.py --def $(bad_views)/wcmp_engine.def --abstract $(bad_views)/wcmp_engine.lef \
+		--liberty $(bad_views)/wcmp_engine_SS.lib --sdc $(bad_views)/wcmp_engine_func.sdc \
+		--lef $(bad_views)/blocks.lef > build/checks/check_views_bad.log 2>&1; status=$$?; \
+		grep "^FAIL" build/checks/check_views_bad.log; \
+		if [ $$status -ne 1 ]; then echo "check-views-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		for fault in "pin places" "keep-out in the abstract" "setup budget (SS)"; do \
+			grep -q "^FAIL $$fault:" build/checks/check_views_bad.log || \
+				{ echo "check-views-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "^FAIL" build/checks/check_views_bad.log) -ne 3 ]; then \
+			echo "check-views-fails: FAIL, more than the three faults failed"; exit 1; fi; \
+		echo "check-views-fails: PASS, the check failed on the three faults alone"
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
@@ -218,7 +292,8 @@ mutants-ci:
 	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
-test: bench model-test flow-ci checks scan-check scan-sim scan-sim-fails early four-state four-state-fails mutants-ci
+test: bench model-test flow-ci checks check-views check-views-fails scan-check scan-sim scan-sim-fails early four-state \
+	four-state-fails mutants-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:

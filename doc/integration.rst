@@ -1,200 +1,541 @@
 Integration notes
 =================
 
-The engine is a hard block, and you place one in each quadrant of the chip.
-It takes lookup requests from the eight ingress lanes of its quadrant on its
-south edge and returns each result nine ``clk`` cycles later on the same
-edge. Egress load samples and the APB3 bus arrive on its north edge. Inside,
-four lookup slices and the rebalancer stand in a row along the south edge
-under a strip of top logic, as the Engine plan describes. The ports,
-registers and operations are specified in the Engine interface document. The
-sizes and positions below are estimates from the Engine plan until the
-outline is frozen with the RTL.
+The engine is a hard block of 335.664 x 223.776 um, and you place one in
+each quadrant of the chip. It takes lookup requests from the quadrant's four
+ingress pipelines, two lanes each, on its south edge and returns each result
+nine ``clk`` cycles later on the same edge. Egress load samples and the APB3
+bus enter on its north edge. Inside, four lookup slices and the rebalancer
+stand in a row along the south edge under a strip of top logic, as the
+Engine plan describes in section "Floorplan". The ports, registers and
+operations are specified in the Engine interface document.
 
-Hand-off
---------
+Both revisions are signed off at every level. The layout figures below are
+read from the routed layouts of commit c388dde (``final.def`` of each level
+and revision), on which the whole sign-off runs excerpted in
+``runs/signoff/`` were made. Each other figure names its run. Figures that
+rest on the SRAM macros are marked as estimates, because the macros' timing
+views are typical only and their power is the Liberty's 10.65 mW a macro.
+That is about four times the 2.5 mW that the specification allows, so the
+currents and drops below are pessimistic.
 
-Every view is built by make from the repository and the installed tools.
-The make targets for the hand-off are not written yet, and no view has been
-built.
+Placing the engine
+------------------
+
+The origin is the engine's south-west corner. The partitions stand at
+y = 3.78 um, 206.28 um tall, with the lane ports' buffers in eight rows
+below them and the top logic in a strip above them.
+
+================  ==================
+Instance          x, um
+================  ==================
+``u_slice0``      1.728 to 57.888
+``u_slice1``      67.824 to 123.984
+``u_rebalancer``  133.920 to 201.312
+``u_slice2``      211.248 to 267.408
+``u_slice3``      277.344 to 333.504
+================  ==================
+
+Place the engine unrotated (R0) or mirrored about its vertical axis (MY).
+Both keep the lookup pins on the south edge. R180 and MX put them on the
+north edge and the quarter turns on a side, so they do not suit. In a
+mirrored engine every x below becomes 335.664 um less x, so the order along
+both edges is reversed. Lane 1 of slice 3 then comes first from the west,
+and within each lane the result pins come before the request pins, with the
+bits running from high to low. The keep-out is centred, so it does not
+move, but the bump columns do (see "Power").
+
+The engine routes signals on M2 to M7 (the sign-off's wire lengths show
+none on M1, M8 or M9) and carries its grid on M7 to M9. The LEF abstract
+gives the obstruction of each layer.
+
+Lookup pins
+~~~~~~~~~~~
+
+Each lane has 364 pins on the south edge, each straight under the slice pin
+that it joins. They alternate between M3 (0.018 x 0.038 um) and M5
+(0.024 x 0.084 um). From west to east a lane holds ``lkSL_req_valid``,
+``req_key[0]`` to ``[319]``, ``req_group[0]`` to ``[7]`` and
+``req_tag[0]`` to ``[11]``, then ``rsp_valid``, ``rsp_member[0]`` to
+``[7]``, ``rsp_tag[0]`` to ``[11]`` and ``rsp_status[0]`` and ``[1]``. The
+x figures are pin centres, and both revisions have the same.
+
+========  ====  ==========  ==================  ==================
+Pipeline  Lane  Ports       Requests, x in um   Results, x in um
+========  ====  ==========  ==================  ==================
+slice 0   0     ``lk00_*``  10.524 to 28.572    28.629 to 29.781
+slice 0   1     ``lk01_*``  29.820 to 47.868    47.889 to 49.077
+slice 1   0     ``lk10_*``  76.620 to 94.668    94.725 to 95.877
+slice 1   1     ``lk11_*``  95.916 to 113.964   113.985 to 115.173
+slice 2   0     ``lk20_*``  220.044 to 238.092  238.149 to 239.301
+slice 2   1     ``lk21_*``  239.340 to 257.388  257.409 to 258.597
+slice 3   0     ``lk30_*``  286.140 to 304.188  304.245 to 305.397
+slice 3   1     ``lk31_*``  305.436 to 323.484  323.505 to 324.693
+========  ====  ==========  ==================  ==================
+
+North edge pins
+~~~~~~~~~~~~~~~
+
+Every other port is on the north edge, on M5 (0.024 x 0.084 um), at
+least 0.192 um apart. Each partition's scan pins stand above it, and the rest
+gather near the middle, west to east as listed. The top logic's scan pins
+stand among the ``apb_prdata`` pins.
+
+======================================================  ==================
+Ports                                                   x, um
+======================================================  ==================
+``scan_in[15:0]``, slice 0                              2.892 to 8.076
+``scan_out[15:0]``, slice 0                             51.564 to 56.700
+``scan_in[31:16]``, slice 1                             68.988 to 74.172
+``scan_out[31:16]``, slice 1                            117.660 to 122.796
+``scan_in[111:64]``, rebalancer                         135.036 to 144.108
+``ld_load``, ``ld_member``, ``ld_valid``                146.316 to 155.532
+``clk``                                                 155.916
+``rst_n``                                               156.300
+``test_mode``                                           156.684
+``scan_en``                                             157.068
+``apb_*``, 81 pins                                      157.452 to 188.172
+``scan_in[125:112]``, ``scan_out[125:112]``, top logic  168.012 to 173.196
+``pclk``                                                188.556
+``presetn``                                             188.940
+``scan_out[111:64]``, rebalancer                        191.100 to 200.220
+``scan_in[47:32]``, slice 2                             212.412 to 217.596
+``scan_out[47:32]``, slice 2                            261.084 to 266.220
+``scan_in[63:48]``, slice 3                             278.508 to 283.692
+``scan_out[63:48]``, slice 3                            327.180 to 332.316
+======================================================  ==================
+
+Thermal monitor keep-out
+------------------------
+
+The quadrant's process and thermal monitor goes in a 30 x 30 um keep-out
+from (152.832, 59.592) to (182.832, 89.592) um, centred at half the
+engine's width and a third of its height. It lies inside the rebalancer,
+18.912 um from its west edge. In the routed layouts of both revisions the
+area holds no cell or macro and no wire or via on M1 to M4, supply rails
+included, because the rebalancer cuts its rows and its M1 and M2 rails at
+the keep-out's edge. No signal of the engine's own level crosses it. The
+layers above carry the following:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Given for
-     - Status
-   * - GDS, merged with the partitions, macros and cells
-     - the engine, each revision
-     - not yet built
-   * - LEF abstract
-     - the engine, each revision
-     - not yet built
-   * - Liberty timing model
-     - the engine, each revision, at SS (0.63 V, 100 C) and FF
-     - not yet built
-   * - netlist (Verilog, partitions kept as modules)
-     - the engine, each revision
-     - not yet built
-   * - SPEF
-     - each level and revision, at each corner
-     - not yet built
-   * - SDC
-     - each level and revision, in ``func`` and ``shift``
-     - constraints written, hand-off copy not yet built
-   * - scan chain description
-     - each level and revision
-     - not yet built
-   * - sign-off reports
-     - each level and revision
-     - not yet built
-   * - revision comparison (moved pins and macros)
-     - base against final
-     - not yet built
+   * - Layer
+     - Over the keep-out
+   * - M5, M6
+     - signal wires of the rebalancer (about 440 nets on each layer) and its
+       VDD and VSS straps every 2.7 um
+   * - M7
+     - the engine's straps every 2.7 um, with vias down to the rebalancer's
+       M6 supply pins
+   * - M8
+     - the engine's straps, 1.7 um wide every 5.4 um
+   * - M9
+     - VSS straps at x = 153.6, 160.0 and 166.4 um and VDD straps at
+       x = 173.6 and 180.0 um, and parts of the bump pads at (160, 70) um
+       (VSS) and (180, 70) um (VDD)
 
-The SRAM macros have typical-only timing views, which the flow derates by
-10% at every corner. Timing in the Liberty model that passes through a macro
-is therefore an estimate.
+No track, pin or supply point is reserved for the monitor. The rebalancer's
+cells and wires surround the keep-out on M1 to M4, and its own routing
+crosses it on M5 and M6, so the monitor's signals and supplies can only
+reach it through a change to the rebalancer's layout. Those connections
+must be agreed before the engine is laid out again.
 
-Outline and pins
-----------------
+Power
+-----
 
-The engine is a 370 x 247 um rectangle, placed unrotated with its lookup pins
-to the south. The abstract blocks every layer from M1 to M9 over the outline
-except at the pins, because the engine routes signals up to M7 and carries
-its power grid on M8 and M9. The keep-out described below is the exception.
+The engine has one supply pair, VDD and VSS. Each partition has a grid of
+its own up to M6. The engine's grid joins the partitions' M6 supply pins
+from M7 straps and is fed from the chip's bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Engine straps
+   * - M9
+     - three straps 2 um wide and 6.4 um apart under each bump column,
+       over the full height (y = 0.531 to 222.489 um), the columns 20 um
+       apart and alternating between VDD (x = 20 + 40k um) and VSS
+       (x = 40 + 40k um), for k = 0 to 7
+   * - M8
+     - 1.7 um wide every 5.4 um
+   * - M7
+     - 0.544 um wide every 2.7 um, over the partitions and the port band
+   * - M1, M2, M5, M6
+     - rails and straps in the port band, the channels and the north strip
+
+The grid expects a 16 um bump pad centred on each column at
+y = 30 + 40j um, for j = 0 to 4. Each rail then has 40 bumps on a 40 um
+pitch, with each VSS bump 20 um east of a VDD bump in the same row, and the
+first at (20, 30) um for VDD and (40, 30) um for VSS. The sign-off feeds each
+rail at those pads only, at 960 points on the M9 straps under them, which
+``scripts/bump_sources.py`` writes into the engine's sign-off
+configuration. In a mirrored engine the VSS columns come first, at
+x = 15.664 + 40k um, and the VDD columns follow at x = 35.664 + 40k um,
+with the rows unchanged, so you must shift the engine to bring them under
+your bump columns.
+
+The current comes from the power of the engine's whole sign-off runs on
+commit c388dde, at TT on the sustained lookup workload, with each slice and
+the rebalancer counted at the power of its own run. It is that power
+divided by 0.7 V, the supply to which the sign-off's drop percentages also
+refer (9.9 mV is 1.41%).
+
+========  ==================  ================  ============================
+Revision  Power               Current per rail  Current per bump, mean of 40
+========  ==================  ================  ============================
+base      679.7 mW, estimate  0.971 A           24.3 mA
+final     688.0 mW, estimate  0.983 A           24.6 mA
+========  ==================  ================  ============================
+
+The static IR drop limit of 3% per rail is divided between the levels, 2.2%
+to the engine's grid and 0.8% to each partition (Engine plan, section
+"Power"). A cell in a partition sees the engine's drop at the partition's
+pins plus the partition's own, so the levels' drops add. The table gives
+each level's worst point from the whole sign-off runs on commit c388dde,
+and the sum of the engine's worst and the worst partition's. Because those
+worst points need not coincide, the sum is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Base, VDD
+     - Base, VSS
+     - Final, VDD
+     - Final, VSS
+   * - engine grid, from the bump pads
+     - 2.2%
+     - 1.41% (9.9 mV)
+     - 1.28% (8.97 mV)
+     - 1.43% (10.0 mV)
+     - 1.30% (9.09 mV)
+   * - slice
+     - 0.8%
+     - 0.31% (2.19 mV)
+     - 0.36% (2.55 mV)
+     - 0.78% (5.49 mV)
+     - 0.73% (5.13 mV)
+   * - rebalancer
+     - 0.8%
+     - 0.20% (1.41 mV)
+     - 0.61% (4.26 mV)
+     - 0.20% (1.41 mV)
+     - 0.61% (4.26 mV)
+   * - engine and worst partition
+     - 3%
+     - 1.73%
+     - 1.89%
+     - 2.22%
+     - 2.03%
+   * - left of the 3% for the chip
+     -
+     - 1.27%
+     - 1.11%
+     - 0.78%
+     - 0.97%
+
+The sign-off takes the bump pads as ideal sources, so the drop in your
+bumps, package and grid above the pads must fit in the last row. All these
+drops are estimates, and the final slice's 0.78% on VDD is close to its
+0.8% share.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Arrival at the port registers, SS, TT, FF, base
+     - Same, final
+   * - ``clk``
+     - 0.671 ns in ``func``, 10 ns in ``shift``
+     - 20 ps setup, 8 ps hold
+     - 379, 282, 226 ps
+     - 338, 247, 196 ps
+   * - ``pclk``
+     - 10 ns in both modes
+     - 20 ps setup, 8 ps hold
+     - 116, 84, 67 ps
+     - 124, 89, 70 ps
+
+The constraints take every port budget from the clock as it arrives at the
+engine's port registers, not at its clock pin. Each external delay refers
+to the register whose clock arrives nearest the mean arrival of the port
+registers, which is the figure in the table (the engine's whole sign-off
+runs on commit c388dde). So you get the full budget of a port when your
+register at its other end is clocked at that latency. At SS the ``clk``
+port registers lie within 8 ps of the mean. The lookup ports are registered
+inside the slices, and the Liberty model of the hand-off gives their arcs
+from the engine's ``clk`` pin.
+
+``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
+relation between them. They meet only at two-flop synchronizers
+(the four-phase handshake, the core's reset and ready states) and at data
+that the handshake holds still while its request is high. The constraints
+bound each path between the clocks to one ``clk`` period without clock
+latency and check no hold on them. The engine's sign-off finds 88 such
+crossings, each under a declared scheme.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Synchronizer
+     - Logic takes its reset values
+     - Logic leaves reset
+   * - ``rst_n``
+     - ``clk``
+     - two stages asserted asynchronously, then five register stages to
+       every destination
+     - at the sixth ``clk`` edge after ``rst_n`` falls, or the seventh
+       when stage 3 resolves late
+     - with edge 7 of the release, so a request sampled at edge 8 is served
+   * - ``presetn``
+     - ``pclk``
+     - two stages asserted asynchronously
+     - at once, and accesses end with ``apb_pslverr``
+     - with edge 2 of the release
+
+Both resets are active low. They may be asserted and released at any time,
+alone or together and in either order, and neither needs a minimum width,
+because the first two stages take a pulse of any length asynchronously and
+hold it until two edges of their clock after the release. The stages after
+them are synchronous, so a reset takes effect once its clock runs. Apply
+both after power-up. The constraints bound each reset's wire inside the
+engine to one ``clk`` period, so your reset network needs no timing
+relation to either clock. A core reset of any length also ends an APB
+access that waits for the core, and core-register accesses then end with
+``apb_pslverr`` until CORE_STATE bit 1 (core ready) is set again, once the
+rebalancer has cleared its member state. The Engine interface, section
+"Clocks and resets", gives what each reset alone does at the ports.
+
+Port budgets
+------------
+
+The external delays below are the constraints' and hold in ``func`` and
+``shift`` at SS and FF with 5% OCV. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
+The slack is what the engine leaves at SS beyond the budget. It comes from
+flat timing where that separates the path (the run record 'Flat timing of
+the engine', which links all three levels' routed netlists and
+extractions), and otherwise from the engine's whole sign-off runs on commit
+c388dde.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
-     - Placement
-     - External delay
+     - Clock
+     - External delay, max and min
+     - Setup slack, base
+     - Setup slack, final
+     - Run
    * - ``lk*_req_*``
-     - south
-     - on M5, ``lk00_*`` to ``lk31_*`` from west to east, each lane under
-       its slice
-     - 235 ps input
+     - ``clk``
+     - 235 ps and 0 input
+     - at least +66.1 ps
+     - at least +66.1 ps
+     - flat timing
    * - ``lk*_rsp_*``
-     - south
-     - with the request pins of the same lane
-     - 270 ps output
+     - ``clk``
+     - 270 ps and 0 output
+     - +30.0 ps
+     - +37.9 ps
+     - flat timing
    * - ``ld_*``
-     - north
-     - near the middle
-     - 370 ps input
-   * - ``apb_*``
-     - north
-     - near the middle
-     - 4 ns input and output, on ``pclk``
-   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - north
-     - near the middle
-     -
-   * - ``test_mode``, ``scan_en``
-     - north
-     - near the middle
-     -
+     - ``clk``
+     - 370 ps and 0 input
+     - +29.5 ps
+     - +48.3 ps
+     - sign-off
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - ``pclk``
+     - 4 ns and 0 input
+     - +5.14 ns
+     - +5.23 ns
+     - sign-off
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 4 ns and 0 output
+     - +5.69 ns
+     - +5.71 ns
+     - sign-off
    * - ``scan_in``, ``scan_out``
-     - north
-     - above the partition whose chains they serve
+     - ``clk``, ``pclk`` for chains 124 and 125
+     - 200 ps and 0
+     -
+     -
      -
 
-The 2,912 lookup pins follow the order of the ingress pipelines, so you can
-bring each pipeline's bus straight down to its lane. The external delays are
-the share of the cycle that the chip may use outside the engine, and they
-hold in ``func`` and ``shift`` at both corners. All lookup and load-sample
-ports are registered close to their pins.
+Flat timing groups the lookup requests with the top's control bus into the
+slices, so their figure is a lower bound. On hold, the lookup requests keep
++24.9 ps at FF in the base revision. The load samples' figure is the
+engine's worst setup path in func at SS, and the APB figures are the worst
+paths in shift, where ``pclk`` keeps its 10 ns. The min delays of 0 mean
+that a port must not change before the engine's clock edge at its port
+registers.
 
-Clocks and resets
------------------
+Scan and test
+-------------
 
-``clk`` runs at 1.49 GHz (0.671 ns) in functional use and at 100 MHz in scan
-shift. ``pclk`` runs at 100 MHz in both modes. The two clocks are
-asynchronous, and the engine needs no phase relation between them. The
-engine's ``clk`` insertion delay is given in its Liberty model, and you must
-balance the chip's clock to the registers that drive and receive the lookup
-and load-sample ports so that the external delays above hold.
+================================  =============  ===========  =========
+Use                               ``test_mode``  ``scan_en``  Timing
+================================  =============  ===========  =========
+functional                        0              0            ``func``
+scan shift, both clocks at 10 ns  1              1            ``shift``
+scan capture                      1              0            ``func``
+================================  =============  ===========  =========
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Both are active low, may be asserted and released at any time, and may be
-applied alone. A pulse shorter than a clock cycle still resets its domain.
-The engine serves lookups from the eighth ``clk`` edge of the core reset
-release. The behaviour of each reset alone is specified in the Engine
-interface, section "Clocks and resets".
+==========  ==========  ======================  ========
+Level       Chains      Engine chains           Clock
+==========  ==========  ======================  ========
+slice       16 in each  0 to 63, slice 0 first  ``clk``
+rebalancer  48          64 to 111               ``clk``
+top logic   12          112 to 123              ``clk``
+top logic   2           124 and 125             ``pclk``
+engine      126         0 to 125                both
+==========  ==========  ======================  ========
 
-Power
------
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` and holds at most
+200 flops, which ``make scan-check`` checks in CI. The chains are stitched
+by location in layout, so the RTL ties ``scan_out`` low, and you take them
+from the hand-off netlist. Some chains invert the data that they shift. The
+scan shift simulation (``make scan-sim``, also in CI) reports the length
+and polarity of every chain. In shift the engine meets hold by +10.7 ps at
+FF (final +10.9 ps) in its whole sign-off runs, and setup by more than
+5.1 ns.
 
-The supplies are VDD and VSS. Each partition has its grid up to M6, and the
-engine's grid joins them on M7 and carries straps on M8 and M9. The engine
-is fed from the bumps above it, with each rail's bumps 40 um apart, at strap
-points under each bump pad. The M9 straps are placed under the bump
-positions, so the chip's bump map over the engine must be known before the
-engine grid is built. The grid has not been built yet.
-
-The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is taken from the
-bump pads down to the cells. The drop in the package and bumps is outside it.
-
-Thermal monitor keep-out
-------------------------
-
-The quadrant's process and thermal monitor goes in a 30 x 30 um area from
-(170.0, 67.3) to (200.0, 97.3) um, measured from the engine's south-west
-corner. The engine places no cells or macros there and routes nothing on M1
-to M4, power rails included, so the abstract leaves those layers open over
-the area. The engine routes on M5 and above across it. The monitor's
-connections must therefore be agreed with the engine before the engine is
-routed, and no tracks are reserved for them yet.
-
-Test interface
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Use
-     - ``test_mode``
-     - ``scan_en``
-   * - functional
-     - 0
-     - 0
-   * - scan shift, 100 MHz
-     - 1
-     - 1
-   * - scan capture, at functional timing
-     - 1
-     - 0
-
-The engine has 126 scan chains on ``scan_in[125:0]`` and
-``scan_out[125:0]``, each at most 200 flops long and each in one clock
-domain. Chains 0 to 63 are the slices', 64 to 111 the rebalancer's, 112 to
-123 the top's ``clk`` chains and 124 and 125 its ``pclk`` chains. The chains
-are stitched in layout, so in the RTL ``scan_out`` is tied low, and you need
-the netlist and its chain description for any scan simulation. The SRAM
-writes are held off while ``scan_en`` is high. The macros have no built-in
-self-test in this engine.
+``test_mode`` holds the clock gates open, and ``scan_en`` holds the SRAM
+writes off. The constraints set both by case analysis in each mode, so the
+change of ``scan_en`` between shift and capture is not timed, and you must
+let it settle through its buffer tree before the next clock edge. In
+capture cycles, and until a core reset reaches the registers after shift,
+the registers can write the SRAMs, so the SRAM contents are undefined after
+a scan test. Apply a core reset after every scan test and have software
+write the tables again. The macros have no built-in self-test.
 
 Revisions
 ---------
 
-Two revisions ship with the same outline, pins, pin order, macro placement,
-latency and LEF abstract. The base hashes every key as it arrives. The final
-orders the address and port fields of the key before the hash for every
-group whose descriptor has the symmetric bit set, so that both directions of
-a connection reach one member. The base ignores that bit, and a group
-without it behaves the same in both revisions. Software is the same for
-both.
+The base and the final revision have the same outline, pins (names, layers,
+places and order), partition and SRAM placement, bump points and latency.
+The final revision is laid out on the base's written macro and pin places,
+and ``scripts/compare_revisions.py`` finds no pin or macro moved at any
+level (the run record 'Second layout pass', 3,278 pins and 5 macros at the
+engine). The final revision's sign-off also holds its pins, pin order and
+outline to the base, and passes. The pin sections of the two routed DEFs,
+supply pins included, are the same. The outline has not changed since the
+second layout pass, even when the partitions were resized (the run record
+'Outlines for the utilization targets'). The engine's locked limits now
+hold its die area to at most 75,120 um2 as a sign-off goal, added after the
+runs on commit c388dde. Both revisions give 9 cycles from request to
+result and 7 from LOCK to the table write on the sign-off bench.
 
-You choose the final once the field order in the Engine interface, section
-"Lookup function", is approved, and the base otherwise. Because the outline
-and pins match, a swap replaces the GDS, netlist, Liberty, SPEF and SDC and
-leaves the chip floorplan unchanged. The revision comparison in the hand-off
-shows that no pin or macro moved.
+The base hashes every key as it arrives. The final orders the address and
+port fields of the key before the hash for every group whose descriptor has
+the symmetric bit set, so that both directions of a connection reach one
+member. A group without that bit behaves the same in both, and software is
+the same for both. You choose the final once the field order in the Engine
+interface, section "Lookup function", is approved, and the base otherwise.
+A swap replaces the GDS, netlist, Liberty, SPEF and SDC and leaves your
+floorplan and bump map as they are.
 
-Reset and configuration sequence
---------------------------------
+Hand-off views
+--------------
+
+``make handoff`` builds the engine's views of the base revision from the
+routed databases of every level, in ``build/engine/base/handoff/``, and
+``make handoff REVISION=final`` those of the final revision in
+``build/engine/final/handoff/``. Each folder's ``MANIFEST.txt`` lists every
+file with its size and SHA-256 checksum, names the commit that the views were
+built from and whether the working tree was clean, and lists any report that
+was missing from the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``wcmp_engine.gds``
+     - the engine merged with its partitions and cells, with the SRAM
+       cells empty because the kit's SRAM models have no layout
+     -
+   * - ``wcmp_engine.lef``
+     - abstract with every signal pin on its edge and layer, one VDD or
+       VSS pin port under each bump pad (the pieces of the M9 straps that
+       the pad covers), M1 to M9 blocked over the outline, and the
+       keep-out open on M1 to M4
+     -
+   * - ``wcmp_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model extracted from the engine linked flat over every
+       level's routed netlist and parasitics, one corner a session, from
+       the constraints without their ``set_driving_cell`` lines
+     - SS (0.63 V, 100 C), TT, FF, in ``func``
+   * - ``wcmp_engine.v``
+     - the netlists after the ECO stage of the slice, the rebalancer and
+       the engine, so ``wcmp_slice`` and ``wcmp_rebalancer`` are modules
+     -
+   * - ``wcmp_engine.spef``, ``wcmp_slice.spef``, ``wcmp_rebalancer.spef``
+     - each level's extraction after its ECO stage
+     - every corner, from one extraction
+   * - ``wcmp_engine_func.sdc``, ``wcmp_engine_shift.sdc``
+     - the engine's constraints as the timer applied them in the flat link
+     - ``func`` and ``shift``
+   * - ``reports/signoff/``
+     - every level's sign-off record and, where the build folder holds it,
+       the sign-off report
+     -
+   * - ``reports/equivalence.txt``
+     - equivalence of every level's last netlist with its RTL (the sign-off
+       checks ``rtl`` and ``equiv``)
+     -
+   * - ``reports/flat_timing/``
+     - flat timing of the engine across every level
+     - ``func`` and ``shift`` at SS and FF
+   * - ``reports/compare_revisions.txt``
+     - the comparison of pins and macros between the revisions
+     -
+   * - ``MANIFEST.txt``
+     - every file with its size and checksum, the commit, and notes
+     -
+
+The kit has one set of extraction rules, so each level's SPEF serves every
+corner (the sign-off reads 22.87 pF of wire capacitance at SS and at FF). A
+scan chain description is not part of the hand-off. Take the chains from the
+netlist, as the section "Scan and test" says.
+
+The SRAM macros have typical-only timing views, so every figure of the model
+on a path through them is an estimate. The partitions' own constraints
+derate the macros by 10% at every corner, but the model is extracted with
+the engine's constraints, which carry no such derate. The model also leaves
+out the one-cycle bounds and the hold false paths between ``clk`` and
+``pclk``, which the timer does not carry into a model, so you must keep the
+crossing's constraints of the section "Clocks and resets" in your own SDC.
+
+``make check-views``, which CI runs, holds both revisions' abstract and
+models to the routed engine. It compares every port's name, direction,
+layer and place with the layout, checks that the supply pins lie on the
+layout's M9 straps and that the keep-out is open below M5 and empty of
+cells and wires there, and reads each input's setup time and each output's
+clock-to-output time against the budget that the constraints leave in the
+cycle. A port's time counts from the engine's clock insertion delay, which
+the model gives: the late one for a setup time and the early one for a
+clock-to-output time. ``make check-views-fails`` shows it failing on the
+bad views in ``tests/cases/check_views_bad/`` (a pin moved, M2 blocked over
+the keep-out and a setup past its budget). The partitions' own views come
+from ``make handoff-slice`` and ``make handoff-rebalancer``.
+
+Bring-up
+--------
 
 Software brings the engine up with the registers and operations of the
 Engine interface, sections "Registers" and "Operations". Each operation is
@@ -212,24 +553,18 @@ OP_CMD, and the OP_CMD write ends only when the operation has finished.
 #. Write EPOCH.
 #. Set CTRL bit 0 to enable the rebalancer.
 
-For example, group 5 with 64 buckets from bucket 320, spread over members 10
-to 13 with member 10 as fallback, takes a DESC_WR with OP_ADDR 5, OP_DATA0
-0x14040140 and OP_DATA1 0, then a FILL with OP_ADDR 320, OP_DATA0 64 and
-OP_DATA1 0x040A.
+For example, group 5 with 64 buckets from bucket 320, spread over members
+10 to 13 with member 10 as fallback, takes a DESC_WR with OP_ADDR 5,
+OP_DATA0 0x14040140 and OP_DATA1 0, then a FILL with OP_ADDR 320, OP_DATA0
+64 and OP_DATA1 0x040A.
 
 Lookups are served throughout, with the tables as written so far. Until the
-live mask is written every member is down, and lookups return NONE. With
-AVG_INTERVAL zero the rebalancer forms no bands and makes no moves. With
-EPOCH zero the activity is cleared only by an EPOCH_CLR (code 5) from
-software, so set EPOCH before you enable the rebalancer.
-
-An access to a core register ends at once with ``apb_pslverr`` while the
-core is in reset or not yet ready. If software sees that error during the
-sequence, it starts again from step 2.
-
-After a core reset alone the tables and descriptors survive, and the live
-mask, the weights and the core registers return to their reset values.
-Software repeats steps 2 and 5 to 9. After an APB reset alone the core keeps
-its configuration and goes on working. An operation that the core had
-accepted still completes, but its result is lost, so software reads
-MOVE_STATUS, RESULT_LO or RESULT_HI again if it needs them.
+live mask is written every member is down, and lookups return NONE. Set
+EPOCH before you enable the rebalancer, because with EPOCH zero the
+activity is cleared only by an EPOCH_CLR (code 5) from software. An
+access to a core register ends at once with ``apb_pslverr`` while the core
+is in reset or not yet ready, and software that sees it during the sequence
+starts again from step 2. After a core reset alone the tables survive, but
+the rebalancer has cleared the group ranges that it took from the
+descriptors, so software repeats steps 2, 3 and 5 to 9. After an APB reset
+alone the core keeps its configuration and goes on working.

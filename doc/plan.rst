@@ -724,9 +724,10 @@ Thermal monitor keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The quadrant's process and thermal monitor needs a 30 x 30 um keep-out
-centred at half the engine's width and a third of its height, that is from
-(170.0, 67.3) to (200.0, 97.3) um from the engine's south-west corner. It
-lies inside the rebalancer, 12 um from each of its sides. The rebalancer
+centred at half the engine's width and a third of its height. On the
+frozen 335.664 x 223.776 um outline that is from (152.832, 59.592) to
+(182.832, 89.592) um from the engine's south-west corner. It lies inside
+the rebalancer, 18.912 um from its west edge. The rebalancer
 carries it as a placement blockage and as a routing blockage on M1 to M4,
 with the M1 and M2 rails cut at its edge. Routing on M5 and above may cross
 it.
