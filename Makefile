@@ -172,7 +172,7 @@ signoff: finish-engine
 		echo "$$level,$(REVISION),$$code,$$(( $$(date +%s) - start ))" >> build/signoff/wall_$(REVISION).csv; \
 		echo "signoff: $$level $(REVISION) exit $$code after $$(( $$(date +%s) - start )) s"; \
 	done; \
-	$(MAKE) --no-print-directory checks scan-check scan-sim scan-sim-fails flat-timing || status=1; \
+	$(MAKE) --no-print-directory checks scan-check scan-sim scan-sim-fails flat-timing handoff || status=1; \
 	exit $$status
 
 # flat timing of the engine over every level's routed netlist, one mode and corner a session
