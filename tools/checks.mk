@@ -1,4 +1,4 @@
-# Equivalence, four-state and scan shift checks
+# Equivalence, four-state, scan shift and shadow map mutant checks
 
 CHECK_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
@@ -63,6 +63,29 @@ four-state-fails:
 		if ! grep -q "unknown: lk00_rsp_valid" $(CHECKS_DIR)/four-state/fails.log; then \
 			echo "four-state-fails: FAIL, exit $$status without the unknown output"; exit 1; fi; \
 		echo "four-state-fails: PASS, the bench failed with exit $$status on the unknown lk00_rsp_valid"
+
+# mutants of the shadow map, which the sign-off mutant draw keeps as written
+SHADOW_MUTANT_THREADS ?= 6
+SHADOW_MUTANT_DIR := $(CHECKS_DIR)/shadow-mutants
+shadow_mutants = python3 tools/shadow_mutants.py --simulator "$(simulate)" \
+	--models $(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv \
+	--work $(SHADOW_MUTANT_DIR) --threads $(SHADOW_MUTANT_THREADS)
+
+.PHONY: shadow-mutants shadow-mutants-fails
+
+shadow-mutants:
+	@$(shadow_mutants)
+
+# The same check must report a mutant that changes no output as a survivor, and fail.
+shadow-mutants-fails:
+	@echo "shadow-mutants-fails: merge_bank, port_bank loaded with the wrong bank where no read uses it"
+	@rm -f $(SHADOW_MUTANT_DIR)/self-test/mutants.tsv; \
+		$(shadow_mutants) --self-test; status=$$?; \
+		if [ $$status -ne 1 ]; then echo "shadow-mutants-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		if ! awk -F'\t' '$$1 == "merge_bank" && $$6 == "survived" { found = 1 } END { exit !found }' \
+			$(SHADOW_MUTANT_DIR)/self-test/mutants.tsv; then \
+			echo "shadow-mutants-fails: FAIL, merge_bank is not listed as a survivor"; exit 1; fi; \
+		echo "shadow-mutants-fails: PASS, the check failed with merge_bank as its survivor"
 
 # scan shift simulation of the layout netlists, the engine with its partitions
 SCAN_SIM_DIR ?= $(CHECKS_DIR)/scan-sim
