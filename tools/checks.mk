@@ -73,8 +73,12 @@ shadow_mutants = python3 tools/shadow_mutants.py --simulator "$(simulate)" \
 
 .PHONY: shadow-mutants shadow-mutants-fails
 
+# read_busy stays a listed miss: a write in the cycle of a visit's read makes the
+# move stale whatever the read returns, so no port shows it (runs/mutants.rst)
+SHADOW_MUTANT_LISTED ?= read_busy
+
 shadow-mutants:
-	@$(shadow_mutants)
+	@$(shadow_mutants) $(addprefix --listed ,$(SHADOW_MUTANT_LISTED))
 
 # The same check must report a mutant that changes no output as a survivor, and fail.
 shadow-mutants-fails:

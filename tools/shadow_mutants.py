@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--listed", action="append", default=[],
+                        help="a survivor listed as a known miss in runs/mutants.rst")
     args = parser.parse_args()
     started = time.monotonic()
 
@@ -244,9 +246,24 @@ def main():
     for name, _, line, _, _, change in mutants:
         if name in survivors:
             log(f"SURVIVED {name}: line {line}, {change}")
-    if survivors:
-        log(f"FAIL, {len(survivors)} survived")
+    # a listed miss must still survive, and nothing else may
+    unknown = [name for name in args.listed if name not in {mutant[0] for mutant in mutants}]
+    if unknown:
+        fail(f"listed misses that are not mutants of this check: {', '.join(unknown)}")
+    listed = [name for name in survivors if name in args.listed]
+    unlisted = [name for name in survivors if name not in args.listed]
+    now_caught = [name for name in args.listed if name not in survivors]
+    for name in listed:
+        log(f"LISTED MISS {name}: survives, as runs/mutants.rst lists it")
+    if now_caught:
+        log(f"FAIL, listed as a miss but caught now, remove the listing: {', '.join(now_caught)}")
         sys.exit(1)
+    if unlisted:
+        log(f"FAIL, {len(unlisted)} survived")
+        sys.exit(1)
+    if listed:
+        log(f"PASS, every mutant caught but {len(listed)} listed miss{'es' if len(listed) > 1 else ''}")
+        return
     log("PASS, every mutant caught")
 
 
