@@ -593,6 +593,11 @@ def average_script(rng):
 
 # Down members, last buckets and the candidate's word
 
+# source, target and down member of the split fills, and the groups with their bases on a word edge
+SPLIT_MEMBERS = (44, 45, 46)
+SPLIT_GROUPS = {5: 704, 6: 736}
+
+
 def rebalance_script(rng):
     script = Script("rebalance")
     script.label(1)
@@ -618,8 +623,46 @@ def rebalance_script(rng):
     script.reg_write(REG_TOLERANCE, 5)
     script.reg_write(REG_CTRL, 1)
 
-    # Loads within the tolerance of their share give no move
+    # Fills that end on the first bucket of a word, so that the next word waits for a flush
     script.label(2)
+    source, target, down = SPLIT_MEMBERS
+    script.live(members + (source, target))
+    for member in SPLIT_MEMBERS:
+        script.weight(member, 1)
+    for group, base in SPLIT_GROUPS.items():
+        script.fill(base, 8, target)
+        script.fill(base + 8, 8, target)
+        script.fill(base, 9, source)
+        script.descriptor(group, base, 16, target)
+
+    # make the first word's source buckets busy in one group and skipped in the other
+    busy_group, down_group = SPLIT_GROUPS
+    busy_base = SPLIT_GROUPS[busy_group]
+    down_base = SPLIT_GROUPS[down_group]
+    for bucket in range(busy_base, busy_base + 7):
+        script.lookup(targeted(rng, script, busy_group, bucket), busy_group)
+    script.flush()
+    script.core_op(model.OP_TABLE_WR, down_base + 3, down)
+
+    # Fold with the source over its band and the target under it. The other members stay at
+    # average zero, under their bands, so their groups have no source.
+    script.samples(source, 2000, 1)
+    script.samples(target, 100, 1)
+    script.sample_flush()
+    script.fold(FOLD_INTERVAL)
+    moves = script.visits()
+    assert moves == [(busy_base + 7, target, source), (down_base + 8, target, source)], moves
+    script.rebalancer_moves(moves)
+    script.move_count_expect()
+    for group in SPLIT_GROUPS:
+        script.check_range(group)
+
+    # zero weights keep the two members out of the bands from here on
+    for member in (source, target):
+        script.weight(member, 0)
+
+    # Loads within the tolerance of their share give no move
+    script.label(3)
     for member in members:
         script.samples(member, {30: 104, 31: 96}.get(member, 100), 1)
     script.sample_flush()
@@ -631,7 +674,7 @@ def rebalance_script(rng):
     script.move_count_expect()
 
     # Member 33 goes down while samples flow; it is never a target
-    script.label(3)
+    script.label(4)
     loads = {30: 400, 31: 100, 32: 60, 40: 1000, 41: 10, 42: 300, 43: 20}
     for member, load in loads.items():
         script.samples(member, load // 4, 4, gap=3)
@@ -646,7 +689,7 @@ def rebalance_script(rng):
     script.move_count_expect()
 
     # Further intervals at the same loads keep moving until the bands settle
-    script.label(4)
+    script.label(5)
     for _ in range(3):
         for member, load in loads.items():
             script.samples(member, load, 1)

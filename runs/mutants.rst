@@ -164,14 +164,14 @@ six never read the shadow map.
      - 84
      - ``write_word == collect_word`` stuck at 1
      - word compare
-     - survived
-     - none (open)
+     - caught
+     - ``rebalance``
    * - ``handoff_idle``
      - 85
      - ``flush_state == FLUSH_IDLE`` stuck at 1 in ``handoff``
      - handoff
-     - survived
-     - none (open)
+     - caught
+     - ``rebalance``
    * - ``handoff_word``
      - 85
      - ``!same_word`` stuck at 1 in ``handoff``
@@ -215,14 +215,21 @@ six never read the shadow map.
      - caught
      - ``back_to_back``, ``stale``
 
-10 of 13 mutants are caught. The whole check took 40 s and 43 s of wall
-time in two runs (``make shadow-mutants``, six threads, on the RTL of
-commit 3a82dc9), and its self-test 6 s and 7 s. First errors, from
+12 of 13 mutants are caught, with part 2 of the ``rebalance`` case added
+(see 'Fills across a word edge' below). The whole check took 44 s and 40 s
+of wall time in two runs (``make shadow-mutants``, six threads, RTL
+unchanged since commit 3a82dc9), against 37 s before part 2 on the same
+machine. First errors, from
 ``mutants.tsv``::
 
-   byte_write   ERROR [back_to_back] cycle 24028: fold 0: the second group's move did not commit
-   mask_first   ERROR [rebalance] cycle 41659: MOVE_COUNT stays 00000003, expected 00000004
-   merge_mask   ERROR [rebalance] cycle 41659: MOVE_COUNT stays 00000003, expected 00000004
+   byte_write    ERROR [back_to_back] cycle 24028: fold 0: the second group's move did not commit
+   mask_first    ERROR [rebalance] cycle 52344: MOVE_COUNT stays 00000004, expected 00000006
+   word_compare  ERROR [rebalance] cycle 33507: MOVE_COUNT stays 00000001, expected 00000002
+   handoff_idle  ERROR [rebalance] cycle 33507: MOVE_COUNT stays 00000000, expected 00000002
+   merge_mask    ERROR [rebalance] cycle 33507: MOVE_COUNT stays 00000000, expected 00000002
+
+Before part 2, ``mask_first`` and ``merge_mask`` failed only in the later
+parts of ``rebalance`` (cycle 41659). ``merge_mask`` now fails part 2 first.
 
 ``byte_write`` is the fault of the sign-off runner's netlist, and it gives
 the runner's error line exactly. ``handoff_word`` fails only the shadow
@@ -242,67 +249,74 @@ FLUSH_MERGE and READ_RETURN, each two cycles after a handoff or a visit
 read has loaded ``port_bank`` again, so no output changes. The check
 reports it as a survivor and exits 1, and the target passes on that.
 
-Open survivors
-~~~~~~~~~~~~~~
+Fills across a word edge
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants survive. The RTL stays as it is, and each needs a better test.
-The three also pass the six runs with visits in the two-state build, with
-registers and memories starting at zero and at random values.
+``word_compare`` and ``handoff_idle`` survived the first check. Every fill
+of the six runs with visits either stayed within a word, or crossed a word
+edge where no visit's choice depended on the later words (the fill of 528
+to 551 in ``rebalance``). A burst that ends on the first or second bucket of
+a new word, so that the word waits for the flush of the one before, came
+only in the ``lookup`` run, which starts no visit.
 
-``word_compare``
-   Every write of a burst is taken into the word being collected, so a fill
-   that crosses a word boundary writes the members of the later words into
-   the first one and leaves the later words unwritten. Such fills run in
-   every run with visits but ``rank``, and no visit's choice depends on a
-   later word. In the ``rebalance`` case, for example, the fill of buckets 528
-   to 551 leaves words 67 and 68 unwritten, and the visits read them as
-   unknown, while group 2's candidate is bucket 520 in word 65.
+Part 2 of the ``rebalance`` case (``model/gen_cases.py``) now runs before
+any other fold. Groups 5 and 6 each cover buckets B to B+15 (B of 704 and
+736). Both words are filled with the target, member 45, in two fills, and
+one fill of B to B+8 then gives the source, member 44, the first word and
+bucket B+8. In group 5, lookups make B to B+6 busy, and in group 6, bucket
+B+3 is written to member 46, which is down. After one fold the reference
+model moves 711 and 744 to member 45. The testbench waits for MOVE_COUNT
+00000002 and reads MOVE_STATUS with bucket 744, member 45 and a commit,
+then looks up every bucket of both groups.
 
-``handoff_idle``
-   A collected word is handed to the flush while an earlier word is still
-   being flushed, which loses the earlier word and writes the later one
-   merged with the earlier word's old bytes. That needs a word waiting
-   during a flush, which happens when a burst ends on the first or second
-   bucket of a word. In all twelve runs it happens once, in the ``lookup``
-   run (the fill over 4094 to 1), which starts no visit.
+================ ============================= ============================
+Mutant           Map after the fills           At the ports
+================ ============================= ============================
+``word_compare`` B+8 written into the first    group 6 makes no move,
+                 word, the second all target   MOVE_COUNT stays 00000001
+``handoff_idle`` first word left on the        neither group moves, member
+                 target, B+8 the source's      44 holds its last bucket,
+                 only bucket                   MOVE_COUNT stays 00000000
+================ ============================= ============================
+
+The map contents were read from the shadow map's macro writes and visit
+reads, printed from a copy of the mutated RTL in the ``rebalance`` run. That
+copy was only used for this and is not kept.
+
+Part 2 adds about 11,000 cycles to the run (34,845 before, 45,769 after),
+and the run still takes under 1 s in the simulator. The bench of every level
+passes in both revisions with the new vectors (``--only lock,design,bench``,
+sign-off 1.6d), and so do ``make four-state four-state-fails``, ``make
+shadow-mutants-fails`` and the model's tests.
+
+The part is placed before the other folds because of ``word_compare``.
+With it, the fill of 528 to 551 leaves words 67 and 68 unwritten, and in the
+four-state simulation the last visit of group 2 in part 5 stops after it has
+read word 67 as unknown, so no later visit is made. A part at the end of the
+run would then fail for that reason, not for its own. Part 2 runs before
+group 2 has a source, and its failure comes from the map contents above.
+
+Open survivor
+~~~~~~~~~~~~~
+
+``read_busy`` survives, and no port-visible test within the twelve runs was
+found whose expected result follows from the Engine interface. The RTL stays
+as it is.
 
 ``read_busy``
-   A visit's read is served in the cycle in which a write reaches an
-   otherwise idle shadow map, so the read misses that write. No run has a
-   write arrive in that cycle. A write that arrives after the visit's
-   pulse also makes the candidate stale, so the only effects at the ports
-   are the bucket that MOVE_STATUS reports for the stale candidate and the
-   timing of the rest of the round.
-
-Tests that would catch them, for the testbench:
-
-* ``word_compare`` and ``handoff_idle``: a new part of the ``rebalance``
-  case. Take a group over buckets B to B+15, with B a multiple of 8, a
-  source S over its band, a target T under its band and a member D that is
-  down. Fill B to B+7 and B+8 to B+15 with T in two fills, then fill B to
-  B+8 with S in one fill, so that its last write is the first bucket of the
-  second word, and write bucket B+3 to D. After the next fold the
-  rebalancer must move bucket B+8 from S to T. MOVE_STATUS shows bucket B+8,
-  member T and a commit, MOVE_COUNT[15:0] rises by one, and lookups on B+8
-  return T, as the reference model gives. With ``word_compare`` the second
-  word never receives B+8, every bucket of S in the map shares a word with
-  D, and no move is made. With ``handoff_idle`` the first word keeps T and
-  B+8 is the only bucket of S in the map, its last, so no move is made.
-  A second such group, with B to B+6 made busy by lookups instead of the
-  write of D, must move B+7. It shows ``handoff_word`` at the ports too,
-  because that mutant loses B+7 from the map.
-* ``read_busy``: a sweep of one TABLE_WR across a visit's fetch, one clock
-  cycle a trial. In a round that visits group G1 and then group G2, the
-  write turns G1's first idle source bucket b1 to the target, and the fold
-  is moved by one cycle a trial, as the ``average`` run moves its gathering
-  phase. In each trial MOVE_STATUS after G1's visit shows a stale
-  candidate, b1 or the next source bucket b2, and a probe as in the
-  ``back_to_back`` run gives the cycle in which G2's move writes the table.
-  Near the fetch of b1's word in the last pass, consecutive trials must
-  delay G2's write by 1, 2, 3 and 4 cycles against the trial before them,
-  all with b2, and the next trial must give b1. A write that lands in the
-  cycle of the fetch is waited for, one cycle to collect it and three to
-  flush it. With the mutant the delay reaches only 3 before b1 appears.
-  A bench that drives the shadow map alone would show the mutant in a few
-  cycles, because a read asked for in the cycle of a write to the same
-  word then returns the word without that write.
+   A visit's read is served in the cycle in which the first copy of a burst
+   reaches an idle shadow map, so the read misses that write. The write is
+   still stored, and each pass of a visit fetches its words again, so only
+   that visit's choice can differ. A copy that the top accepted before it saw
+   ``visit`` reaches the map before the visit's first read, as the Engine
+   interface requires ('Rebalancer partition ports'), because the visit
+   waits eight cycles after its pulse before it reads. A write accepted after
+   the pulse clears the candidate valid bit, so the move ends stale whatever
+   the visit picked. The interface leaves open which
+   bucket a visit offers when the table changes during it, and how long a
+   round takes. The stale candidate in MOVE_STATUS and the cycle of the next
+   group's table write are therefore the only effects, and neither has a
+   defined value. The sweep first proposed for it would pin both to this RTL,
+   one cycle of the flush at a time, so it was not added. A bench that drives
+   the shadow map alone, with a read asked for in the cycle of a write to the
+   same word, would show the mutant in a few cycles.
