@@ -293,7 +293,7 @@ mutants-ci:
 
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails scan-check scan-sim scan-sim-fails early four-state \
-	four-state-fails mutants-ci
+	four-state-fails mutants-ci shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
