@@ -152,10 +152,11 @@ final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo
 
 # every level from a clean checkout to GDS and a whole sign-off run at the release bars, one at a time;
 # the final revision adds a hold on the base's pins and outline where a level's layout differs.
-# RECORD=1 renews runs/signoff.csv, which a run from a clean checkout then hands back for a commit.
+# A release run compares its figures with runs/signoff.csv and can't renew it, so RECORD=1 runs
+# with --record in place of the release bars.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_BARS ?= --release
-signoff_record = $(if $(filter 1,$(RECORD)),--record)
+signoff_flags = $(if $(filter 1,$(RECORD)),--record,$(SIGNOFF_BARS))
 signoff: finish-engine
 	@status=0; mkdir -p build/signoff; \
 	for level in $(levels); do \
@@ -167,7 +168,7 @@ signoff: finish-engine
 			test $$level = engine && defines="$$defines -D rtl=build/final/rtl"; \
 		fi; \
 		start=$$(date +%s); echo "signoff: $$level $(REVISION) started $$(date -u +%H:%M:%S)"; \
-		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(signoff_record) $$defines --out $$out; \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
 		code=$$?; test $$code -eq 0 || status=1; \
 		echo "$$level,$(REVISION),$$code,$$(( $$(date +%s) - start ))" >> build/signoff/wall_$(REVISION).csv; \
 		echo "signoff: $$level $(REVISION) exit $$code after $$(( $$(date +%s) - start )) s"; \
