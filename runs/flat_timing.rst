@@ -80,6 +80,52 @@ rebalancer. Inside a final slice setup is +21.2 ps and hold +11.4 ps, and
 the top's logic has +43.3 ps and +11.3 ps. In shift mode setup is met by
 more than 5.2 ns, and hold is +30.4 ps at SS and +10.4 ps at FF.
 
+Release 1.0
+-----------
+
+The clean-checkout runs of commit b579c4f (run record 'Release runs from a
+clean checkout') end with ``make flat-timing`` in each revision, on layouts
+byte-identical to the ones above. Each mode and corner ran in a session of
+its own. Beside them stand the engine's own figures from the same commit's
+whole sign-off runs, which read the partitions through their hand-off views.
+Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base, flat setup and hold
+     - Base, engine's own
+     - Final, flat setup and hold
+     - Final, engine's own
+   * - ``func``, SS
+     - +9.5 and +30.4
+     - +29.5 and +32.1
+     - +9.5 and +30.4
+     - +48.3 and +32.4
+   * - ``func``, FF
+     - +155.2 and +10.4
+     - +158.3 and +10.7
+     - +155.1 and +10.4
+     - +165.6 and +10.9
+   * - ``shift``, SS
+     - +5123.6 and +30.4
+     - +5143.4 and +32.1
+     - +5225.9 and +30.4
+     - +5234.5 and +32.4
+   * - ``shift``, FF
+     - +5554.5 and +10.4
+     - +5563.2 and +10.7
+     - +5606.1 and +10.4
+     - +5610.3 and +10.9
+
+The flat reports are the same files, byte for byte, as those of the runs
+above. The flat worst setup path in ``func`` lies inside the rebalancer in
+both revisions. The engine's own worst is a load-sample port path timed
+against its full budget, which the flat run replaces by the real partition.
+The flat hold at FF is 0.3 ps (base) and 0.5 ps (final) under the engine's
+own, and no figure is negative.
+
 Not checked
 -----------
 

@@ -40,3 +40,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,slice,final,signoff,c388dde,23667,3297.9,0.000,0.000,0.0112,0,0,final revision whole sign-off PASS with the frozen outline and pins; utilization 63.4%; 14 min 13 s alone
 2026-12-21,rebalancer,final,signoff,c388dde,34586,5970.7,0.000,0.000,0.0066,0,0,final revision whole sign-off PASS (RTL as the base); 21 min 40 s alone
 2026-12-21,engine,final,signoff,c388dde,15784,1822.6,0.000,0.000,0.0109,0,0,final revision whole sign-off PASS on the final partitions' PASS runs, frozen outline and pins; IR 1.43%; mutants 27 of 30 and 19 of 20; 33 min 9 s alone
+2026-12-21,slice,base,release,b579c4f,20448,2923.1,0.000,0.000,0.0101,0,0,whole sign-off --release PASS from a clean checkout by make signoff; setup +18.4 ps; IR 0.36%; mutants 29 of 30 and 20 of 20; 9 min 17 s
+2026-12-21,rebalancer,base,release,b579c4f,34586,5970.7,0.000,0.000,0.0066,0,0,whole sign-off --release PASS from a clean checkout; setup +14.5 ps; IR 0.61%; mutants 29 of 30 and 19 of 20; 15 min 35 s
+2026-12-21,engine,base,release,b579c4f,16422,1896.8,0.000,0.000,0.0107,0,0,whole sign-off --release PASS from a clean checkout; setup +29.5 ps; IR 1.41%; mutants 28 of 30 and 19 of 20; 16 min 54 s alone
+2026-12-21,slice,final,release,b579c4f,23667,3297.9,0.000,0.000,0.0112,0,0,final revision whole sign-off --release PASS from a clean checkout; setup +21.5 ps; IR 0.78%; frozen outline and pins; 9 min 19 s
+2026-12-21,rebalancer,final,release,b579c4f,34586,5970.7,0.000,0.000,0.0066,0,0,final revision whole sign-off --release PASS from a clean checkout; mutants 29 of 30 and 19 of 20; 15 min 36 s alone
+2026-12-21,engine,final,release,b579c4f,15784,1822.6,0.000,0.000,0.0109,0,0,final revision whole sign-off --release PASS from a clean checkout; setup +48.3 ps; IR 1.43%; mutants 28 of 30 and 19 of 20; 16 min 55 s alone
