@@ -10,10 +10,11 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Both revisions are signed off at every level. The layout figures below are
-read from the routed layouts of commit c388dde (``final.def`` of each level
-and revision), on which the whole sign-off runs excerpted in
-``runs/signoff/`` were made. Each other figure names its run. Figures that
+Both revisions are signed off at every level and released as release 1.0,
+commit b579c4f. The layout figures below are read from the routed layouts
+of that commit (``final.def`` of each level and revision), on which the
+whole sign-off runs excerpted in ``runs/signoff/`` were made from a clean
+checkout (run record 'Release runs from a clean checkout'). Each other figure names its run. Figures that
 rest on the SRAM macros are marked as estimates, because the macros' timing
 views are typical only and their power is the Liberty's 10.65 mW a macro.
 That is about four times the 2.5 mW that the specification allows, so the
@@ -176,8 +177,8 @@ x = 15.664 + 40k um, and the VDD columns follow at x = 35.664 + 40k um,
 with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
-The current comes from the power of the engine's whole sign-off runs on
-commit c388dde, at TT on the sustained lookup workload, with each slice and
+The current comes from the power of the engine's whole sign-off runs of
+release 1.0, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
 refer (9.9 mV is 1.41%).
@@ -193,7 +194,7 @@ The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs on commit c388dde,
+each level's worst point from the whole sign-off runs of release 1.0,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -268,7 +269,7 @@ The constraints take every port budget from the clock as it arrives at the
 engine's port registers, not at its clock pin. Each external delay refers
 to the register whose clock arrives nearest the mean arrival of the port
 registers, which is the figure in the table (the engine's whole sign-off
-runs on commit c388dde). So you get the full budget of a port when your
+runs of release 1.0). So you get the full budget of a port when your
 register at its other end is clocked at that latency. At SS the ``clk``
 port registers lie within 8 ps of the mean. The lookup ports are registered
 inside the slices, and the Liberty model of the hand-off gives their arcs
@@ -325,8 +326,8 @@ The external delays below are the constraints' and hold in ``func`` and
 The slack is what the engine leaves at SS beyond the budget. It comes from
 flat timing where that separates the path (the run record 'Flat timing of
 the engine', which links all three levels' routed netlists and
-extractions), and otherwise from the engine's whole sign-off runs on commit
-c388dde.
+extractions), and otherwise from the engine's whole sign-off runs of release
+1.0.
 
 .. list-table::
    :header-rows: 1
@@ -435,8 +436,8 @@ outline to the base, and passes. The pin sections of the two routed DEFs,
 supply pins included, are the same. The outline has not changed since the
 second layout pass, even when the partitions were resized (the run record
 'Outlines for the utilization targets'). The engine's locked limits now
-hold its die area to at most 75,120 um2 as a sign-off goal, added after the
-runs on commit c388dde. Both revisions give 9 cycles from request to
+hold its die area to at most 75,120 um2 as a sign-off goal, which the
+release runs meet at 75,113.5 um2. Both revisions give 9 cycles from request to
 result and 7 from LOCK to the table write on the sign-off bench.
 
 The base hashes every key as it arrives. The final orders the address and
