@@ -109,6 +109,14 @@ no missing report. The base revision's views, from its manifest::
 The GDS checksum changes from build to build, because the merge writes the
 date into each structure.
 
+``make check-views check-views-fails`` then ran in the same checkout on
+these views. Both revisions pass every item: 3,276 ports in name,
+direction, layer and place, 40 supply ports a rail on the M9 straps, the
+keep-out open below M5 in the abstract and empty of cells and wires in the
+engine and the rebalancer, and every input's setup and output's
+clock-to-output time within its budget at SS, TT and FF. The bad views of
+``tests/cases/check_views_bad/`` fail on their three faults alone.
+
 What was not run
 ----------------
 
