@@ -18,7 +18,7 @@ blackboxes_engine := wcmp_slice,wcmp_rebalancer
 power_grid_slice := flow/pdn_partition.tcl
 power_grid_rebalancer := flow/pdn_partition.tcl
 power_grid_engine := flow/pdn_engine.tcl
-flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1)
+flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1)
 view_corners := SS TT FF
 
 include tools/tools.mk
@@ -57,8 +57,21 @@ frozen_places = $(if $(filter final,$(REVISION)),build/$1/base/2_floorplan_froze
 $(levels:%=floorplan-%): floorplan-%: synth-%
 	@$(call layout,$*,floorplan,,2_floorplan.odb,floorplan,$(views_$*) $(call frozen_places,$*),$(views_environment_$*))
 
+# spare cell groups over the rows, in the flavour that most of the level's logic uses
+spare_flavor_slice := R
+spare_flavor_rebalancer := L
+spare_flavor_engine := R
+spare_sites = build/$1/$(REVISION)/spare_sites.txt
+spare_plan = $(STAMP) build/$1/$(REVISION)/spares.stamp \
+	--in scripts/spare_plan.py build/$1/$(REVISION)/2_floorplan.def $(block_lefs_$1) \
+	--out $(call spare_sites,$1) --log build/$1/$(REVISION)/spares.log -- \
+	python3 scripts/spare_plan.py --def build/$1/$(REVISION)/2_floorplan.def --flavor $(spare_flavor_$1) \
+	--lef $(cell_lefs) $(foreach macro,$(macros_$1),$(PLATFORM_DIR)/lef/$(macro).lef) $(block_lefs_$1) \
+	--out $(call spare_sites,$1)
+
 $(levels:%=place-%): place-%: floorplan-%
-	@$(call layout,$*,place,build/$*/$(REVISION)/2_floorplan.odb,3_place.odb 3_place.def,place,$(views_$*),$(views_environment_$*))
+	@$(call spare_plan,$*)
+	@$(call layout,$*,place,build/$*/$(REVISION)/2_floorplan.odb,3_place.odb 3_place.def,place,$(views_$*) $(call spare_sites,$*),$(views_environment_$*) SPARE_SITES=$(call spare_sites,$*))
 
 $(levels:%=cts-%): cts-%: place-%
 	@$(call layout,$*,cts,build/$*/$(REVISION)/3_place.odb,4_cts.odb 4_cts.def,cts,$(views_$*),$(views_environment_$*))

@@ -82,7 +82,9 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
-# Fill the rows again
+# Add decap after the last change of placement, since removing fillers would
+# take it too, then fill the rest
+source [file join $flow_dir decap.tcl]
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

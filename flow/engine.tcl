@@ -48,3 +48,6 @@ set clock_layers M4-M7
 
 # Scan chains of the top's own flops by clock, first and last scan port
 set scan_ports {clk {112 123} pclk {124 125}}
+
+# Spare cells, clocked from the main clock's tree
+set spare_clock_port clk

@@ -20,6 +20,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]
 
+# Place the spare cells, after stitching so that no chain takes their flops
+source [file join $flow_dir spares.tcl]
+
 # Buffer the ports, so a partition's pins load its parent alike in every revision
 if {$port_buffers} {
   buffer_ports
@@ -80,6 +83,7 @@ puts "timing: [llength $failing] failing endpoints in [dict size $units] unit pa
 set units_per_micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -89,6 +93,9 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -99,9 +106,10 @@ foreach blockage [$block getBlockages] {
   set blocked [expr {$blocked + double([$box dx]) * [$box dy] / $units_per_micron / $units_per_micron}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $blocked)}]
+set without_spares [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_area - $blocked)}]
 set report [open $report_dir/place_area.rpt w]
-puts $report [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nkeepout_um2 %.1f\nutilization_pct %.2f" \
-  $cells $cell_area $macro_area $core_area $blocked $utilization]
+puts $report [format "cells %d\ncell_area_um2 %.1f\nspare_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nkeepout_um2 %.1f\nutilization_pct %.2f\nutilization_without_spares_pct %.2f" \
+  $cells $cell_area $spare_area $macro_area $core_area $blocked $utilization $without_spares]
 close $report
 puts "area: [exec cat $report_dir/place_area.rpt]"
 

@@ -33,3 +33,6 @@ set clock_layers M4-M6
 
 # Scan chains by clock, first and last scan port
 set scan_ports {clk {0 15}}
+
+# Spare cells, clocked from the main clock's tree
+set spare_clock_port clk
