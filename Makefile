@@ -209,8 +209,8 @@ engine_parasitics = $(foreach level,$(partitions),$(top_$(level)):build/$(level)
 engine_timing_inputs = $(foreach level,$(levels),build/$(level)/$(REVISION)/6_eco.v build/$(level)/$(REVISION)/6_eco.spef)
 engine_timing_environment = MACROS="$(macros_slice) $(macros_rebalancer)" \
 	PARTITION_NETLISTS="$(engine_netlists)" PARTITION_SPEFS="$(engine_parasitics)"
-engine_view_files = $(addprefix $(engine_handoff)/$(top_engine),.gds .lef .v .spef _func.sdc _shift.sdc \
-	$(view_corners:%=_%.lib)) $(foreach level,$(partitions),$(engine_handoff)/$(top_$(level)).spef)
+engine_view_files = $(addprefix $(engine_handoff)/$(top_engine),.gds .lef .v .spef .scan _func.sdc _shift.sdc \
+	$(view_corners:%=_%.lib)) $(foreach level,$(partitions),$(addprefix $(engine_handoff)/$(top_$(level)),.spef .scan))
 
 engine_slow_views = $(addprefix handoff/$(top_engine),.v .spef _func.sdc _shift.sdc) \
 	$(foreach level,$(partitions),handoff/$(top_$(level)).spef)
@@ -243,6 +243,57 @@ handoff-engine: finish-engine flat-timing
 		--levels $(levels) --flat-corners $(flat_corners) \
 		--commit $(git_commit) --tree $(git_tree)
 
+# scan chain descriptions, each level's in its own hand-off folder, and the
+# partitions' beside the engine's, whose segments refer to them
+scan_description = build/$1/$(REVISION)/handoff/$(top_$1).scan
+scan_liberty = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_*.lib.gz)
+scan_lefs_slice = $(foreach macro,$(macros_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
+scan_lefs_rebalancer = $(foreach macro,$(macros_rebalancer),$(PLATFORM_DIR)/lef/$(macro).lef)
+scan_lefs_engine = $(block_lefs_engine)
+scan_described_engine = $(foreach level,$(partitions),$(call scan_description,$(level)))
+
+.PHONY: $(levels:%=scan-description-%) check-scan-description check-scan-description-fails
+
+$(levels:%=scan-description-%): scan-description-%: eco-%
+	@mkdir -p build/$*/$(REVISION)/handoff
+	@$(STAMP) build/$*/$(REVISION)/scan_description.stamp \
+		--in scripts/scan_description.py scripts/scan_shift.py build/$*/$(REVISION)/6_eco.v constraints/$*.sdc \
+		$(scan_lefs_$*) $(scan_described_$*) \
+		--out $(call scan_description,$*) --log build/$*/$(REVISION)/scan_description.log -- \
+		python3 scripts/scan_description.py --design $(top_$*) --revision $(REVISION) \
+		--netlist build/$*/$(REVISION)/6_eco.v --constraints constraints/$*.sdc \
+		--lef $(cell_lefs) $(scan_lefs_$*) --liberty $(scan_liberty) \
+		$(addprefix --partition ,$(scan_described_$*)) --out $(call scan_description,$*)
+	@$(foreach file,$(scan_described_$*),cp $(file) build/$*/$(REVISION)/handoff/ &&) true
+
+scan-description-engine: $(partitions:%=scan-description-%)
+$(partitions:%=handoff-%): handoff-%: scan-description-%
+handoff-engine: scan-description-engine
+
+# each level's description read back against a trace of its netlist
+check-scan-description: scan-description-engine
+	python3 scripts/check_scan_description.py --platform $(PLATFORM_DIR) --lef $(block_lefs_engine) \
+		$(foreach level,$(levels),--level $(top_$(level)):build/$(level)/$(REVISION)/6_eco.v:$(scan_chains_$(level)):$(call scan_description,$(level)))
+
+# The same check must fail on the bad description of tests/cases, for its three faults alone.
+bad_scan = tests/cases/scan_description_bad
+check-scan-description-fails:
+	@mkdir -p build/checks
+	@echo "check-scan-description-fails: $(bad_scan), flops 2 and 3 of chain 0 swapped and chain 1 one flop too long"
+	@python3 scripts/check_scan_description.py --platform $(PLATFORM_DIR) \
+		--level scan_small:$(bad_scan)/scan_small.v:2:$(bad_scan)/scan_small.scan > build/checks/scan_description_bad.log 2>&1; \
+		status=$$?; grep "FAIL" build/checks/scan_description_bad.log; \
+		if [ $$status -ne 1 ]; then echo "check-scan-description-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		for fault in "chain 0: element 2 is 'flop 2 third0" "chain 0: element 3 is 'flop 3 second0" \
+			"chain 1: length 3 in the description, 2 in the netlist"; do \
+			grep -qF "FAIL scan_small $$fault" build/checks/scan_description_bad.log || \
+				{ echo "check-scan-description-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "FAIL scan_small" build/checks/scan_description_bad.log) -ne 3 ]; then \
+			echo "check-scan-description-fails: FAIL, more than the three faults failed"; exit 1; fi; \
+		echo "check-scan-description-fails: PASS, the check failed on the three faults alone"
+
 # own check of the engine's views against its routed layout, in both revisions
 view_check_lefs = $(cell_lefs) $(foreach level,$(partitions),$(foreach macro,$(macros_$(level)),$(PLATFORM_DIR)/lef/$(macro).lef))
 check-views: flow-ci
@@ -254,6 +305,7 @@ check-views: flow-ci
 			--sdc $$views/$(top_engine)_func.sdc --inner u_rebalancer:build/rebalancer/$$revision/final.def \
 			--lef $(view_check_lefs) $(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef) \
 			|| exit 1; \
+		$(MAKE) --no-print-directory check-scan-description REVISION=$$revision || exit 1; \
 	done
 
 # The same check must fail on the bad views of tests/cases, for their three faults alone.
@@ -306,7 +358,7 @@ mutants-ci:
 	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
-test: bench model-test flow-ci checks check-views check-views-fails scan-check scan-sim scan-sim-fails early four-state \
+test: bench model-test flow-ci checks check-views check-views-fails check-scan-description-fails scan-check scan-sim scan-sim-fails early four-state \
 	four-state-fails mutants-ci shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 

@@ -395,24 +395,30 @@ scan shift, both clocks at 10 ns  1              1            ``shift``
 scan capture                      1              0            ``func``
 ================================  =============  ===========  =========
 
-==========  ==========  ======================  ========
-Level       Chains      Engine chains           Clock
-==========  ==========  ======================  ========
-slice       16 in each  0 to 63, slice 0 first  ``clk``
-rebalancer  48          64 to 111               ``clk``
-top logic   12          112 to 123              ``clk``
-top logic   2           124 and 125             ``pclk``
-engine      126         0 to 125                both
-==========  ==========  ======================  ========
+==========  ==========  ======================  ========  =============  =============
+Level       Chains      Engine chains           Clock     Flops, base    Flops, final
+==========  ==========  ======================  ========  =============  =============
+slice       16 in each  0 to 63, slice 0 first  ``clk``   175 or 176     177 or 178
+rebalancer  48          64 to 111               ``clk``   173 or 174     173 or 174
+top logic   12          112 to 123              ``clk``   145 or 146     145 or 146
+top logic   2           124 and 125             ``pclk``  43             43
+engine      126         0 to 125                both      21,371 in all  21,507 in all
+==========  ==========  ======================  ========  =============  =============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` and holds at most
 200 flops, which ``make scan-check`` checks in CI. The chains are stitched
-by location in layout, so the RTL ties ``scan_out`` low, and you take them
-from the hand-off netlist. Some chains invert the data that they shift. The
-scan shift simulation (``make scan-sim``, also in CI) reports the length
-and polarity of every chain. In shift the engine meets hold by +10.7 ps at
-FF (final +10.9 ps) in its whole sign-off runs, and setup by more than
-5.1 ns.
+by location in layout, so the RTL ties ``scan_out`` low, and the hand-off's
+scan chain descriptions give their order. Every scan flop has only an
+inverted output, so a chain inverts the data that it shifts when its length
+is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
+the length and polarity of every chain. In shift the engine meets hold by
++10.7 ps at FF (final +10.9 ps) in its whole sign-off runs, and setup by
+more than 5.1 ns.
+
+The engine's scan ports pass the partitions' chains through whole. Engine
+chain 16k + j is chain j of ``u_slice<k>``, engine chain 64 + j is chain j of
+``u_rebalancer``, and chains 112 to 125 hold only flops of the top logic. The
+flop counts are those of the release 1.0 netlists.
 
 ``test_mode`` holds the clock gates open, and ``scan_en`` holds the SRAM
 writes off. The constraints set both by case analysis in each mode, so the
@@ -422,6 +428,52 @@ capture cycles, and until a core reset reaches the registers after shift,
 the registers can write the SRAMs, so the SRAM contents are undefined after
 a scan test. Apply a core reset after every scan test and have software
 write the tables again. The macros have no built-in self-test.
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's hand-off holds a scan chain description, a plain text file
+that ``scripts/scan_description.py`` writes from the level's routed netlist
+(``wcmp_slice.scan``, ``wcmp_rebalancer.scan`` and ``wcmp_engine.scan``).
+Its header names the design, the revision, and the netlist and constraints
+with their SHA-256. Each chain follows, from a line ``chain n`` to a line
+``end``, with these lines:
+
+===============  ==============================================================
+Line             Fields
+===============  ==============================================================
+``scan_in``      the scan-in port
+``scan_out``     the scan-out port
+``clock``        the shift clock port, the edge on which the chain shifts, and
+                 the clock's period in shift with its unit
+``scan_enable``  the scan enable port and the value that selects shift
+``test_mode``    the test mode port and its value in shift and capture
+``length``       the flops from scan-in to scan-out, a partition's included
+``output``       ``true`` or ``inverted``, what scan-out gives of the bit
+                 shifted in
+``flop``         position, instance, cell, polarity and inverts
+``segment``      first and last position, partition instance, its module, the
+                 partition's chain, polarity and inverts
+===============  ==============================================================
+
+Position 1 is the flop next to scan-in, so the flop at the last position
+reaches scan-out first. The polarity is ``true`` when the flop, or the
+partition's scan-in pin, receives the bit shifted in at scan-in, and
+``inverted`` when it receives the complement. Inverts is ``yes`` when the
+chain inverts the bit between that scan input and the next one. Instance
+names are written without the backslash that escapes them in the Verilog
+netlist. The edge and the enable value come from the cells' Liberty
+functions, and the clock period and the test mode from the constraints in
+``shift``.
+
+The engine's file lists the top logic's flops and, for each partition chain
+that an engine chain passes through, one segment. The partitions'
+descriptions stand beside it in the engine's hand-off, and their SHA-256 is
+in its header. To get an engine chain flop by flop, you replace each segment
+by the flops of that chain in the partition's file, inverting their polarity
+where the segment's polarity is ``inverted``. The engine's file is written
+from the engine level's own routed netlist, which is the module
+``wcmp_engine`` in ``wcmp_engine.v``.
 
 Revisions
 ---------
@@ -491,6 +543,10 @@ was missing from the build folder.
    * - ``wcmp_engine_func.sdc``, ``wcmp_engine_shift.sdc``
      - the engine's constraints as the timer applied them in the flat link
      - ``func`` and ``shift``
+   * - ``wcmp_engine.scan``, ``wcmp_slice.scan``, ``wcmp_rebalancer.scan``
+     - the scan chain descriptions of the engine and its partitions (section
+       "Scan chain description")
+     - ``shift``
    * - ``reports/signoff/``
      - every level's sign-off record and, where the build folder holds it,
        the sign-off report
@@ -510,9 +566,7 @@ was missing from the build folder.
      -
 
 The kit has one set of extraction rules, so each level's SPEF serves every
-corner (the sign-off reads 22.87 pF of wire capacitance at SS and at FF). A
-scan chain description is not part of the hand-off. Take the chains from the
-netlist, as the section "Scan and test" says.
+corner (the sign-off reads 22.87 pF of wire capacitance at SS and at FF).
 
 The SRAM macros have typical-only timing views, so every figure of the model
 on a path through them is an estimate. The partitions' own constraints
@@ -532,8 +586,15 @@ cycle. A port's time counts from the engine's clock insertion delay, which
 the model gives: the late one for a setup time and the early one for a
 clock-to-output time. ``make check-views-fails`` shows it failing on the
 bad views in ``tests/cases/check_views_bad/`` (a pin moved, M2 blocked over
-the keep-out and a setup past its budget). The partitions' own views come
-from ``make handoff-slice`` and ``make handoff-rebalancer``.
+the keep-out and a setup past its budget). It also reads every level's scan
+chain description back and compares it, chain by chain and flop by flop, with
+a trace of the routed netlist (``make check-scan-description``). A missing
+chain, an unreadable line or any difference fails, and ``make
+check-scan-description-fails`` shows it failing on
+``tests/cases/scan_description_bad/``, where two flops are swapped and a
+chain is one flop too long. The partitions' own views, their scan chain
+descriptions included, come from ``make handoff-slice`` and ``make
+handoff-rebalancer``.
 
 Bring-up
 --------

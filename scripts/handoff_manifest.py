@@ -29,6 +29,9 @@ NOTES = [
     "empty, because the kit's SRAM models have no layout.",
     "The netlist holds the routed netlists of the slice, the rebalancer and the engine, in that order, with the "
     "fill and tap cells that the layouts place.",
+    "The scan chain descriptions (.scan) are written from each level's routed netlist. The engine's lists each "
+    "partition chain that an engine chain passes through as one segment, which the partition's own file beside it "
+    "gives flop by flop.",
     "A recorded sign-off run in runs/signoff judged the layouts of the commit that its first line names. Only a "
     "sign-off report from build/signoff gives the checksums of the files that it judged, and those are compared "
     "with the files of this build below.",

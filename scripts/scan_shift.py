@@ -12,6 +12,8 @@ PLATFORM_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 GATES = re.compile(r"^ICG")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# Spare flops are kept off the chains, their scan inputs tied
+SPARE = re.compile(r"^spare_g\d+_dff_\d+$")
 
 
 def output_pins(lef_paths):
@@ -136,8 +138,11 @@ class Level:
 BLOCKS = {}
 
 
-def trace_level(level, chain_count, block_chains, faults):
-    """Follow every chain from scan_in to scan_out; return {chain: (flops, inversions, clock)}."""
+def trace_level(level, chain_count, block_chains, faults, orders=None):
+    """Follow every chain from scan_in to scan_out; return {chain: (flops, inversions, clock)}.
+
+    Given orders, also fill it with each chain's steps in shift order: (kind, target, inversions before it).
+    """
     chains = {}
     on_chain = set()
     for index in range(chain_count):
@@ -146,6 +151,7 @@ def trace_level(level, chain_count, block_chains, faults):
         flops = 0
         inversions = 0
         clocks = set()
+        steps = []
         label = f"{level.name} chain {index}"
         for _ in range(100000):
             reached = level.forward(net)
@@ -155,6 +161,7 @@ def trace_level(level, chain_count, block_chains, faults):
                 break
             kind, target, hops = reached[0]
             inversions += hops
+            steps.append((kind, target, hops))
             if kind == "port":
                 if target != f"scan_out[{index}]":
                     faults.append(f"{label}: ends at {target}")
@@ -184,7 +191,9 @@ def trace_level(level, chain_count, block_chains, faults):
         if len(clocks) != 1:
             faults.append(f"{label}: flops of clocks {sorted(str(clock) for clock in clocks)}")
         chains[index] = (flops, inversions, next(iter(clocks), None))
-    scan_flops = {name for name, (cell, pins) in level.instances.items() if "SI" in pins}
+        if orders is not None:
+            orders[index] = steps
+    scan_flops = {name for name, (cell, pins) in level.instances.items() if "SI" in pins and not SPARE.match(name)}
     for name in sorted(scan_flops - on_chain):
         faults.append(f"{level.name}: scan flop {name} is on no chain")
     return chains
