@@ -113,6 +113,34 @@ dict for {name entries} $sram_clocks {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
 }
+
+# Clock each spare flop and clock gate from its nearest leaf buffer. Joined
+# after the tree is built, they leave it as it was built for the registers.
+set leaves [leaf_buffers [[$block findBTerm $spare_clock_port] getNet]]
+set spare_clocks 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g\d+_(dff|icg)_\d+$} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] spare_x spare_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer found for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm Y] getNet]
+  incr spare_clocks
+}
+puts "cts: $spare_clocks spare flops and clock gates clocked from their nearest leaf"
+
 global_connect
 detailed_placement
 puts "cts: [dict size $sram_clocks] SRAMs clocked from buffers of their own at leaf level"
