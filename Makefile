@@ -25,7 +25,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff checks model-test mutants-ci
-.PHONY: handoff check-views check-views-fails
+.PHONY: handoff check-views check-views-fails check-spares check-spares-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
@@ -326,6 +326,32 @@ check-views-fails:
 			echo "check-views-fails: FAIL, more than the three faults failed"; exit 1; fi; \
 		echo "check-views-fails: PASS, the check failed on the three faults alone"
 
+# own check of the spare cell groups of every routed level, in both revisions
+check-spares: flow-ci
+	@status=0; for revision in base final; do for level in $(levels); do \
+		blocks=; test $$level = engine && blocks="$(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef)"; \
+		python3 scripts/check_spares.py --level $$level --revision $$revision --def build/$$level/$$revision/final.def \
+			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks || status=1; \
+	done; done; exit $$status
+
+# The same check must fail on the spares of tests/cases, for their five faults alone.
+bad_spares = tests/cases/check_spares_bad
+check-spares-fails:
+	@mkdir -p build/checks
+	@echo "check-spares-fails: $(bad_spares), a group without its XOR2, a spare input on a signal net, a spare flop" \
+		"clocked from its tie net, another in the scan chain and a row end out of reach"
+	@python3 scripts/check_spares.py --level slice --revision base --def $(bad_spares)/spares.def \
+		--netlist $(bad_spares)/spares.v --lef $(cell_lefs) > build/checks/check_spares_bad.log 2>&1; status=$$?; \
+		grep "^FAIL" build/checks/check_spares_bad.log; \
+		if [ $$status -ne 1 ]; then echo "check-spares-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		for fault in "spare groups" "spare inputs" "spare clocks" "spare scan" "spare reach"; do \
+			grep -q "^FAIL $$fault:" build/checks/check_spares_bad.log || \
+				{ echo "check-spares-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "^FAIL" build/checks/check_spares_bad.log) -ne 5 ]; then \
+			echo "check-spares-fails: FAIL, more than the five faults failed"; exit 1; fi; \
+		echo "check-spares-fails: PASS, the check failed on the five faults alone"
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
@@ -358,8 +384,9 @@ mutants-ci:
 	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
-test: bench model-test flow-ci checks check-views check-views-fails check-scan-description-fails scan-check scan-sim scan-sim-fails early four-state \
-	four-state-fails mutants-ci shadow-mutants shadow-mutants-fails
+test: bench model-test flow-ci checks check-views check-views-fails check-scan-description-fails check-spares \
+	check-spares-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails mutants-ci shadow-mutants \
+	shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
