@@ -25,7 +25,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff checks model-test mutants-ci
-.PHONY: handoff check-views check-views-fails check-spares check-spares-fails
+.PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-floorplan-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
@@ -233,7 +233,7 @@ git_tree = $(shell git rev-parse HEAD > /dev/null 2>&1 || { echo unknown; exit; 
 handoff: handoff-engine
 
 handoff-engine: finish-engine flat-timing
-	@$(call layout,engine,handoff_engine,build/engine/$(REVISION)/6_eco.odb,handoff/$(top_engine).lef,handoff_abstract,$(block_lefs_engine),VIEW=abstract $(views_environment_engine))
+	@$(call layout,engine,handoff_engine,build/engine/$(REVISION)/6_eco.odb,handoff/$(top_engine).lef,handoff_abstract,$(block_lefs_engine) build/rebalancer/$(REVISION)/6_eco.odb,VIEW=abstract REB_DB=build/rebalancer/$(REVISION)/6_eco.odb $(views_environment_engine))
 	$(foreach corner,$(view_corners),$(call engine_timing_view,$(corner)))
 	@$(STAMP) build/engine/$(REVISION)/handoff_gds.stamp --in build/engine/$(REVISION)/final.gds \
 		--out $(engine_handoff)/$(top_engine).gds -- cp build/engine/$(REVISION)/final.gds $(engine_handoff)/$(top_engine).gds
@@ -308,23 +308,40 @@ check-views: flow-ci
 		$(MAKE) --no-print-directory check-scan-description REVISION=$$revision || exit 1; \
 	done
 
-# The same check must fail on the bad views of tests/cases, for their three faults alone.
+# The same check must fail on the bad views of tests/cases, for their five faults alone.
 bad_views = tests/cases/check_views_bad
+bad_view_faults := pin places,keep-out in the abstract,window straps,open tracks (M8),setup budget (SS)
 check-views-fails:
 	@mkdir -p build/checks
-	@echo "check-views-fails: $(bad_views), a pin moved, M2 blocked over the keep-out and a setup past its budget"
+	@echo "check-views-fails: $(bad_views), a pin moved, M2 blocked over the keep-out, the M7 strap left out of the window, M8 blocked over the die and a setup past its budget"
 	@python3 scripts/check_views.py --def $(bad_views)/wcmp_engine.def --abstract $(bad_views)/wcmp_engine.lef \
 		--liberty $(bad_views)/wcmp_engine_SS.lib --sdc $(bad_views)/wcmp_engine_func.sdc \
 		--lef $(bad_views)/blocks.lef > build/checks/check_views_bad.log 2>&1; status=$$?; \
 		grep "^FAIL" build/checks/check_views_bad.log; \
 		if [ $$status -ne 1 ]; then echo "check-views-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
-		for fault in "pin places" "keep-out in the abstract" "setup budget (SS)"; do \
-			grep -q "^FAIL $$fault:" build/checks/check_views_bad.log || \
+		faults="$(bad_view_faults)"; IFS=','; count=0; for fault in $$faults; do count=$$((count + 1)); \
+			grep -qF "FAIL $$fault:" build/checks/check_views_bad.log || \
 				{ echo "check-views-fails: FAIL, '$$fault' was not found"; exit 1; }; \
 		done; \
-		if [ $$(grep -c "^FAIL" build/checks/check_views_bad.log) -ne 3 ]; then \
-			echo "check-views-fails: FAIL, more than the three faults failed"; exit 1; fi; \
-		echo "check-views-fails: PASS, the check failed on the three faults alone"
+		if [ $$(grep -c "^FAIL" build/checks/check_views_bad.log) -ne $$count ]; then \
+			echo "check-views-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
+		echo "check-views-fails: PASS, the check failed on the $$count faults alone"
+
+# The floorplan check must fail on the planted faults of tests/cases, and on them alone.
+bad_floorplan_faults := utilization,sram macros,pin sides,keep-out cells,keep-out wires,window place,window wires,scan flops
+check-floorplan-fails:
+	@mkdir -p build/checks
+	@echo "check-floorplan-fails: tests/cases/check_floorplan_bad, eight planted faults"
+	@python3 scripts/check_floorplan.py --self-test > build/checks/check_floorplan_bad.log 2>&1; status=$$?; \
+		grep "^FAIL" build/checks/check_floorplan_bad.log; \
+		if [ $$status -ne 0 ]; then echo "check-floorplan-fails: FAIL, the self-test exited $$status"; exit 1; fi; \
+		faults="$(bad_floorplan_faults)"; IFS=','; count=0; for fault in $$faults; do count=$$((count + 1)); \
+			grep -q "^FAIL $$fault:" build/checks/check_floorplan_bad.log || \
+				{ echo "check-floorplan-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "^FAIL" build/checks/check_floorplan_bad.log) -ne $$count ]; then \
+			echo "check-floorplan-fails: FAIL, more than the $$count planted faults failed"; exit 1; fi; \
+		echo "check-floorplan-fails: PASS, the check failed on the $$count planted faults alone"
 
 # own check of the spare cell groups of every routed level, in both revisions
 check-spares: flow-ci
@@ -364,13 +381,17 @@ early:
 	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) --early $(firstword $(wildcard build/$(level)/base/3_place.def) build/$(level)/base/synth.v) &&) true
 
 
-# own checks of the laid-out design, each seen to fail once on a bad input
+# own checks of the laid-out design, each seen to fail once on a bad input, with the
+# monitor's window measured again in the routed layouts of the levels that carry it
 floorplan_args_engine = --lef $(slice_views).lef --lef $(rebalancer_views).lef \
 	--rebalancer-def build/rebalancer/$(REVISION)/3_place.def
-checks: flow-ci
-	python3 scripts/check_floorplan.py --self-test
+routed_floorplan_args_engine = --lef $(slice_views).lef --lef $(rebalancer_views).lef \
+	--rebalancer-def build/rebalancer/$(REVISION)/final.def
+checks: flow-ci check-floorplan-fails
 	$(foreach level,$(levels),python3 scripts/check_floorplan.py --level $(level) --revision $(REVISION) \
 		--def build/$(level)/$(REVISION)/3_place.def $(floorplan_args_$(level)) &&) true
+	$(foreach level,rebalancer engine,python3 scripts/check_floorplan.py --level $(level) --revision $(REVISION) \
+		--routed --def build/$(level)/$(REVISION)/final.def $(routed_floorplan_args_$(level)) &&) true
 	python3 scripts/check_vt.py --self-test build/slice/base/final.def
 	python3 scripts/check_vt.py $(foreach level,$(levels),build/$(level)/base/final.def build/$(level)/final/final.def)
 	python3 scripts/compare_revisions.py --self-test build/slice/base/final.def

@@ -124,11 +124,11 @@ layers above carry the following:
    * - Layer
      - Over the keep-out
    * - M5, M6
-     - signal wires of the rebalancer (about 440 nets on each layer) and its
-       VDD and VSS straps every 2.7 um
+     - signal wires of the rebalancer (about 440 nets on each layer) outside
+       the monitor's window, and its VDD and VSS straps every 2.7 um
    * - M7
      - the engine's straps every 2.7 um, with vias down to the rebalancer's
-       M6 supply pins
+       M6 supply pins, and the engine's signal wires outside the window
    * - M8
      - the engine's straps, 1.7 um wide every 5.4 um
    * - M9
@@ -136,11 +136,91 @@ layers above carry the following:
        x = 173.6 and 180.0 um, and parts of the bump pads at (160, 70) um
        (VSS) and (180, 70) um (VDD)
 
-No track, pin or supply point is reserved for the monitor. The rebalancer's
-cells and wires surround the keep-out on M1 to M4, and its own routing
-crosses it on M5 and M6, so the monitor's signals and supplies can only
-reach it through a change to the rebalancer's layout. Those connections
-must be agreed before the engine is laid out again.
+The window is not in the layouts of release 1.0. The figures of this
+section come from both revisions laid out again with it, which have not
+been signed off yet.
+
+Monitor window
+~~~~~~~~~~~~~~
+
+You connect the monitor without any change to the engine. Its signals, up
+to 16, come down through a window in the keep-out in which no level of the
+engine has a signal or clock wire on M5, M6 or M7, and drop by via stacks
+from M8 to M4. The Engine plan derives the window in section "The
+monitor's access".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Window, um
+     - Chip's route on M9 from the south edge, x in um
+   * - R0
+     - (168.700, 64.761) to (170.856, 65.490)
+     - 167.4 to 172.6, and 168.0 to 172.0 beside the bump pads
+   * - MY
+     - (164.808, 64.761) to (166.964, 65.490)
+     - 163.064 to 168.264, and 163.664 to 167.664 beside the bump pads
+
+Bring the signals up the engine's south edge on M9, between the two groups
+of bump straps around the window, and drop each through its own stack. The
+bump pads at y = 22 to 38 um and 62 to 78 um narrow the way, and the 2 um
+straps and the pads need 1.0 um from a wire that runs beside them for
+1.8 um or more. On the engine's 0.08 um M9 grid this leaves 40 free tracks
+between the pads and 24 from the south edge to the window. M8 carries no
+route. Its 1.7 um straps stand 1.0 um apart and need 1.0 um beside a run
+of 1.8 um or more, so only landings shorter than 1.8 um fit between them:
+11 tracks in the gap from y = 64.49 to 65.49 um over the window.
+
+The window holds exactly 16 stacks. Put them on the M9 tracks over the two
+M7 gaps of the window, eight in each, and alternate neighbouring tracks
+between two rows 0.16 um apart. In R0 these tracks run from x = 168.836 to
+169.396 um and from 170.196 to 170.756 um. The three westmost lie outside
+the 24 tracks that pass the bump pads, so bring those signals down free
+tracks over the M7 strap and reach their stacks with M8 landings shorter
+than 1.8 um.
+
+Straps cross the window and stay. The monitor takes its supply from the
+two M5 straps, which the LEF abstract shows as VDD and VSS pin shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Net
+     - x in R0, um
+     - x in MY, um
+     - In the abstract
+   * - M5, the rebalancer's
+     - VSS
+     - 169.692 to 169.812
+     - 165.852 to 165.972
+     - VSS pin shape, the monitor's ground
+   * - M5, the rebalancer's
+     - VDD
+     - 169.884 to 170.004
+     - 165.660 to 165.780
+     - VDD pin shape, the monitor's supply
+   * - M7, the engine's
+     - VDD
+     - 169.506 to 170.050
+     - 165.614 to 166.158
+     - obstruction
+
+Each strap runs over the window's full height. No M6 or M8 strap crosses
+the window, which lies between the rebalancer's M6 strap pair at y = 64.089
+to 64.761 um and the engine's M8 strap at 65.49 to 67.19 um.
+
+In the window you must not:
+
+* put anything on M5 to M7 but the stacks and their landings,
+* let a signal's stack or landing touch a strap, or cut a strap,
+* connect anything to the M7 strap, or take supply anywhere but the two M5
+  pin shapes, from below with V4,
+* run a signal on M8 for 1.8 um or more, or on M9 under a bump pad.
+
+Everywhere else the abstract blocks M1 to M7 over the outline, but the
+keep-out below M5, and M8 and M9 on the engine's straps and bump pads.
 
 Power
 -----
@@ -525,8 +605,10 @@ was missing from the build folder.
    * - ``wcmp_engine.lef``
      - abstract with every signal pin on its edge and layer, one VDD or
        VSS pin port under each bump pad (the pieces of the M9 straps that
-       the pad covers), M1 to M9 blocked over the outline, and the
-       keep-out open on M1 to M4
+       the pad covers) and one on each M5 strap in the monitor's window,
+       M1 to M7 blocked over the outline but the keep-out on M1 to M4 and
+       the window on M5 to M7, where the M7 strap is blocked, and M8 and M9
+       blocked on the straps and bump pads alone
      -
    * - ``wcmp_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model extracted from the engine linked flat over every
@@ -580,13 +662,17 @@ crossing's constraints of the section "Clocks and resets" in your own SDC.
 models to the routed engine. It compares every port's name, direction,
 layer and place with the layout, checks that the supply pins lie on the
 layout's M9 straps and that the keep-out is open below M5 and empty of
-cells and wires there, and reads each input's setup time and each output's
+cells and wires there. It reads the monitor's window back from the
+abstract against the layout's window and its straps, checks that M8 and M9
+are blocked on the straps and bump pads alone, and counts the free M8 and
+M9 tracks to the window. It reads each input's setup time and each output's
 clock-to-output time against the budget that the constraints leave in the
 cycle. A port's time counts from the engine's clock insertion delay, which
 the model gives: the late one for a setup time and the early one for a
 clock-to-output time. ``make check-views-fails`` shows it failing on the
 bad views in ``tests/cases/check_views_bad/`` (a pin moved, M2 blocked over
-the keep-out and a setup past its budget). It also reads every level's scan
+the keep-out, the M7 strap left out of the window, M8 blocked over the
+outline and a setup past its budget). It also reads every level's scan
 chain description back and compares it, chain by chain and flop by flop, with
 a trace of the routed netlist (``make check-scan-description``). A missing
 chain, an unreadable line or any difference fails, and ``make

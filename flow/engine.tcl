@@ -24,6 +24,12 @@ set keepout [list \
   [expr {[lindex $keepout_centre 0] - 15.0}] [expr {[lindex $keepout_centre 1] - 15.0}] \
   [expr {[lindex $keepout_centre 0] + 15.0}] [expr {[lindex $keepout_centre 1] + 15.0}]]
 
+# Monitor access window, the one place in the keep-out that is free of
+# signals on M5 to M7. It lies under the M9 gap between the bump strap groups
+# at 160 and 180 um, between two M7 VSS straps, in a band that both the M6 and
+# the M8 straps leave open.
+set window {168.7 64.761 170.856 65.49}
+
 # Rows beside the partitions
 set macro_halo_x 1.08
 set macro_halo_y 1.08

@@ -122,6 +122,25 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
+# Keep signal and clock wires off the monitor's access window from M5 to the
+# top routing layer. The obstructions come after pdngen, so the straps that
+# cross the window stay.
+if {[info exists window]} {
+  lassign $window window_llx window_lly window_urx window_ury
+  if {![info exists keepout] || $window_llx < [lindex $keepout 0] || $window_lly < [lindex $keepout 1] ||
+      $window_urx > [lindex $keepout 2] || $window_ury > [lindex $keepout 3]} {
+    error "the window $window um is not inside the monitor keep-out"
+  }
+  set box [lmap value $window {expr {round($value * $units)}}]
+  set top_level [[[ord::get_db_tech] findLayer $routing_top_layer] getRoutingLevel]
+  set window_layers {}
+  for {set number 5} {$number <= $top_level} {incr number} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$number] {*}$box
+    lappend window_layers M$number
+  }
+  puts "floorplan: window $window um free of signals on [join $window_layers {, }]"
+}
+
 # Swap registers for scan flops
 source [file join $flow_dir scan_replace.tcl]
 

@@ -13,6 +13,9 @@ set core_margins {0.432 0.54 0.432 0.54}
 # its height, less the rebalancer's offset in the engine (133.92, 3.78)
 set keepout {18.912 55.812 48.912 85.812}
 
+# Monitor access window, the engine's window less the same offset
+set window {34.78 60.981 36.936 61.71}
+
 # Macros
 set state_pattern *u_member_state.*
 set macro_gap 1.056

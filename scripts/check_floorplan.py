@@ -21,6 +21,12 @@ UTILIZATION = {
 TOP_LAYER = {"slice": 6, "rebalancer": 6, "engine": 7}
 GRID_TOP_LAYER = {"slice": 6, "rebalancer": 6, "engine": 9}
 KEEPOUT_SIZE = 30.0
+# Monitor access window: its south-west corner from the keep-out's, and its size
+WINDOW_OFFSET = (15.868, 5.169)
+WINDOW_SIZE = (2.156, 0.729)
+WINDOW_LAYERS = {"rebalancer": (5, 6), "engine": (5, 6, 7)}
+# Default wire widths of M5 to M7, by which a routed centre line is widened
+WIRE_WIDTH = {5: 0.024, 6: 0.032, 7: 0.032}
 CHANNEL_MAX = 12.0
 ASPECT = 1.5
 LANE_FIELDS = ["req_valid", "req_key", "req_group", "req_tag",
@@ -387,7 +393,7 @@ def check_keepout(report, design, masters, level, partition_boxes, part_def):
         report.result("keep-out owner", bool(inside),
                       f"({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f}) um lies in u_rebalancer")
         if part_def and owner:
-            inner = [box for kind, box in read_def(part_def)["blockages"] if kind == "PLACEMENT"]
+            inner = [box for kind, box in part_def["blockages"] if kind == "PLACEMENT"]
             moved = [tuple(value + owner[index % 2] for index, value in enumerate(box)) for box in inner]
             match = any(all(abs(a - b) < 0.05 for a, b in zip(box, keepout)) for box in moved)
             report.result("keep-out in the rebalancer", match,
@@ -398,7 +404,7 @@ def check_keepout(report, design, masters, level, partition_boxes, part_def):
                    if abs(box[2] - box[0] - KEEPOUT_SIZE) < TOLERANCE and abs(box[3] - box[1] - KEEPOUT_SIZE) < TOLERANCE]
         report.result("keep-out blockage", len(squares) == 1, f"{len(squares)} placement blockage of 30 x 30 um")
         if not squares:
-            return
+            return None
         keepout = squares[0]
     blocked = {kind for kind, box in design["blockages"]
                if kind != "PLACEMENT" and all(abs(a - b) < TOLERANCE for a, b in zip(box, keepout))}
@@ -426,6 +432,70 @@ def check_keepout(report, design, masters, level, partition_boxes, part_def):
             low.append(kind)
     report.result("keep-out wires", not low, f"{len(low)} wires or vias below M5 inside"
                   + ("" if not low else ": " + ", ".join(sorted(set(low))[:4])))
+    return keepout
+
+
+def window_blockages(design, keepout):
+    """Layer blockages from M5 up that lie inside the keep-out, by layer number."""
+    found = {}
+    for kind, box in design["blockages"]:
+        number = layer_number(kind) if kind != "PLACEMENT" else None
+        if number and number >= 5 and all(box[i] >= keepout[i] - TOLERANCE for i in (0, 1)) \
+                and all(box[i] <= keepout[i] + TOLERANCE for i in (2, 3)):
+            found.setdefault(number, []).append(box)
+    return found
+
+
+def check_window(report, design, level, keepout, routed, owner, part_def):
+    plan = (keepout[0] + WINDOW_OFFSET[0], keepout[1] + WINDOW_OFFSET[1],
+            keepout[0] + WINDOW_OFFSET[0] + WINDOW_SIZE[0], keepout[1] + WINDOW_OFFSET[1] + WINDOW_SIZE[1])
+    layers = WINDOW_LAYERS[level]
+    found = window_blockages(design, keepout)
+    wrong = [f"M{number}" for number in layers
+             if len(found.get(number, [])) != 1 or not all(abs(a - b) < TOLERANCE for a, b in zip(found[number][0], plan))]
+    extra = [f"M{number}" for number in found if number not in layers]
+    report.result("window place", not wrong and not extra,
+                  f"({plan[0]:.3f}, {plan[1]:.3f}) to ({plan[2]:.3f}, {plan[3]:.3f}) um, "
+                  f"{WINDOW_SIZE[0]:.3f} x {WINDOW_SIZE[1]:.3f} um, blocked on "
+                  + (", ".join(f"M{number}" for number in sorted(found)) or "no layer")
+                  + (f"; not as planned on {', '.join(wrong)}" if wrong else "")
+                  + (f"; also on {', '.join(extra)}" if extra else ""))
+
+    # Signal and clock wires of this level over the window
+    if routed:
+        wires_found = [kind for kind, _ in design["routed"] if not kind.startswith("via:")]
+        if not wires_found:
+            report.result("window wires", False, "the DEF holds no routed signal wire to measure")
+        else:
+            inside = []
+            for kind, box in design["routed"]:
+                if kind.startswith("via:"):
+                    numbers = {layer_number(layer) for layer in design["vias"].get(kind[4:], ())}
+                    hit = numbers & set(WIRE_WIDTH) and plan[0] < box[0] < plan[2] and plan[1] < box[1] < plan[3]
+                else:
+                    number = layer_number(kind)
+                    half = WIRE_WIDTH.get(number, 0.0) / 2
+                    hit = number in WIRE_WIDTH and overlaps((box[0] - half, box[1] - half, box[2] + half, box[3] + half), plan)
+                if hit:
+                    inside.append(kind)
+            report.result("window wires", not inside,
+                          f"{len(inside)} signal or clock wires or vias on M5 to M7 inside, of {len(design['routed'])} routed shapes"
+                          + ("" if not inside else ": " + ", ".join(sorted(set(inside))[:4])))
+    else:
+        print("check_floorplan: placed DEF, the window's wires are measured on the routed DEF", flush=True)
+
+    # The rebalancer's own window, moved into the engine
+    if part_def and owner:
+        inner_keepout = next((box for kind, box in part_def["blockages"] if kind == "PLACEMENT"
+                              and abs(box[2] - box[0] - KEEPOUT_SIZE) < TOLERANCE), None)
+        inner = window_blockages(part_def, inner_keepout) if inner_keepout else {}
+        moved = {number: [tuple(value + owner[index % 2] for index, value in enumerate(box)) for box in boxes]
+                 for number, boxes in inner.items()}
+        match = set(moved) == set(WINDOW_LAYERS["rebalancer"]) and all(
+            len(boxes) == 1 and all(abs(a - b) < 0.05 for a, b in zip(boxes[0], plan)) for boxes in moved.values())
+        report.result("window in the rebalancer", match,
+                      "the rebalancer's own window on " + (", ".join(f"M{number}" for number in sorted(moved)) or "no layer")
+                      + (" matches" if match else " does not match") + " the engine's")
 
 
 def check_layers(report, design, level):
@@ -498,7 +568,11 @@ def check(arguments):
         slices, partition_boxes = check_partitions(report, design, masters)
     check_pins(report, design, arguments.level, slices)
     if arguments.level != "slice":
-        check_keepout(report, design, masters, arguments.level, partition_boxes, arguments.rebalancer_def)
+        part_def = read_def(arguments.rebalancer_def) if arguments.rebalancer_def else None
+        keepout = check_keepout(report, design, masters, arguments.level, partition_boxes, part_def)
+        if keepout:
+            check_window(report, design, arguments.level, keepout, arguments.routed,
+                         partition_boxes.get("u_rebalancer"), part_def)
     check_layers(report, design, arguments.level)
     if not arguments.self_test:
         check_settings(report, arguments.level)
@@ -509,10 +583,11 @@ def check(arguments):
 
 # Run the bad case, which must fail each check that it breaks
 def self_test():
-    expected = ["pin sides", "sram macros", "keep-out cells", "keep-out wires", "scan flops"]
+    expected = ["utilization", "sram macros", "pin sides", "keep-out cells", "keep-out wires", "window place",
+                "window wires", "scan flops"]
     print(f"self-test: {BAD_CASE / 'rebalancer.def'} must fail {', '.join(expected)}", flush=True)
     arguments = argparse.Namespace(level="rebalancer", revision="base", def_file=BAD_CASE / "rebalancer.def",
-                                   lef=[], rebalancer_def=None, self_test=True)
+                                   lef=[], rebalancer_def=None, routed=True, self_test=True)
     failed = check(arguments)
     missed = [name for name in expected if name not in failed]
     if missed:
@@ -523,12 +598,14 @@ def self_test():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed DEF to the floorplan targets.")
     parser.add_argument("--level", choices=["slice", "rebalancer", "engine"])
     parser.add_argument("--revision", choices=["base", "final"], default="base")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
-    parser.add_argument("--rebalancer-def", help="the rebalancer's placed DEF, to match its keep-out")
+    parser.add_argument("--rebalancer-def", help="the rebalancer's DEF, to match its keep-out and window")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed, so the window's wires are measured and must exist")
     parser.add_argument("--self-test", action="store_true", help="run the bad case and expect it to fail")
     arguments = parser.parse_args()
     if arguments.self_test:

@@ -8,6 +8,16 @@ from pathlib import Path
 
 KEEPOUT_SIZE = 30.0
 KEEPOUT_OPEN_BELOW = 5
+WINDOW_FROM = 5
+MONITOR_SIGNALS = 16
+BUMP_PAD = 16.0
+# M8 and M9 of the kit: a wire is 0.04 um wide and keeps 0.04 um, or 1.0 um from
+# a shape 1 um wide or more beside which it runs 1.8 um or more
+TOP_WIDTH = 0.04
+TOP_SPACING = 0.04
+WIDE_SPACING = 1.0
+WIDE_WIDTH = 0.99975
+WIDE_RUN = 1.79975
 TOLERANCE = 0.0015
 SUPPLY_USES = ("POWER", "GROUND")
 
@@ -241,8 +251,9 @@ def def_entries(lines, start):
     raise ParseError("a section has no END")
 
 
-def route_shapes(text, number, units, vias):
-    """Wires as (layer, box) and vias as (layers, point) of one routed net entry."""
+def route_shapes(text, number, units, vias, extend=True):
+    """Wires as (layer, box) and vias as (layers, point) of one routed net entry. Regular
+    wires run half their width past their end points, special wires end at them."""
     shapes = []
     parts = re.split(r"\+ (?:ROUTED|FIXED|COVER)\b|\+ SHIELD \S+|\bNEW\b", text)
     for part in parts[1:]:
@@ -291,16 +302,20 @@ def route_shapes(text, number, units, vias):
                 raise ParseError(f"line {number}: cannot read {token} in a route")
         half = width / 2
         for start, end in zip(points, points[1:]):
-            shapes.append(({layer}, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                     max(start[0], end[0]) + half, max(start[1], end[1]) + half)))
+            along_x = half if extend or start[0] == end[0] else 0.0
+            along_y = half if extend or start[1] == end[1] else 0.0
+            shapes.append(({layer}, (min(start[0], end[0]) - along_x, min(start[1], end[1]) - along_y,
+                                     max(start[0], end[0]) + along_x, max(start[1], end[1]) + along_y)))
     return shapes
 
 
 def read_def(path, vias):
-    """Outline, pins, components and the routed shapes below M5 of a DEF."""
+    """Outline, pins, components, tracks, layer blockages, the supply shapes from M5 up,
+    and the routed shapes below M5 of a DEF."""
     print(f"check_views: reading {path}", flush=True)
     lines = Path(path).read_text().splitlines()
-    design = {"pins": {}, "components": {}, "low_shapes": [], "shapes": 0, "layers": set()}
+    design = {"pins": {}, "components": {}, "low_shapes": [], "shapes": 0, "layers": set(),
+              "signal_layers": set(), "supply": [], "blockages": [], "tracks": {}}
     units = None
     index = 0
     while index < len(lines):
@@ -338,12 +353,32 @@ def read_def(path, vias):
             entries, index = def_entries(lines, index)
             for number, entry in entries:
                 design["pins"].update(def_pin(entry, number, units))
+        elif words[0] == "TRACKS":
+            match = re.fullmatch(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", lines[index].strip())
+            if not match or not units:
+                raise ParseError(f"{path}:{index + 1}: cannot read the tracks")
+            axis, start, count, step, layer = match.groups()
+            design["tracks"][(layer, axis)] = (int(start) / units, int(count), int(step) / units)
+        elif section == "BLOCKAGES":
+            entries, index = def_entries(lines, index)
+            for number, entry in entries:
+                match = re.match(r"- LAYER (\S+) .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", entry)
+                if match:
+                    design["blockages"].append((match.group(1), tuple(int(value) / units for value in match.groups()[1:])))
+                elif not re.match(r"- PLACEMENT .*RECT", entry):
+                    raise ParseError(f"{path}:{number}: cannot read the blockage {entry[:60]}")
         elif section in ("SPECIALNETS", "NETS"):
             entries, index = def_entries(lines, index)
             for number, entry in entries:
-                for layers, box in route_shapes(entry, number, units, vias):
+                net = re.match(r"- (\S+)", entry)
+                for layers, box in route_shapes(entry, number, units, vias, extend=section == "NETS"):
                     design["shapes"] += 1
                     design["layers"] |= layers
+                    if section == "NETS":
+                        design["signal_layers"] |= layers
+                    elif len(layers) == 1 and layer_level(next(iter(layers))) >= WINDOW_FROM and \
+                            (box[0] != box[2] or box[1] != box[3]):
+                        design["supply"].append((net.group(1), next(iter(layers)), box))
                     if min(layer_level(layer) or 99 for layer in layers) < KEEPOUT_OPEN_BELOW:
                         design["low_shapes"].append((layers, box))
         index += 1
@@ -649,11 +684,16 @@ def check_pins(report, design, macro):
             report.result(f"supply pin {name}", False, "not in the abstract")
             continue
         shapes = [shape for port in pin["ports"] for shape in port]
-        stray = [box for layer, box in shapes if not any(layer == other and inside(box, place) for other, place in placed)]
+        pin_layers = {layer for layer, _ in placed}
+        stray = [box for layer, box in shapes if layer in pin_layers
+                 and not any(layer == other and inside(box, place) for other, place in placed)]
+        window_shapes = [box for layer, box in shapes if layer not in pin_layers]
         layers = sorted({layer for layer, _ in shapes})
         report.result(f"supply pin {name}", pin["use"] == use and shapes and not stray,
                       f"USE {pin['use']}, {len(pin['ports'])} ports, {len(shapes)} shapes on {', '.join(layers)}"
-                      + (f"; {len(stray)} off the layout's {name} pin" if stray else ", all on the layout's pin"))
+                      + (f"; {len(stray)} off the layout's {name} pin" if stray else
+                         f", {len(shapes) - len(window_shapes)} on the layout's pin")
+                      + (f", {len(window_shapes)} for the monitor, held to the window's straps" if window_shapes else ""))
 
 
 def keepout_of(design):
@@ -663,28 +703,48 @@ def keepout_of(design):
             centre[0] + KEEPOUT_SIZE / 2, centre[1] + KEEPOUT_SIZE / 2)
 
 
-def check_obstructions(report, design, macro, keepout):
+def signal_top(design):
+    """The highest metal of the layout's signal wires and pins."""
+    used = {layer for pin in design["pins"].values() if pin["use"] not in SUPPLY_USES for layer, _ in pin["shapes"]}
+    return max(layer_level(layer) for layer in used | design["signal_layers"] if layer.startswith("M"))
+
+
+def blocked_shapes(macro, layer):
+    """Obstructions and pin shapes of the abstract on one layer."""
+    shapes = [box for other, box in macro["obstructions"] if other == layer]
+    shapes += [box for pin in macro["pins"].values() for port in pin["ports"] for other, box in port if other == layer]
+    return shapes
+
+
+def same_cover(first, second):
+    """Whether two sets of boxes cover the same area."""
+    area = union_area(first)
+    return abs(area - union_area(second)) <= 0.001 and abs(area - union_area(first + second)) <= 0.001
+
+
+def check_obstructions(report, design, macro, keepout, window):
     die = design["die"]
     by_layer = {}
     for layer, box in macro["obstructions"]:
         by_layer.setdefault(layer, []).append(box)
 
-    # every routing layer that the layout uses, blocked over the die
-    used = {layer for pin in design["pins"].values() for layer, _ in pin["shapes"]} | design["layers"]
-    top = max(layer_level(layer) for layer in used if layer.startswith("M"))
+    # every layer up to the top signal layer blocked over the die, but over the
+    # keep-out below M5 and over the monitor's window from M5
+    top = signal_top(design)
     short = []
     for level in range(1, top + 1):
         boxes = [box for box in by_layer.get(f"M{level}", []) if inside(box, die)]
         covered = union_area(boxes)
         want = (die[2] - die[0]) * (die[3] - die[1])
-        if level < KEEPOUT_OPEN_BELOW:
-            covered -= union_area([clip(box, keepout) for box in boxes if overlaps(box, keepout)])
-            want -= KEEPOUT_SIZE * KEEPOUT_SIZE
+        hole = keepout if level < KEEPOUT_OPEN_BELOW else window
+        if hole:
+            covered -= union_area([clip(box, hole) for box in boxes if overlaps(box, hole)])
+            want -= (hole[2] - hole[0]) * (hole[3] - hole[1])
         if abs(covered - want) > 0.01:
             short.append(f"M{level}")
     outside = [layer for layer, boxes in by_layer.items() if any(not inside(box, die) for box in boxes)]
     report.result("abstract obstructions", not short and not outside,
-                  f"M1 to M{top} blocked over the die outside the keep-out"
+                  f"M1 to M{top} blocked over the die outside the keep-out below M5 and the window from M5"
                   + (f"; not so on {', '.join(short)}" if short else "")
                   + (f"; outside the die on {', '.join(outside)}" if outside else ""))
 
@@ -694,6 +754,193 @@ def check_obstructions(report, design, macro, keepout):
     report.result("keep-out in the abstract", not closed,
                   f"({keepout[0]:.3f}, {keepout[1]:.3f}) to ({keepout[2]:.3f}, {keepout[3]:.3f}) um "
                   + (f"blocked on {', '.join(closed)}" if closed else "open below M5"))
+
+
+def layout_window(report, design, keepout, inner):
+    """The window's blockage from M5 to the top signal layer in the layout, the same in every
+    partition that carries it, or None."""
+    top = signal_top(design)
+    boxes = {layer: box for layer, box in design["blockages"]
+             if layer_level(layer) >= WINDOW_FROM and layer.startswith("M") and inside(box, keepout)}
+    found = sorted({box for box in boxes.values()})
+    layers = [f"M{level}" for level in range(WINDOW_FROM, top + 1)]
+    faults = []
+    if len(found) != 1 or sorted(boxes) != layers or \
+            len([layer for layer, box in design["blockages"] if layer in layers and inside(box, keepout)]) != len(layers):
+        faults.append("not one box on " + ", ".join(layers))
+    window = found[0] if len(found) == 1 else None
+    for instance, inner_design, origin in inner:
+        moved = {(layer, tuple(value + origin[index % 2] for index, value in enumerate(box)))
+                 for layer, box in inner_design["blockages"] if layer_level(layer) >= WINDOW_FROM and layer.startswith("M")}
+        if not moved or any(not window or not same_box(box, window) for _, box in moved):
+            faults.append(f"{instance} carries another")
+    report.result("window in the layout", not faults,
+                  (f"({window[0]:.3f}, {window[1]:.3f}) to ({window[2]:.3f}, {window[3]:.3f}) um, "
+                   f"{window[2] - window[0]:.3f} x {window[3] - window[1]:.3f} um, on {', '.join(sorted(boxes))}"
+                   if window else "no window blockage")
+                  + "".join(f"; {fault}" for fault in faults))
+    return window if not faults else None
+
+
+def check_window(report, design, macro, keepout, window, straps):
+    top = signal_top(design)
+    open_more, blocked_more, missing = [], [], []
+    counts = []
+    for level in range(WINDOW_FROM, top + 1):
+        layer = f"M{level}"
+        shapes = [box for box in blocked_shapes(macro, layer) if overlaps(box, keepout)]
+        in_window = [clip(box, window) for box in shapes if overlaps(box, window)]
+        rest = union_area([clip(box, keepout) for box in shapes]) - union_area(in_window)
+        if abs(rest - (union_area([keepout]) - union_area([window]))) > 0.01:
+            open_more.append(layer)
+        layout = [clip(box, window) for _, other, box in straps if other == layer and overlaps(box, window)]
+        if not same_cover(in_window + layout, layout):
+            blocked_more.append(layer)
+        if not same_cover(in_window + layout, in_window):
+            missing.append(layer)
+        counts.append(f"{len(layout)} on {layer}")
+    report.result("window in the abstract", not open_more and not blocked_more,
+                  f"M{WINDOW_FROM} to M{top} open over ({window[0]:.3f}, {window[1]:.3f}) to ({window[2]:.3f}, {window[3]:.3f}) um"
+                  " but its straps, and blocked over the rest of the keep-out"
+                  + (f"; open outside the window on {', '.join(open_more)}" if open_more else "")
+                  + (f"; blocked off the straps on {', '.join(blocked_more)}" if blocked_more else ""))
+
+    # the monitor's supply pins, on straps of their own net inside the window
+    wrong, nets = [], set()
+    for name in ("VDD", "VSS"):
+        for port in macro["pins"].get(name, {"ports": []})["ports"]:
+            for layer, box in port:
+                if WINDOW_FROM <= layer_level(layer) <= top:
+                    if inside(box, window) and any(net == name and other == layer and inside(box, strap)
+                                                   for net, other, strap in straps):
+                        nets.add(name)
+                    else:
+                        wrong.append(f"{name} on {layer}")
+    report.result("window straps", not missing and not wrong and nets == {"VDD", "VSS"},
+                  "the layout's straps in the window: " + ", ".join(counts)
+                  + f"; monitor supply pins on {', '.join(sorted(nets)) or 'no'} straps"
+                  + (f"; not shown on {', '.join(missing)}" if missing else "")
+                  + (f"; pins off their straps: {', '.join(wrong[:4])}" if wrong else "")
+                  + ("" if nets == {"VDD", "VSS"} else "; the monitor needs a VDD and a VSS pin"))
+
+
+def tracks_of(design, layer, axis):
+    if (layer, axis) not in design["tracks"]:
+        raise ParseError(f"the layout has no {axis} tracks on {layer}")
+    start, count, step = design["tracks"][(layer, axis)]
+    return [start + index * step for index in range(count)]
+
+
+def free_tracks(tracks, shapes, span, across):
+    """Tracks on which a wire over span keeps its spacing from every shape beside it. across
+    is the box index of the wire's left edge: 0 for a vertical layer, 1 for a horizontal one."""
+    along = 1 - across
+    free = []
+    for track in tracks:
+        low, high = track - TOP_WIDTH / 2, track + TOP_WIDTH / 2
+        clear = True
+        for box in shapes:
+            run = min(span[1], box[along + 2]) - max(span[0], box[along])
+            if run <= 0:
+                continue
+            wide = box[across + 2] - box[across] >= WIDE_WIDTH and run >= WIDE_RUN
+            spacing = WIDE_SPACING if wide else TOP_SPACING
+            if low < box[across + 2] + spacing and high > box[across] - spacing:
+                clear = False
+                break
+        if clear:
+            free.append(track)
+    return free
+
+
+def merge_boxes(boxes):
+    """Join boxes that abut along a whole side, so that a bump pad split around its pins
+    counts as one shape of its full width."""
+    boxes = sorted(set(boxes))
+    while True:
+        before = len(boxes)
+        for axis in (0, 1):
+            other = 1 - axis
+            rows = {}
+            for box in boxes:
+                rows.setdefault((box[other], box[other + 2]), []).append(box)
+            boxes = []
+            for row in rows.values():
+                row.sort(key=lambda box: box[axis])
+                current = list(row[0])
+                for box in row[1:]:
+                    if box[axis] <= current[axis + 2] + 1e-6:
+                        current[axis + 2] = max(current[axis + 2], box[axis + 2])
+                    else:
+                        boxes.append(tuple(current))
+                        current = list(box)
+                boxes.append(tuple(current))
+        if len(boxes) == before:
+            return boxes
+
+
+def gap_around(shapes, point, across):
+    """The open interval across the layer around point, between the nearest shapes."""
+    low = max((box[across + 2] for box in shapes if box[across + 2] <= point), default=None)
+    high = min((box[across] for box in shapes if box[across] >= point), default=None)
+    covered = any(box[across] < point < box[across + 2] for box in shapes)
+    return None if covered or low is None or high is None else (low, high)
+
+
+def check_tracks(report, design, macro, window):
+    die = design["die"]
+    centre = ((window[0] + window[2]) / 2, (window[1] + window[3]) / 2)
+
+    # M8, horizontal: blocked on its straps alone, and its tracks in the gap over the window
+    straps = [box for _, layer, box in design["supply"] if layer == "M8"]
+    shapes = blocked_shapes(macro, "M8")
+    over = [box for box in shapes if box[0] < window[2] and box[2] > window[0]]
+    gap = gap_around(over, centre[1], 1)
+    counts = {}
+    for name, source in (("abstract", merge_boxes(over)),
+                         ("layout", [box for box in straps if box[0] < window[2] and box[2] > window[0]])):
+        tracks = [track for track in tracks_of(design, "M8", "Y") if gap and gap[0] < track < gap[1]]
+        landing = free_tracks(tracks, source, (window[0], window[0] + WIDE_RUN - 0.01), 1)
+        run = free_tracks(tracks, source, (die[0], window[2]), 1)
+        counts[name] = (len(tracks), len(landing), len(run))
+    report.result("open tracks (M8)", bool(straps) and same_cover(shapes, straps) and gap is not None
+                  and counts["abstract"] == counts["layout"],
+                  f"blocked on {len(straps)} straps " + ("alone" if straps and same_cover(shapes, straps) else "and elsewhere")
+                  + (f"; in the gap {gap[0]:.3f} to {gap[1]:.3f} um over the window {counts['abstract'][0]} tracks, "
+                     f"{counts['abstract'][1]} free for a landing under {WIDE_RUN:.1f} um, {counts['abstract'][2]} for a run"
+                     f" from the west edge" if gap else "; no gap over the window")
+                  + ("" if counts["abstract"] == counts["layout"] else f"; the layout's straps give {counts['layout']}"))
+
+    # M9, vertical: blocked on its straps and bump pads alone, and free from the nearer
+    # of the south and north edges to the window
+    straps = [box for _, layer, box in design["supply"] if layer == "M9"]
+    pads = []
+    for name in ("VDD", "VSS"):
+        for port in macro["pins"].get(name, {"ports": []})["ports"]:
+            boxes = [box for layer, box in port if layer == "M9"]
+            if boxes:
+                middle = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+                pads.append((middle[0] - BUMP_PAD / 2, middle[1] - BUMP_PAD / 2,
+                             middle[0] + BUMP_PAD / 2, middle[1] + BUMP_PAD / 2))
+    expected = straps + pads
+    shapes = blocked_shapes(macro, "M9")
+    south = window[1] - die[1] <= die[3] - window[3]
+    span = (die[1], window[1]) if south else (window[3], die[3])
+    counts = {}
+    for name, source in (("abstract", merge_boxes(shapes)), ("layout", expected)):
+        on_way = [box for box in source if box[1] < span[1] and box[3] > span[0]]
+        gap = gap_around(on_way, centre[0], 0)
+        tracks = [track for track in tracks_of(design, "M9", "X") if gap and gap[0] < track < gap[1]]
+        counts[name] = (gap, len(free_tracks(tracks, on_way, span, 0)))
+    gap, free = counts["abstract"]
+    report.result("open tracks (M9)", bool(straps) and same_cover(shapes, expected) and counts["abstract"] == counts["layout"]
+                  and free >= MONITOR_SIGNALS,
+                  f"blocked on {len(straps)} straps and {len(pads)} bump pads "
+                  + ("alone" if straps and same_cover(shapes, expected) else "and elsewhere")
+                  + (f"; {free} tracks free from the {'south' if south else 'north'} edge to the window between "
+                     f"{gap[0]:.3f} and {gap[1]:.3f} um, {MONITOR_SIGNALS} needed" if gap else "; no gap on the way to the window")
+                  + ("" if counts["abstract"] == counts["layout"] else f"; the layout's straps and pads give {counts['layout'][1]}"))
 
 
 def check_keepout_layout(report, name, design, sizes, keepout, offset=(0.0, 0.0), owner=None):
@@ -827,12 +1074,7 @@ def main():
         macros = LefReader(arguments.abstract).abstract()
         if len(macros) != 1:
             raise ParseError(f"{arguments.abstract}: {len(macros)} macros, where one is read")
-        check_pins(report, design, macros[0])
-        check_obstructions(report, design, macros[0], keepout)
-
-        # keep-out in the layout and in the partition that carries it
-        check_keepout_layout(report, "keep-out in the layout", design, sizes, keepout,
-                             owner=next((entry.split(":")[0] for entry in arguments.inner), None))
+        inner = []
         for entry in arguments.inner:
             instance, path = entry.split(":", 1)
             if instance not in design["components"]:
@@ -840,7 +1082,25 @@ def main():
             master, origin, orient = design["components"][instance]
             if orient != "N":
                 raise ParseError(f"{instance} is placed {orient}, and only N is handled")
-            check_keepout_layout(report, f"keep-out in {instance}", read_def(path, dict(vias)), sizes, keepout, origin)
+            inner.append((instance, read_def(path, dict(vias)), origin))
+        check_pins(report, design, macros[0])
+        window = layout_window(report, design, keepout, inner)
+        check_obstructions(report, design, macros[0], keepout, window)
+
+        # the monitor's window and the tracks that lead to it
+        if window:
+            straps = list(design["supply"])
+            for _, inner_design, origin in inner:
+                straps += [(net, layer, tuple(value + origin[index % 2] for index, value in enumerate(box)))
+                           for net, layer, box in inner_design["supply"]]
+            check_window(report, design, macros[0], keepout, window, straps)
+            check_tracks(report, design, macros[0], window)
+
+        # keep-out in the layout and in the partition that carries it
+        check_keepout_layout(report, "keep-out in the layout", design, sizes, keepout,
+                             owner=next((entry.split(":")[0] for entry in arguments.inner), None))
+        for instance, inner_design, origin in inner:
+            check_keepout_layout(report, f"keep-out in {instance}", inner_design, sizes, keepout, origin)
 
         # models against the port budgets
         constraints = read_sdc(arguments.sdc)

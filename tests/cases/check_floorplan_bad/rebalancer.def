@@ -1,4 +1,4 @@
-# Rebalancer placement with planted floorplan faults
+# Rebalancer layout with planted floorplan faults
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -34,11 +34,13 @@ PINS 4 ;
         + LAYER M6 ( -26568 -144 ) ( 26568 144 )
         + FIXED ( 27000 228237 ) N ;
 END PINS
-BLOCKAGES 5 ;
+BLOCKAGES 7 ;
     - LAYER M1 RECT ( 12000 65112 ) ( 42000 95112 ) ;
     - LAYER M2 RECT ( 12000 65112 ) ( 42000 95112 ) ;
     - LAYER M3 RECT ( 12000 65112 ) ( 42000 95112 ) ;
     - LAYER M4 RECT ( 12000 65112 ) ( 42000 95112 ) ;
+    - LAYER M5 RECT ( 27868 70281 ) ( 30024 71010 ) ;
+    - LAYER M6 RECT ( 28868 70281 ) ( 31024 71010 ) ;
     - PLACEMENT RECT ( 12000 65112 ) ( 42000 95112 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
@@ -48,7 +50,8 @@ SPECIALNETS 1 ;
 END SPECIALNETS
 NETS 3 ;
     - clk ( PIN clk ) ( u_fold.total$_DFF_P_ CLK ) + USE SIGNAL ;
-    - ld_valid ( PIN ld_valid ) + USE SIGNAL ;
+    - ld_valid ( PIN ld_valid ) + USE SIGNAL
+      + ROUTED M5 ( 29004 60000 ) ( * 75000 ) ;
     - ready ( PIN ready ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -1,4 +1,5 @@
-# Engine abstract with lk00_req_valid moved 0.5 um east and M2 blocked over the keep-out
+# Engine abstract with lk00_req_valid moved 0.5 um east, M2 blocked over the keep-out,
+# the M7 strap left out of the window and M8 blocked over the die
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -49,6 +50,10 @@ MACRO wcmp_engine
       LAYER M9 ;
         RECT  19 22 21 38 ;
     END
+    PORT
+      LAYER M5 ;
+        RECT  169.884 64.761 170.004 65.49 ;
+    END
   END VDD
   PIN VSS
     DIRECTION INOUT ;
@@ -56,6 +61,10 @@ MACRO wcmp_engine
     PORT
       LAYER M9 ;
         RECT  39 22 41 38 ;
+    END
+    PORT
+      LAYER M5 ;
+        RECT  169.692 64.761 169.812 65.49 ;
     END
   END VSS
   OBS
@@ -77,15 +86,33 @@ MACRO wcmp_engine
      RECT  152.832 0 182.832 59.592 ;
      RECT  152.832 89.592 182.832 223.776 ;
     LAYER M5 ;
-     RECT  0 0 335.664 223.776 ;
+     RECT  0 0 168.7 223.776 ;
+     RECT  170.856 0 335.664 223.776 ;
+     RECT  168.7 0 170.856 64.761 ;
+     RECT  168.7 65.49 170.856 223.776 ;
     LAYER M6 ;
-     RECT  0 0 335.664 223.776 ;
+     RECT  0 0 168.7 223.776 ;
+     RECT  170.856 0 335.664 223.776 ;
+     RECT  168.7 0 170.856 64.761 ;
+     RECT  168.7 65.49 170.856 223.776 ;
     LAYER M7 ;
-     RECT  0 0 335.664 223.776 ;
+     RECT  0 0 168.7 223.776 ;
+     RECT  170.856 0 335.664 223.776 ;
+     RECT  168.7 0 170.856 64.761 ;
+     RECT  168.7 65.49 170.856 223.776 ;
     LAYER M8 ;
      RECT  0 0 335.664 223.776 ;
     LAYER M9 ;
-     RECT  0 0 335.664 223.776 ;
+     RECT  19 0.531 21 22 ;
+     RECT  19 38 21 222.489 ;
+     RECT  12 22 19 38 ;
+     RECT  21 22 28 38 ;
+     RECT  39 0.531 41 22 ;
+     RECT  39 38 41 222.489 ;
+     RECT  32 22 39 38 ;
+     RECT  41 22 48 38 ;
+     RECT  159 0.531 161 222.489 ;
+     RECT  179 0.531 181 222.489 ;
   END
 END wcmp_engine
 END LIBRARY
