@@ -113,57 +113,6 @@ dict for {name entries} $sram_clocks {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
 }
-
-# Clock each spare flop and clock gate from its nearest leaf buffer. Joined
-# after the tree is built, they leave it as it was built for the registers.
-set leaves [leaf_buffers [[$block findBTerm $spare_clock_port] getNet]]
-set spare_reach [expr {round($spare_leaf_reach * [$block getDbUnitsPerMicron])}]
-set spare_clocks 0
-set far_spares {}
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_g\d+_(dff|icg)_\d+$} [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] spare_x spare_y
-  set nearest ""
-  set nearest_distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest_distance > $spare_reach} {
-    lappend far_spares [$inst findITerm CLK]
-    continue
-  }
-  [$inst findITerm CLK] connect [[$nearest findITerm Y] getNet]
-  incr spare_clocks
-}
-puts "cts: $spare_clocks spare flops and clock gates clocked from their nearest leaf"
-
-# Give spares that no leaf reaches a small tree of their own, from a buffer on
-# the clock port's net, so that the registers' tree stays as it was built
-if {[llength $far_spares] > 0} {
-  set port_net [[$block findBTerm $spare_clock_port] getNet]
-  set spare_root [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 1]] spare_clock_root]
-  set spare_net [odb::dbNet_create $block spare_clk]
-  $spare_net setSigType CLOCK
-  [$spare_root findITerm A] connect $port_net
-  [$spare_root findITerm Y] connect $spare_net
-  set port_box [[lindex [[$block findBTerm $spare_clock_port] getBPins] 0] getBBox]
-  $spare_root setLocation [$port_box xMin] [expr {[$port_box yMin] - round(6.0 * [$block getDbUnitsPerMicron])}]
-  $spare_root setPlacementStatus PLACED
-  foreach iterm $far_spares {
-    $iterm connect $spare_net
-  }
-  detailed_placement
-  clock_tree_synthesis {*}$clock_tree_options -clk_nets spare_clk
-  puts "cts: [llength $far_spares] spare flops and clock gates clocked from a tree of their own"
-}
-
 global_connect
 detailed_placement
 puts "cts: [dict size $sram_clocks] SRAMs clocked from buffers of their own at leaf level"

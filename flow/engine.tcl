@@ -57,4 +57,3 @@ set scan_ports {clk {112 123} pclk {124 125}}
 
 # Spare cells, clocked from the main clock's tree
 set spare_clock_port clk
-set spare_leaf_reach 15.0

@@ -36,4 +36,3 @@ set scan_ports {clk {0 15}}
 
 # Spare cells, clocked from the main clock's tree
 set spare_clock_port clk
-set spare_leaf_reach 15.0

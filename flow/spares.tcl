@@ -5,6 +5,10 @@ set spare_lines [split [string trim [read $spare_plan]] \n]
 close $spare_plan
 
 set units [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $spare_clock_port] getNet]
+if {$clock_net eq "NULL"} {
+  error "spares: the clock port $spare_clock_port has no net"
+}
 
 # Place each spare where the plan puts it, and fix it there (FIXED in DEF)
 set tie_nets [dict create]
@@ -30,8 +34,7 @@ foreach line $spare_lines {
   }
 }
 
-# Tie every input but the clock to the group's tie cell. The clock stage
-# joins the clocks to the tree.
+# Tie every input but the clock to the group's tie cell
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(spare_g\d+)_} $name -> group] || [string match *_tie_0 $name]} {
@@ -43,7 +46,9 @@ foreach inst [$block getInsts] {
     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
       continue
     }
-    if {[$mterm getSigType] ne "CLOCK"} {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      $iterm connect $clock_net
+    } else {
       $iterm connect $net
     }
   }
@@ -59,4 +64,4 @@ foreach {group net} $tie_nets {
   [[$net getFirstOutput] getInst] setDoNotTouch 1
 }
 global_connect
-puts "spares: $spare_count cells in [dict size $tie_nets] groups"
+puts "spares: $spare_count cells in [dict size $tie_nets] groups, clocked from [$clock_net getName]"
