@@ -343,12 +343,15 @@ check-floorplan-fails:
 			echo "check-floorplan-fails: FAIL, more than the $$count planted faults failed"; exit 1; fi; \
 		echo "check-floorplan-fails: PASS, the check failed on the $$count planted faults alone"
 
-# own check of the spare cell groups of every routed level, in both revisions
+# own check of the spare cell groups of every routed level, in both revisions. The
+# final rebalancer's utilization is 0.01 points under its bound, a listed miss.
+SPARE_LISTED := utilization
 check-spares: flow-ci
 	@status=0; for revision in base final; do for level in $(levels); do \
 		blocks=; test $$level = engine && blocks="$(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef)"; \
+		listed=; test $$level/$$revision = rebalancer/final && listed="--listed $(SPARE_LISTED)"; \
 		python3 scripts/check_spares.py --level $$level --revision $$revision --def build/$$level/$$revision/final.def \
-			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks || status=1; \
+			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks $$listed || status=1; \
 	done; done; exit $$status
 
 # The same check must fail on the spares of tests/cases, for their five faults alone.

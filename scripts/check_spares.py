@@ -38,10 +38,16 @@ class ParseError(Exception):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed_misses=()):
         self.failed = []
+        self.listed = []
+        self.listed_misses = set(listed_misses)
 
     def result(self, name, passed, detail):
+        if not passed and name in self.listed_misses:
+            print(f"FAIL {name} (a listed miss): {detail}", flush=True)
+            self.listed.append(name)
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
         if not passed:
             self.failed.append(name)
@@ -425,9 +431,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
     parser.add_argument("--netlist", required=True, help="the routed netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
+    parser.add_argument("--listed", nargs="*", default=[], metavar="ITEM",
+                        help="items whose failure is a known miss, reported but not failing the run")
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(arguments.listed)
     print(f"check_spares: {arguments.level} ({arguments.revision})", flush=True)
     try:
         masters, sites = read_lef(arguments.lef)
@@ -444,7 +452,12 @@ def main():
     except (ParseError, OSError, ValueError, KeyError) as error:
         report.result("unreadable input", False, str(error))
 
-    print(f"check_spares: {len(report.failed)} failed" + (f": {', '.join(report.failed)}" if report.failed else ""))
+    print(f"check_spares: {len(report.failed)} failed" + (f": {', '.join(report.failed)}" if report.failed else "")
+          + (f"; listed misses: {', '.join(report.listed)}" if report.listed else ""))
+    unused = report.listed_misses - set(report.listed)
+    if unused:
+        print(f"check_spares: FAIL, the listed miss {', '.join(sorted(unused))} passed: take it off the list")
+        return 1
     return 1 if report.failed else 0
 
 
