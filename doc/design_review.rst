@@ -207,3 +207,181 @@ Second review
        until its logic has ended the waiting access with an error.
      - ``test=core_reset``: a 4 ns core reset between two ``pclk`` edges
        during a waiting access ends it with ``apb_pslverr``.
+
+Release 1.1 review
+------------------
+
+The specification's sections on spare cells, decoupling capacitance and
+the monitor's access were read against the release 1.0 layout before they
+were built, which gave S1 to S5, and once more afterwards by a reviewer who
+had no part in them and was given only the requirements and the plan, which
+gave the findings that follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The ECO stage starts by removing fillers, and the kit's decap cells
+       have the same LEF class, so decap placed before global routing would
+       be gone from every signed layout. Locked instead, it would take the
+       free sites that the route stage's and the ECO's hold repair need (the
+       ECO changed 632 cells of the slice in release 1.0).
+     - high
+     - Decap is placed at the end of the ECO stage, after its detailed
+       routing and before the fillers.
+     - The ECO stage's log gives the decap count of every level, and the
+       whole sign-off runs of release 1.1 (placement, routing, DRC and LVS)
+       read layouts with decap in them.
+   * - S2
+     - Spare flops or clock gates with tied clock pins are unclocked register
+       pins, which the sign-off's constraint check fails in both modes. A
+       ``dont_touch`` flop also stops the tree builder.
+     - high
+     - The clock pin of each spare flop and clock gate is connected to its
+       nearest leaf buffer once the tree is built. Neither carries
+       ``dont_touch``.
+     - ``make check-spares`` holds every spare flop and clock gate to a
+       clock net. The sign-off ``constrained`` and ``clocks`` checks of
+       release 1.1 pass at every level.
+   * - S3
+     - At 2% of instances, spares in drive strengths of x2 take the
+       rebalancer from 63.9% to about 64.8% and the final slice from 63.4%
+       to about 64.1%, and the die-area goals leave no room to widen either
+       outline.
+     - medium
+     - Groups of 1.94 um2 in the smallest drive strengths, and the fewest
+       groups that keep every row site within 40 um.
+     - ``make check-spares`` gives utilization with and without spares
+       against each target.
+   * - S4
+     - Supply straps cross the window on M5, M6 and M7. An abstract that
+       shows the window open there lets the chip's router drop a signal via
+       stack onto VDD or VSS, and the short is found only by the chip's LVS.
+     - high
+     - The abstract shows the straps inside the window.
+     - ``make check-views`` reads the straps inside the window back from the
+       abstract against the routed layout, and fails on
+       ``tests/cases/check_views_bad``.
+   * - S5
+     - A window as wide as the keep-out (30 um) cuts every north-south route
+       of the rebalancer over it on M5, its one vertical layer above M4, and
+       about 440 nets would move into the strips beside the keep-out.
+     - high
+     - The window is sized for 16 via stacks and no larger.
+     - The floorplan check measures the window in the routed layouts of the
+       rebalancer and the engine. The rebalancer's congestion and timing at
+       global route are in the run record 'Release 1.1'.
+   * - V1
+     - The plan said the view check counts tracks from the LEF abstract, but
+       not what the abstract shows, so an abstract that obstructs every
+       layer in full would leave the chip no way to the monitor.
+     - high
+     - The section "Abstract" states the abstract layer by layer: M1 to M7
+       obstructed but for the keep-out below M5 and the window, the window's
+       M5 straps as VDD and VSS pin shapes, its M7 strap as an obstruction,
+       and M8 and M9 obstructed only on straps and bump pads.
+     - ``make check-views`` reads the window, its straps and the free M8 and
+       M9 tracks back from both revisions' abstracts, and fails on
+       ``tests/cases/check_views_bad`` (M7 strap left out, M8 blocked over
+       the outline).
+   * - V2
+     - The final rebalancer reads 63.49% with spares, under its bound of
+       63.5%. Narrowing its core by one 0.432 um step would give 63.93%.
+     - medium
+     - None in release 1.1. The outline, pins and macro places are frozen
+       with release 1.0, and the shortfall is 0.01 points.
+     - ``make check-spares`` reports it as a listed miss.
+   * - V3
+     - The three stacks that are reached by M8 jogs were placed in one row,
+       where their jogs, which all cross x = 168.996 to 169.476 um, would
+       short.
+     - medium
+     - Each jog takes an M8 track of its own above the two rows of direct
+       stacks, at y = 65.169, 65.249 and 65.329 um (plan and integration
+       notes).
+     - None. The chip's route is not drawn by the project.
+   * - V4
+     - The window's band holds four rows of landings, so it is larger than
+       16 stacks need.
+     - low
+     - The stack count is set by the M9 tracks over the window's two M7
+       gaps, 16. The window is 0.18 um taller than the rows and jog tracks
+       need, because it takes the whole band that the M6 and M8 straps
+       leave. It stays as laid out, since the layouts are signed.
+     - The floorplan check measures the window in every routed layout that
+       covers it.
+   * - V5
+     - M8 carries no route to the window, where the release asked for M8 as
+       well as M9.
+     - medium
+     - None. The M8 straps are 1.7 um wide and 1.0 um apart, and the
+       technology LEF asks for 1.0 um beside such a shape over a run of
+       1.8 um or more, so no M8 wire fits between them. Narrower M8 straps
+       would change the engine's power grid and IR drop. The plan and the
+       integration notes state the route on M9 alone.
+     - ``make check-views`` counts the free M8 and M9 tracks in the
+       abstract.
+   * - V6
+     - The monitor's supply current is not in the IR drop budget.
+     - medium
+     - None. The requirements give no current for the monitor. The IR drop
+       of release 1.1 leaves it out, and the integration notes say so.
+     - None.
+   * - V7
+     - The band was chosen on the engine's setup slack, which moves by more
+       than the window's effect from one layout to the next.
+     - medium
+     - The window's own wiring effect is small (run record 'Monitor
+       window'). The lane outputs' budgets are checked in every hand-off.
+     - ``make check-views`` (setup budgets of the hand-off models).
+   * - V8
+     - Decap is placed after the last detailed routing, so the router's own
+       DRC never sees it, and decap enters LVS for the first time.
+     - medium
+     - The plan now says so. The sign-off's routing, DRC and LVS checks
+       read the layouts with decap.
+     - The whole sign-off runs of release 1.1 at every level.
+   * - V9
+     - The spare clock pins down the engine's channels and port band become
+       sinks of the tree, which can add insertion delay everywhere.
+     - medium
+     - None. The engine's tree reaches its latest sink at 441 ps (a spare
+       flop) against 408 ps in release 1.0 (base, clock tree stage). A tree
+       of the spares' own and a hookup to the nearest leaf were both tried
+       and cost more setup (plan, 'Spare cells').
+     - The whole sign-off runs of release 1.1 (slack, clocks).
+   * - V10
+     - One tie cell drives 34 input pins, and the plan stated no limit.
+     - low
+     - The plan now states that neither Liberty nor the SDC limits fanout
+       and that the tie net carries no timing.
+     - The sign-off ``electrical`` check.
+   * - V11
+     - The spare check was not said to run in CI or to fail.
+     - low
+     - The plan now lists what ``make check-spares`` fails on. It runs in
+       ``make test``.
+     - ``make check-spares-fails``.
+   * - V12
+     - The spare flops fall outside the scan section's exceptions, and the
+       plan did not say how equivalence treats them.
+     - low
+     - The scan section lists them. The scan traces leave them out by name,
+       and the equivalence proofs pass with them as registers that feed
+       nothing.
+     - ``make scan-check``, ``make check-scan-description`` and ``make
+       equiv``, and the sign-off ``equiv`` and ``rtl`` checks.
+   * - V13
+     - The chip-route table gave 40 tracks "between the pads", and the M8
+       landing was 0.04 um in one place and 0.054 um in another.
+     - low
+     - The table now says between the bump strap groups. The two landing
+       figures are both right: a stack's M8 landing is 0.054 um along x and
+       0.04 um along y in the technology LEF's vias.
+     - None.

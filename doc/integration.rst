@@ -167,7 +167,7 @@ of bump straps around the window, and drop each through its own stack. The
 bump pads at y = 22 to 38 um and 62 to 78 um narrow the way, and the 2 um
 straps and the pads need 1.0 um from a wire that runs beside them for
 1.8 um or more. On the engine's 0.08 um M9 grid this leaves 40 free tracks
-between the pads and 24 from the south edge to the window. M8 carries no
+between the bump strap groups and 24 from the south edge to the window. M8 carries no
 route. Its 1.7 um straps stand 1.0 um apart and need 1.0 um beside a run
 of 1.8 um or more, so only landings shorter than 1.8 um fit between them:
 11 tracks in the gap from y = 64.49 to 65.49 um over the window.
@@ -178,7 +178,9 @@ between two rows 0.16 um apart. In R0 these tracks run from x = 168.836 to
 169.396 um and from 170.196 to 170.756 um. The three westmost lie outside
 the 24 tracks that pass the bump pads, so bring those signals down free
 tracks over the M7 strap and reach their stacks with M8 landings shorter
-than 1.8 um.
+than 1.8 um, each on an M8 track of its own above the two rows (y =
+65.169, 65.249 and 65.329 um), since all three cross x = 168.996 to
+169.476 um.
 
 Straps cross the window and stay. The monitor takes its supply from the
 two M5 straps, which the LEF abstract shows as VDD and VSS pin shapes:
@@ -218,6 +220,10 @@ In the window you must not:
 * connect anything to the M7 strap, or take supply anywhere but the two M5
   pin shapes, from below with V4,
 * run a signal on M8 for 1.8 um or more, or on M9 under a bump pad.
+
+The engine's IR drop figures leave out the monitor's current, which the
+requirements do not give. The two M5 straps are 0.12 um wide, so add the
+monitor's current at its taps when you analyse the chip's drop.
 
 Everywhere else the abstract blocks M1 to M7 over the outline, but the
 keep-out below M5, and M8 and M9 on the engine's straps and bump pads.
@@ -554,6 +560,41 @@ by the flops of that chain in the partition's file, inverting their polarity
 where the segment's polarity is ``inverted``. The engine's file is written
 from the engine level's own routed netlist, which is the module
 ``wcmp_engine`` in ``wcmp_engine.v``.
+
+Spare cells and decap
+---------------------
+
+Every level carries groups of spare cells for a late change in the metal
+layers alone. A group holds two each of ``INVx1``, ``BUFx2``, ``NAND2xp5``,
+``NOR2xp33`` and ``SDFHx1``, one each of ``AOI22xp5``, ``OAI22xp5``,
+``XOR2xp5``, ``AO22x1`` and ``ICGx1``, and one ``TIELOx1``. Its cells are
+named ``spare_gNN_KIND_N`` (``spare_g03_nand2_1``, say), its tie net
+``spare_gNN_lo``.
+
+=========== ====== ============== ========================
+Level       Groups Spare cells    Farthest row site
+=========== ====== ============== ========================
+slice       6      96 a slice     38.8 um
+rebalancer  8      128            39.3 um
+engine      22     352            39.1 um
+=========== ====== ============== ========================
+
+Every spare input other than a clock is on its group's tie net, and every
+output is open. The flops and the clock gate are on leaves of ``clk``, so a
+spare flop used in a change needs no clock wiring. Every spare is FIXED,
+and the gates and tie cells are ``dont_touch``. To use a spare, you
+disconnect the inputs that the change needs from the tie net, connect them
+and the output to the new logic, and route only the changed nets again. The
+spare flops are on no scan chain, so their scan inputs stay on the tie
+net.
+
+Decap cells (``DECAPx1`` to ``DECAPx10``) fill the rows that the logic
+leaves free, first beside the clock cells and SRAMs (Engine plan, section
+"Decoupling capacitance"): 14,615 to 15,233 a slice, 20,611 in the
+rebalancer and about 31,200 in the engine's own rows. They are placed after
+the last step that places cells, and they carry only supply pins. A later
+change that needs free sites removes decap with the fillers and places it
+again after legalization, as the layout's ECO stage does.
 
 Revisions
 ---------

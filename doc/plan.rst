@@ -730,7 +730,8 @@ frozen 335.664 x 223.776 um outline that is from (152.832, 59.592) to
 the rebalancer, 18.912 um from its west edge. The rebalancer
 carries it as a placement blockage and as a routing blockage on M1 to M4,
 with the M1 and M2 rails cut at its edge. Routing on M5 and above may cross
-it.
+it, except over the monitor's access window (section "The monitor's
+access").
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -814,13 +815,467 @@ macro and 3 mW for each 256x64, that is 35 mW of macros per slice and 9 mW
 in the rebalancer, and the standard cells' power from the activity of the
 sustained lookup workload.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells in both revisions, so that a late
+functional change can be made in the metal layers alone. Spare cells are the
+one kind of cell in the design that serves no function of the RTL. They
+serve later changes, drive nothing and are left out of every functional
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - In a group
+     - Output with inputs low
+   * - ``spare_gNN_inv_0``, ``_1``
+     - ``INVx1``
+     - 2
+     - 1
+   * - ``spare_gNN_buf_0``, ``_1``
+     - ``BUFx2``
+     - 2
+     - 0
+   * - ``spare_gNN_nand2_0``, ``_1``
+     - ``NAND2xp5``
+     - 2
+     - 1
+   * - ``spare_gNN_nor2_0``, ``_1``
+     - ``NOR2xp33``
+     - 2
+     - 1
+   * - ``spare_gNN_aoi22_0``
+     - ``AOI22xp5``
+     - 1
+     - 1
+   * - ``spare_gNN_oai22_0``
+     - ``OAI22xp5``
+     - 1
+     - 1
+   * - ``spare_gNN_xor2_0``
+     - ``XOR2xp5``
+     - 1
+     - 0
+   * - ``spare_gNN_mux_0``
+     - ``AO22x1``, a multiplexer with its selects on ``A2`` and ``B2``
+     - 1
+     - 0
+   * - ``spare_gNN_dff_0``, ``_1``
+     - ``SDFHx1``, LVT
+     - 2
+     - ``QN`` 1 from the first clock edge
+   * - ``spare_gNN_icg_0``
+     - ``ICGx1``, LVT
+     - 1
+     - ``GCLK`` 0
+   * - ``spare_gNN_tie_0``
+     - ``TIELOx1``, LVT, on net ``spare_gNN_lo``
+     - 1
+     - 0
+
+NN is the group's number within its level. A group takes 1.94 um2 on two
+rows, the flops and the clock gate on the lower row and the gates and the
+tie cell on the upper. The gates are in the threshold flavour that most of
+the level's logic uses, which is RVT in the slice and the top and LVT in
+the rebalancer. The flops and the clock gate are LVT like every register
+and clock cell of the design, so that a spare flop brought into use times
+like its neighbours.
+
+Every input other than a clock is tied low through the group's one tie
+cell, so each output is steady, and every output is left open. The clock
+pins of the flops and the clock gate are connected to the level's ``clk``
+net before the clock tree is built, so the tree builder clocks them from a
+leaf of their own neighbourhood (finding S2). A change that uses a spare flop
+then needs no new clock wiring, and the sign-off constraint check finds no
+unclocked register pin. A tie would leave the pins unclocked. Joined to
+the nearest existing leaf after the tree was built instead, the spares in
+the engine's channels and port band hung up to 200 um of wire on the north
+strip's leaves, because the engine's registers all lie in the strip, and the
+engine lost 70 ps of setup.
+
+Groups are planned from the floorplan's rows by ``scripts/spare_plan.py``
+so that no row site lies more than 40 um (Manhattan) from the centre of the
+nearest group. The plan covers every site within 38.5 um, leaving 1.5 um for
+the shift from the planned centre to a place with two free rows. It is a
+greedy cover that is then reduced one group at a time while the others can
+be moved to cover again. A lower bound on the count comes from sites that
+lie pairwise more than 80 um apart, since no group reaches two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Lower bound
+     - Farthest site
+     - Spare cells
+     - Spare area
+   * - slice
+     - 6
+     - 5
+     - 38.8 um
+     - 96
+     - 11.6 um2
+   * - rebalancer
+     - 8
+     - 6
+     - 39.3 um
+     - 128
+     - 15.5 um2
+   * - engine, own rows
+     - 22
+     - 18
+     - 39.1 um
+     - 352
+     - 42.7 um2
+
+The spares are placed after global placement and fixed there, so that
+legalization, the clock tree, repair and the ECO stage move the other cells
+around them. They are placed after the scan chains are stitched and their
+scan inputs are tied, so no chain takes a spare flop. The gates, the tie
+cells and the tie nets are marked ``dont_touch``, which keeps them out of
+every repair and resizing step. The flops and the clock gate are left free
+of it, because a tree builder stops on a register that it may not touch
+(finding S2). No repair step changes them, because they start and end no
+timing path.
+Synthesis never sees the spares, because they are added in layout.
+
+The spares count in utilization. At 2% of the instances and in drive
+strengths of x2, spares would take the rebalancer from 63.9% to about
+64.8% and the final slice from 63.4% to about 64.1%, and the die-area
+goals leave no room to widen either outline (finding S3). The small cells
+above add 0.11 points to the slice and 0.12 to the rebalancer. The final
+slice stays within half a point of its target. The rebalancer does not by
+0.01 points, because its layout with the monitor window holds 1% less cell
+area than release 1.0's (5,974 um2 against 6,036 um2, fewer repair
+buffers), and it is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Without spares
+     - With spares
+   * - slice, final
+     - 63%
+     - 63.08%
+     - 63.19%
+   * - slice, base
+     - not applicable
+     - 59.69%
+     - 59.79%
+   * - rebalancer
+     - 64%
+     - 63.37%
+     - 63.49%, 0.01 points under the bound
+
+These are the routed layouts after the ECO stage, counted as the floorplan
+check counts them. To use a spare, disconnect its input from the tie net,
+connect it to the new logic and route the changed nets again. The own spare
+check (``make check-spares``, in CI) reads each routed level's DEF and
+netlist and fails on a group without its mix, a spare that is not fixed, a
+row site over 40 um from a group, a spare input off its tie net, a loaded
+spare output, a spare flop or clock gate off the clock tree or on a scan
+chain, a spare whose cell differs between DEF and netlist, and a
+utilization outside its bounds. Each group's tie cell drives 34 input
+pins. Neither Liberty nor the SDC limits fanout, and the tie net carries no
+timing, so no electrical limit applies to it.
+
+Decoupling capacitance
+----------------------
+
+Every level's signed layout holds decap cells (``DECAPx1`` to ``DECAPx10``)
+in the rows that the logic leaves free. The kit's decap cells have the
+same LEF class as its fillers, and the ECO stage starts by removing fillers,
+so decap placed before routing would be gone from every signed layout. Decap
+locked in place instead would take the free sites that hold repair needs at
+the route and ECO stages (the ECO stage changed 632 cells of the slice in
+release 1.0) (finding S1). Decap is therefore placed at the end of the ECO
+stage, after the last step that places or removes cells and after its
+detailed routing, and fillers take the gaps of fewer than four sites that
+remain.
+
+Decap goes first into the free gaps beside the clock tree's leaf buffers
+and clock gates (within 2 um along the row and two rows above and below),
+which switch every cycle, and within 3 um of each SRAM, whose supply pins
+draw the largest current steps. It then fills every other gap of four sites
+or more, widest cell first. Each level gets all its free rows, because no
+later step needs free sites, a metal-only change takes its cells from the
+spares, and the space would otherwise hold fillers. The kit's views give no
+decap capacitance and no decap leakage, so the power figures leave out the
+decap's gate leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Decap area
+     - Cells beside clock cells and SRAMs
+   * - slice, base
+     - 15,233
+     - 3,232.1 um2
+     - 8,029
+   * - slice, final
+     - 14,615
+     - 2,808.5 um2
+     - 6,000
+   * - rebalancer
+     - 20,611
+     - 3,914.4 um2
+     - 6,333
+   * - engine, own rows, base
+     - 31,113
+     - 8,519.0 um2
+     - 2,430
+   * - engine, own rows, final
+     - 31,325
+     - 8,560.2 um2
+     - 2,627
+
+The figures are from the ECO stage of the layouts signed off as release
+1.1. The engine's own rows are mostly the channels between partitions,
+where the top has few cells, so it holds the most decap and the least of it
+beside clock cells. In the engine the partitions are not SRAMs, so its first
+pass places decap beside clock cells alone.
+
+The cells have only supply pins and lie inside the cell rows, under no
+signal wire below M2, so they add no routing. Because decap comes after the
+ECO stage's detailed routing, the router's own DRC does not see it. The
+sign-off's routing, DRC and LVS checks read the layout with decap in it.
+
+The monitor's access
+--------------------
+
+The quadrant's process and thermal monitor sits in the 30 x 30 um keep-out
+inside the rebalancer, where M1 to M4 are free. The chip connects it without
+any change to the engine's layout. Its signals are routed by the chip above
+the engine's own routing and dropped into the keep-out by via stacks from M8
+to M4, through a window in which no level of the engine has a signal or
+clock wire on M5, M6 or M7. The monitor takes its supply from the engine's
+VDD and VSS straps that cross the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Lower left, um
+     - Upper right, um
+     - Blocked for signals on
+   * - engine
+     - (168.700, 64.761)
+     - (170.856, 65.490)
+     - M5, M6, M7
+   * - rebalancer
+     - (34.780, 60.981)
+     - (36.936, 61.710)
+     - M5, M6
+
+The window is 2.156 x 0.729 um and lies 15.868 um east and 5.169 um north of
+the keep-out's south-west corner. It is made of routing obstructions that the
+floorplan stage of each level creates after pdngen, so every strap that
+crosses it stays. The rebalancer blocks its own routing layers (M5 and M6)
+and the engine blocks M5 to M7.
+
+Via stacks and straps
+~~~~~~~~~~~~~~~~~~~~~
+
+A stack lands on M8, M7, M6 and M5 and ends on M4 in the keep-out. It must
+stand where the straps of all four layers leave room for its landings. The
+figures come from the ASAP7 technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps near the window
+     - Room for a landing
+   * - M8, horizontal
+     - 1.7 um wide, one every 2.7 um, 1.0 um apart (engine)
+     - the 1.0 um gap less 0.04 um spacing and half the 0.04 um landing on
+       each side, 0.88 um
+   * - M7, vertical
+     - 0.544 um wide, one every 1.35 um, 0.806 um apart (engine)
+     - the 0.806 um gap less 0.072 um wide-metal spacing and half the
+       0.032 um landing on each side, 0.630 um
+   * - M6, horizontal
+     - pairs of 0.288 um straps 0.096 um apart, one pair every 2.7 um
+       (rebalancer)
+     - the 2.028 um gap less 0.088 um on each side
+   * - M5, vertical
+     - pairs of 0.12 um straps 0.072 um apart, one pair every 2.7 um
+       (rebalancer)
+     - the 2.388 um gap less 0.084 um on each side
+
+Each of the 16 signals comes down its own M9 track, 0.08 um apart, and
+drops through its own stack. Neighbouring stacks cannot stand side by
+side. Their M8 landings (0.054 um wide) would leave 0.026 um between them,
+where M8 needs 0.04 um, and their V8 cuts need 0.097 um from centre to
+centre. Stacks on neighbouring tracks therefore alternate between two rows
+0.16 um apart, so each row uses every second track.
+
+In x, the M7 straps decide. Each M7 gap leaves 0.630 um for landings, which
+holds eight M9 tracks. The rebalancer's M5 pairs lie under every second M7
+strap (the VDD ones), so they take no further room. Two M7 gaps hold the
+16 stacks. The window spans the two gaps either side of the M7 VDD strap at
+x = 169.506 to 170.050 um, from the M7 VSS strap that ends at 168.700 um to
+the one that starts at 170.856 um, which is 2.156 um.
+
+In y, the M6 and M8 straps decide. Both repeat every 2.7 um, and only one
+band in each period is free on both layers: from the top of an M6 strap pair
+to the bottom of the next M8 strap, 0.729 um. With the spacings above, 0.581
+um of it takes landings, room for up to four rows 0.16 um apart. The window
+is that band above the M6 pair at y = 64.089 to 64.761 um.
+
+Inside the window, the rebalancer's M5 VSS strap (x = 169.692 to
+169.812 um) and VDD strap (169.884 to 170.004 um) and the engine's M7 VDD
+strap (169.506 to 170.050 um) cross it. No M6 or M8 strap does. The window
+is 1.57 um2 against the keep-out's 900 um2, and holds the 16 stacks. Their two rows and the three jog tracks take y =
+64.82 to 65.37 um, so the window is 0.18 um taller than they need, because
+it takes the whole band that the M6 and M8 straps leave open.
+
+Place
+~~~~~
+
+The window's place in x follows from the chip's route to it. The engine's
+M8 straps are 1.7 um wide and 1.0 um apart, and M8 needs 1.0 um beside a
+shape 1 um wide or more over a run of 1.8 um or more. No M8 wire can
+therefore run between the straps. A landing shorter than 1.8 um needs only
+0.04 um. So the chip must reach the window on M9. Over the keep-out, the M9
+gap between the VSS bump straps at x = 160 um and the VDD bump straps at
+x = 180 um runs from 167.4 to 172.6 um. The 2 um straps need 1.0 um too, so
+a wire from the south edge can run between 168.42 and 171.58 um. Only the
+two M7 gaps of the window lie inside that range. The M7 gaps to either side
+would need an M8 jog from every wire.
+
+The south edge is the nearest, 64.761 um from the window (the north edge is
+158.286 um away, the west and east edges 168.700 um and 164.808 um). On the
+way the wires pass the bump pads at y = 22 to 38 um, where the free range
+narrows to 169.02 to 170.98 um, and run beside the pads at y = 62 to 78 um
+for the last 2.8 um. That leaves 24 free tracks. Thirteen of the 16 stack
+tracks lie in that range. The other three (x = 168.836 to 168.996 um) are
+reached from free tracks over the M7 VDD strap by M8 landings shorter than
+1.8 um. All three jogs cross 168.996 to 169.476 um, so each takes an M8
+track of its own above the two rows of direct stacks, at y = 65.169,
+65.249 and 65.329 um.
+
+In y, the keep-out holds ten bands like the window's. The rebalancer's
+routing over each band is about the same, as the table shows for its base
+revision after the ECO stage of release 1.0, so the choice among them rests
+on the layouts that each gives (section "Layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, engine y in um
+     - Rebalancer nets with M5 wires in the window
+     - With M6 wires in the window
+   * - 62.061 to 62.790
+     - 23
+     - 6
+   * - 64.761 to 65.490
+     - 22
+     - 7
+   * - 67.461 to 68.190
+     - 22
+     - 4
+   * - 70.161 to 70.890
+     - 21
+     - 6
+   * - 72.861 to 73.590
+     - 22
+     - 4
+   * - 75.561 to 76.290
+     - 22
+     - 6
+   * - 78.261 to 78.990
+     - 23
+     - 4
+   * - 80.961 to 81.690
+     - 23
+     - 4
+   * - 83.661 to 84.390
+     - 23
+     - 1
+   * - 86.361 to 87.090
+     - 24
+     - 7
+
+A window as wide as the keep-out would cut every north-south route of the
+rebalancer over it on M5, its one vertical layer above M4, and move all of
+its 442 nets on M5 there into the strips beside the keep-out. The window
+cuts 45 M5 tracks for 0.729 um and 11 M6 tracks for 2.156 um. The rest of
+the keep-out stays open to the rebalancer's routes on M5 and M6.
+
+Layout
+~~~~~~
+
+The band at 64.761 um was chosen from layouts of the base revision with
+the window in each of the ten bands (run record 'Monitor window'). It left
+the engine the most setup slack after the ECO stage, and its hand-off models
+keep every port within its budget in both revisions, where the band at
+62.061 um put the lane results' clock-to-output 8.3 ps past the budget.
+At global route the window costs the rebalancer nothing that the router
+reports: its tightest area goes from 118% to 117% of what detailed routing
+can fill, the share of the die above 100% from 2.5% to 2.3%, and neither
+has overflow. The slack of the signed layouts is in the run record
+'Release 1.1'.
+
+Abstract
+~~~~~~~~
+
+The engine's LEF abstract obstructs M1 to M7 over the whole outline but
+the keep-out below M5 and the window on M5 to M7. Inside the window it shows
+the rebalancer's two M5 straps as VDD and VSS pin shapes, where the monitor
+takes its supply, and the engine's M7 strap as an obstruction, so the chip's
+router cannot drop a signal onto either (finding S4). It obstructs M8 and M9
+only on the engine's straps and bump pads. The view check
+(``make check-views``) reads the window, its straps and the free M8 and M9
+tracks back from every abstract against the routed layout, and fails on a
+difference.
+
+Chip route
+~~~~~~~~~~
+
+The chip reaches the window on M9 from the engine's south edge, between the
+bump strap groups of the two columns that cross the keep-out. M8 cannot
+carry the route, because its straps leave no room for a run beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where the chip's wires run
+     - Free tracks
+   * - M9, vertical
+     - x = 167.4 to 172.6 um between the bump strap groups, 168.0 to
+       172.0 um past the bump pads at y = 22 to 38 um and beside those at
+       y = 62 to 78 um
+     - 40 between the bump strap groups, 24 from the south edge to the
+       window
+   * - M8, horizontal
+     - only in landings shorter than 1.8 um, in the 1.0 um gap from
+       y = 64.49 to 65.49 um over the window
+     - 11 for a landing, none for a longer run
+
+The tracks are counted on the 0.08 um M9 and M8 grids of the engine's
+layout, with 0.04 um to narrow shapes and 1.0 um to shapes 1 um wide or
+more beside a run of 1.8 um or more. ``scripts/check_views.py`` counts them
+again from the LEF abstract in every hand-off and checks them against the
+layout's straps.
+
 Scan and test
 -------------
 
 Every register is a scan flop except the synchronizer first stages and the
 two asynchronously asserted stages of each reset synchronizer, for which the
-kit has no scan cell. None of these is on a chain, and a chain never ends on
-a synchronizer's first stage. Chains are kept per clock domain, are at most
+kit has no scan cell. The spare flops (section "Spare cells") are scan
+flops on no chain, with their scan inputs tied. None of these is on a chain,
+and a chain never ends on a synchronizer's first stage. Chains are kept per clock domain, are at most
 200 flops long and are stitched by location after global placement. The
 engine has 126 chains, numbered as the Engine interface lists them in
 section "Test ports". That bounds each level's flop count, which trial
