@@ -10,9 +10,9 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Both revisions are signed off at every level and released as release 1.0,
-commit b579c4f. The layout figures below are read from the routed layouts
-of that commit (``final.def`` of each level and revision), on which the
+Both revisions are signed off at every level and released as release 1.1,
+commit 085f640. The layout figures below are read from the routed
+layouts of that commit (``final.def`` of each level and revision), on which the
 whole sign-off runs excerpted in ``runs/signoff/`` were made from a clean
 checkout (run record 'Release runs from a clean checkout'). Each other figure names its run. Figures that
 rest on the SRAM macros are marked as estimates, because the macros' timing
@@ -124,11 +124,11 @@ layers above carry the following:
    * - Layer
      - Over the keep-out
    * - M5, M6
-     - signal wires of the rebalancer (about 440 nets on each layer) outside
-       the monitor's window, and its VDD and VSS straps every 2.7 um
+     - signal wires of the rebalancer (about 470 nets on M5 and 440 on M6)
+       outside the monitor's window, and its VDD and VSS straps every 2.7 um
    * - M7
      - the engine's straps every 2.7 um, with vias down to the rebalancer's
-       M6 supply pins, and the engine's signal wires outside the window
+       M6 supply pins, and no signal wire
    * - M8
      - the engine's straps, 1.7 um wide every 5.4 um
    * - M9
@@ -136,9 +136,8 @@ layers above carry the following:
        x = 173.6 and 180.0 um, and parts of the bump pads at (160, 70) um
        (VSS) and (180, 70) um (VDD)
 
-The window is not in the layouts of release 1.0. The figures of this
-section come from both revisions laid out again with it, which have not
-been signed off yet.
+Both revisions of release 1.1 are laid out with the monitor's window, and
+the figures of this section are read from their routed layouts.
 
 Monitor window
 ~~~~~~~~~~~~~~
@@ -264,23 +263,23 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.0, at TT on the sustained lookup workload, with each slice and
+release 1.1, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
-refer (9.9 mV is 1.41%).
+refer (9.91 mV is 1.42%).
 
 ========  ==================  ================  ============================
 Revision  Power               Current per rail  Current per bump, mean of 40
 ========  ==================  ================  ============================
-base      679.7 mW, estimate  0.971 A           24.3 mA
-final     688.0 mW, estimate  0.983 A           24.6 mA
+base      680.3 mW, estimate  0.972 A           24.3 mA
+final     688.1 mW, estimate  0.983 A           24.6 mA
 ========  ==================  ================  ============================
 
 The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs of release 1.0,
+each level's worst point from the whole sign-off runs of release 1.1,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -295,38 +294,38 @@ worst points need not coincide, the sum is an upper bound.
      - Final, VSS
    * - engine grid, from the bump pads
      - 2.2%
-     - 1.41% (9.9 mV)
-     - 1.28% (8.97 mV)
+     - 1.42% (9.91 mV)
+     - 1.28% (8.98 mV)
      - 1.43% (10.0 mV)
      - 1.30% (9.09 mV)
    * - slice
      - 0.8%
-     - 0.31% (2.19 mV)
+     - 0.80% (5.58 mV)
+     - 0.75% (5.25 mV)
      - 0.36% (2.55 mV)
-     - 0.78% (5.49 mV)
-     - 0.73% (5.13 mV)
+     - 0.34% (2.40 mV)
    * - rebalancer
      - 0.8%
-     - 0.20% (1.41 mV)
-     - 0.61% (4.26 mV)
-     - 0.20% (1.41 mV)
-     - 0.61% (4.26 mV)
+     - 0.22% (1.53 mV)
+     - 0.39% (2.76 mV)
+     - 0.22% (1.53 mV)
+     - 0.39% (2.76 mV)
    * - engine and worst partition
      - 3%
-     - 1.73%
-     - 1.89%
-     - 2.22%
+     - 2.21%
      - 2.03%
+     - 1.80%
+     - 1.69%
    * - left of the 3% for the chip
      -
-     - 1.27%
-     - 1.11%
-     - 0.78%
+     - 0.79%
      - 0.97%
+     - 1.20%
+     - 1.31%
 
 The sign-off takes the bump pads as ideal sources, so the drop in your
 bumps, package and grid above the pads must fit in the last row. All these
-drops are estimates, and the final slice's 0.78% on VDD is close to its
+drops are estimates, and the base slice's 0.80% on VDD is close to its
 0.8% share.
 
 Clocks and resets
@@ -343,23 +342,23 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 379, 282, 226 ps
-     - 338, 247, 196 ps
+     - 416, 308, 248 ps
+     - 374, 276, 220 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 116, 84, 67 ps
-     - 124, 89, 70 ps
+     - 130, 93, 73 ps
+     - 129, 92, 72 ps
 
 The constraints take every port budget from the clock as it arrives at the
 engine's port registers, not at its clock pin. Each external delay refers
 to the register whose clock arrives nearest the mean arrival of the port
 registers, which is the figure in the table (the engine's whole sign-off
-runs of release 1.0). So you get the full budget of a port when your
+runs of release 1.1). So you get the full budget of a port when your
 register at its other end is clocked at that latency. At SS the ``clk``
-port registers lie within 8 ps of the mean. The lookup ports are registered
-inside the slices, and the Liberty model of the hand-off gives their arcs
-from the engine's ``clk`` pin.
+port registers lie within 6.1 ps of the mean. The lookup ports are
+registered inside the slices, and the Liberty model of the hand-off gives
+their arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
 relation between them. They meet only at two-flop synchronizers
@@ -413,7 +412,7 @@ The slack is what the engine leaves at SS beyond the budget. It comes from
 flat timing where that separates the path (the run record 'Flat timing of
 the engine', which links all three levels' routed netlists and
 extractions), and otherwise from the engine's whole sign-off runs of release
-1.0.
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -427,33 +426,33 @@ extractions), and otherwise from the engine's whole sign-off runs of release
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +66.1 ps
-     - at least +66.1 ps
+     - at least +70.8 ps
+     - at least +69.7 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - +30.0 ps
-     - +37.9 ps
+     - -7.3 ps
+     - +59.9 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - +29.5 ps
-     - +48.3 ps
+     - +7.5 ps
+     - +34.2 ps
      - sign-off
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
      - ``pclk``
      - 4 ns and 0 input
-     - +5.14 ns
-     - +5.23 ns
+     - +5.16 ns
+     - +5.28 ns
      - sign-off
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4 ns and 0 output
-     - +5.69 ns
-     - +5.71 ns
+     - +5.68 ns
+     - +5.72 ns
      - sign-off
    * - ``scan_in``, ``scan_out``
      - ``clk``, ``pclk`` for chains 124 and 125
@@ -464,11 +463,22 @@ extractions), and otherwise from the engine's whole sign-off runs of release
 
 Flat timing groups the lookup requests with the top's control bus into the
 slices, so their figure is a lower bound. On hold, the lookup requests keep
-+24.9 ps at FF in the base revision. The load samples' figure is the
-engine's worst setup path in func at SS, and the APB figures are the worst
-paths in shift, where ``pclk`` keeps its 10 ns. The min delays of 0 mean
-that a port must not change before the engine's clock edge at its port
-registers.
++21.7 ps at FF in the base revision and +17.2 ps in the final. The load
+samples' figure is their worst setup path in func at SS, and the APB figures
+are the worst paths in shift, where ``pclk`` keeps its 10 ns. The min delays
+of 0 mean that a port must not change before the engine's clock edge at its
+port registers.
+
+The base revision misses the results' budget on slice 2. Flat timing reads
+-7.3 ps at SS from ``u_slice2`` to ``lk21_rsp_tag[8]`` (lane 1 of slice 2's
+results), so that bit reaches the port 7.3 ps later than the 270 ps output
+delay allows. The four next worst paths of the report also end on slice 2's
+results, in both lanes, at -6.9 to -5.8 ps. The results of the other slices
+keep at least +5.3 ps. The engine's own sign-off, which times the slices by
+their Liberty models, reads +58.0 ps on ``lk21_rsp_tag[8]`` and does not
+show the miss. In the base revision your logic after slice 2's result pins
+therefore has 262.7 ps, not 270 ps. The final revision keeps at least
++59.9 ps on every result pin.
 
 Scan and test
 -------------
@@ -498,13 +508,13 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+10.7 ps at FF (final +10.9 ps) in its whole sign-off runs, and setup by
++11.1 ps at FF (final +10.9 ps) in its whole sign-off runs, and setup by
 more than 5.1 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
 chain 16k + j is chain j of ``u_slice<k>``, engine chain 64 + j is chain j of
 ``u_rebalancer``, and chains 112 to 125 hold only flops of the top logic. The
-flop counts are those of the release 1.0 netlists.
+flop counts are those of the release 1.1 netlists.
 
 ``test_mode`` holds the clock gates open, and ``scan_en`` holds the SRAM
 writes off. The constraints set both by case analysis in each mode, so the
@@ -689,7 +699,8 @@ was missing from the build folder.
      -
 
 The kit has one set of extraction rules, so each level's SPEF serves every
-corner (the sign-off reads 22.87 pF of wire capacitance at SS and at FF).
+corner (the base revision's sign-off reads 23.71 pF of wire capacitance at SS
+and at FF).
 
 The SRAM macros have typical-only timing views, so every figure of the model
 on a path through them is an estimate. The partitions' own constraints

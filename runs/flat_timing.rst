@@ -126,6 +126,70 @@ against its full budget, which the flat run replaces by the real partition.
 The flat hold at FF is 0.3 ps (base) and 0.5 ps (final) under the engine's
 own, and no figure is negative.
 
+Release 1.1
+-----------
+
+The clean-checkout runs of release 1.1 (run record 'Release runs from a
+clean checkout', 'Release 1.1') end with ``make flat-timing`` in each
+revision, on the layouts with spare cells, decap and the monitor window.
+Each mode and corner ran in a session of its own. Beside them stand the
+engine's own figures from the same whole sign-off runs. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base, flat setup and hold
+     - Base, engine's own
+     - Final, flat setup and hold
+     - Final, engine's own
+   * - ``func``, SS
+     - -7.3 and +29.4
+     - +7.5 and +31.8
+     - +16.0 and +29.4
+     - +29.4 and +33.4
+   * - ``func``, FF
+     - +149.9 and +10.9
+     - +146.5 and +11.1
+     - +150.7 and +10.9
+     - +160.0 and +10.9
+   * - ``shift``, SS
+     - +5137.2 and +29.4
+     - +5155.1 and +31.8
+     - +5268.9 and +29.4
+     - +5282.8 and +33.4
+   * - ``shift``, FF
+     - +5568.8 and +10.9
+     - +5576.6 and +11.1
+     - +5631.6 and +10.9
+     - +5638.0 and +10.9
+
+The base revision's flat worst setup misses by 7.3 ps, on the lane result
+``lk21_rsp_tag[8]`` of ``u_slice2``::
+
+   404.0  404.0   clock network delay (propagated)
+     0.0  404.0 ^ u_slice2/g_lane1.u_lane1.u_substitute.rsp_tag[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+    38.6  763.1 ^ output5555/Y (BUFx2_ASAP7_75t_SL)
+   355.2 1026.2   clock network delay (propagated)
+         1027.1 ^ u_slice3/u_lane0.u_activity.write_full$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  -270.0  757.1   output external delay
+          -7.3   slack (VIOLATED)
+
+The next four paths also end on slice 2's lane results, at -6.9 to
+-5.8 ps, and the other slices' results keep at least +5.3 ps. The flat path
+launches at 404.0 ps inside the slice and carries six hold cells of the
+engine's own level (about 120 ps), which the engine's hold repair put on
+the lane results for their minimum output budget. Its output budget counts
+from a slice register whose clock arrives at 355.2 ps. The engine's own
+sign-off times the slice through its model and reads +58.0 ps on
+``lk21_rsp_tag[8]`` (its worst setup, +7.5 ps, is a load-sample path). So
+the sign-off command does not see the miss, and it is listed in the README
+as a known limitation. Hold repair that leaves the lane results' setup
+alone, judged with flat timing, is the likely fix.
+The final revision's flat worst is +16.0 ps, inside the rebalancer's band
+multiplier. Hold is met flat in both revisions, at +10.9 ps.
+
 Not checked
 -----------
 

@@ -1,6 +1,125 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 085f640. It was cloned into an empty folder,
+with an empty build folder and an empty home folder, and built and signed
+off by make alone, with the same commands as release 1.0 (below).
+Sign-off 1.6d ran on 15 cores and 47 GB. A layout build of the same commit
+in the working folder overlapped the clean layouts and the first minute of
+the base slice run, and a flat timing run of 28 s overlapped the final
+rebalancer run. Nothing else ran beside the sign-off runs.
+
+Wall time
+~~~~~~~~~
+
+============================== ======= =======
+Step                           Base    Final
+============================== ======= =======
+layout of every level to GDS   300 s   242 s
+slice sign-off                 545 s   644 s
+rebalancer sign-off            989 s   1046 s
+engine sign-off                1302 s  1328 s
+own checks, flat timing, views 135 s   147 s
+whole ``make signoff``         2971 s  3165 s
+============================== ======= =======
+
+From the clone to the last view took 6678 s (111 minutes). The sign-off
+runs took up to 28% longer than release 1.0's on a machine of the same
+kind; the layouts and the record are the same, so the difference is the
+machine's.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+All six configurations give SIGNOFF PASS at the release bars, with
+``signoff/pending`` empty, and make exits 0 in both revisions. The
+excerpts are in ``runs/signoff/``.
+
+============== ========= ========= ======= ============== ================= ======== =========
+Configuration  Setup, ps Hold, ps  IR drop Mutants, all   Mutants, control  Power    Die, um2
+============== ========= ========= ======= ============== ================= ======== =========
+slice          +16.7     +11.3     0.80%   29 of 30       20 of 20          160.7 mW 11,584.7
+rebalancer     +12.6     +10.8     0.39%   29 of 30       19 of 20          31.5 mW  13,901.6
+engine         +7.5      +11.1     1.42%   28 of 30       19 of 20          680.3 mW 75,113.5
+slice-final    +24.9     +8.0      0.36%   29 of 30       20 of 20          162.5 mW 11,584.7
+rebalancer-    +12.6     +10.8     0.39%   29 of 30       19 of 20          31.5 mW  13,901.6
+final
+engine-final   +29.4     +10.9     1.43%   28 of 30       19 of 20          688.1 mW 75,113.5
+============== ========= ========= ======= ============== ================= ======== =========
+
+Setup is the worst at SS and hold the worst at FF over both modes. The IR
+drop is the worse rail's, against 0.8% in a partition and 2.2% at the
+engine. Power is at TT on the sustained lookup workload, an estimate as in
+release 1.0.
+
+The ``record`` check of every run passes. ``runs/signoff.csv`` holds the
+figures of whole runs with ``--record``, one configuration at a time, on the
+layouts of commit ccd90d6. The commits after it up to the release change
+only checks, documents and the record. Every timing, area, power and bench
+figure of the release runs equals the recorded one to the digits that the
+runs print. The DEF, netlist and SPEF of every level and revision built
+from the clean checkout are byte-identical to those of a second build of
+the same commit in the working folder.
+
+The layouts differ from release 1.0's in spare cells, decap and the monitor
+window, and in everything that placement, the clock tree and repair did
+differently around them. The engine's setup at SS fell from +29.5 to
++7.5 ps (base, a load-sample input, ``ld_load[7]`` to
+``u_load_ingress``) and from +48.3 to +29.4 ps (final, a rebalancer result
+to the top's registers). The rebalancer's
+hold at FF rose from +6.6 to +10.8 ps. The base slice's IR drop rose from
+0.36% to 0.80% (5.58 mV on VDD, within its 0.8% share), at the SRAM clock
+buffer of lane 1's activity macro, which now stands at the end of a short
+row segment beside the macro.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing of the engine on the same layouts is in the run record 'Flat
+timing of the engine', section 'Release 1.1'. It gives -7.3 ps of setup at
+SS in the base revision, on one lane result, and +16.0 ps in the final, and
++10.9 ps of hold at FF in both.
+
+Own checks and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ends with the own checks, flat timing and ``make handoff``
+in each revision; every one passed, and the manifest of each revision names
+commit 085f640 with a clean working tree and lists no missing report. The
+views take 241 MB (base) and 251 MB (final). Then ``make check-views
+check-views-fails check-spares check-spares-fails check-scan-description
+check-scan-description-fails`` ran in the same checkout, and
+``make check-scan-description REVISION=final``; all exited 0:
+
+* View check, both revisions: 3,276 ports in name, direction, layer and
+  place; the monitor window at (168.700, 64.761) to (170.856, 65.490) um,
+  2.156 x 0.729 um, free of signal wires on M5 to M7 in the layout and open
+  in the abstract but for its straps (2 on M5, 1 on M7); 11 free M8 tracks
+  for a landing over the window and 24 free M9 tracks from the south edge,
+  of 16 needed; every port within its budget at SS, TT and FF. The bad
+  views fail on their five faults alone.
+* Spare check, both revisions: 6, 8 and 22 groups in the slice, the
+  rebalancer and the engine, farthest row site 38.77, 39.26 and 39.10 um
+  from a group; every input tied, every output open, every flop and clock
+  gate on the tree and out of the chains. The final slice's utilization is
+  63.19% with spares (63.08% without). The final rebalancer's is 63.49%
+  (63.37% without), 0.01 points under its bound, and is reported as the
+  listed miss. The bad case fails on its five faults alone.
+* Scan chain description: 16, 48 and 126 chains match the netlist's trace in
+  both revisions (base 2,807, 8,312 and 21,371 flops; final 2,841, 8,312 and
+  21,507). The bad description fails on its three faults alone.
+
+What was not run: ``--record`` beside ``--release`` (the command refuses
+it; the figures equal the record); the commit's own CI ran on the same
+commit before and passed in 2077 s; the flow's ``make lvs``, which fails as
+installed.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit b579c4f. It was cloned into an empty folder, with an
 empty build folder, and built and signed off by make alone:
 
@@ -20,7 +139,7 @@ machine during the rebalancer and engine runs. A CI run of commit 60f9a15
 overlapped the base slice run.
 
 Wall time
----------
+~~~~~~~~~
 
 ============================== ======= =======
 Step                           Base    Final
@@ -36,7 +155,7 @@ whole ``make signoff``         2622 s  2639 s
 From the clone to the last view took 5713 s (95 minutes).
 
 Verdicts and figures
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 All six configurations give SIGNOFF PASS at the release bars, with
 ``signoff/pending`` empty, and make exits 0 in both revisions. The
@@ -78,14 +197,14 @@ proved equivalent this time and replaced. The remaining survivors are the
 ones that the test plan lists as changing nothing at the ports.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 Flat timing of the engine on the same layouts is in the run record 'Flat
 timing of the engine', section 'Release 1.0'. It gives +9.5 ps of setup
 at SS and +10.4 ps of hold at FF in both revisions.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` ends with ``make handoff``. It writes the engine's views
 of each revision to ``build/engine/REVISION/handoff/`` (291 MB base, 298 MB
@@ -118,7 +237,7 @@ clock-to-output time within its budget at SS, TT and FF. The bad views of
 ``tests/cases/check_views_bad/`` fail on their three faults alone.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * ``--record`` was not given. The sign-off command refuses it beside
   ``--release``, and the release runs' figures equal the record.

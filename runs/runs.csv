@@ -46,3 +46,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-21,slice,final,release,b579c4f,23667,3297.9,0.000,0.000,0.0112,0,0,final revision whole sign-off --release PASS from a clean checkout; setup +21.5 ps; IR 0.78%; frozen outline and pins; 9 min 19 s
 2026-12-21,rebalancer,final,release,b579c4f,34586,5970.7,0.000,0.000,0.0066,0,0,final revision whole sign-off --release PASS from a clean checkout; mutants 29 of 30 and 19 of 20; 15 min 36 s alone
 2026-12-21,engine,final,release,b579c4f,15784,1822.6,0.000,0.000,0.0109,0,0,final revision whole sign-off --release PASS from a clean checkout; setup +48.3 ps; IR 1.43%; mutants 28 of 30 and 19 of 20; 16 min 55 s alone
+2026-12-22,slice,base,release,085f640,19897,2884.9,0.000,0.000,0.0113,0,0,release 1.1 whole sign-off --release PASS from a clean checkout by make signoff; setup +16.7 ps; IR 0.80%; mutants 29 of 30 and 20 of 20; cells without taps fill and decap; 9 min 5 s
+2026-12-22,rebalancer,base,release,085f640,34263,5923.7,0.000,0.000,0.0108,0,0,release 1.1 whole sign-off --release PASS from a clean checkout; setup +12.6 ps; IR 0.39%; mutants 29 of 30 and 19 of 20; 16 min 29 s
+2026-12-22,engine,base,release,085f640,17382,1980.7,0.000,0.000,0.0111,0,0,release 1.1 whole sign-off --release PASS from a clean checkout; setup +7.5 ps; IR 1.42%; mutants 28 of 30 and 19 of 20; flat setup -7.3 ps on slice 2 lane results; 21 min 42 s
+2026-12-22,slice,final,release,085f640,23247,3270.3,0.000,0.000,0.0080,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; setup +24.9 ps; IR 0.36%; frozen outline and pins; 10 min 44 s
+2026-12-22,rebalancer,final,release,085f640,34263,5923.7,0.000,0.000,0.0108,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; mutants 29 of 30 and 19 of 20; 17 min 26 s
+2026-12-22,engine,final,release,085f640,16967,1969.0,0.000,0.000,0.0109,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; setup +29.4 ps; IR 1.43%; mutants 28 of 30 and 19 of 20; 22 min 8 s
