@@ -2,6 +2,7 @@
 
 THREADS ?= 4
 REVISION ?= base
+CHECK_REVISIONS ?= base final
 MODE ?= func
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
@@ -24,7 +25,8 @@ view_corners := SS TT FF
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci flat-timing signoff checks model-test mutants-ci
+.PHONY: synth place model bench early test clean final-rtl scan-check flow-ci signoff checks model-test mutants-ci
+.PHONY: flat-timing flat-timing-reports flat-timing-fails
 .PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-floorplan-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
@@ -147,14 +149,19 @@ scan-check: eco-engine
 # scan shift simulated through the layout netlists
 $(levels:%=scan-sim-%): eco-engine
 
-# the flow through detailed routing at every level and in both revisions, held to
-# its reports, and the final revision held to the base's pins, macros and outline
+# the flow through detailed routing at every level and in each checked revision, held
+# to its reports, and the final revision held to the base's pins, macros and outline
+other_revision = $(filter-out $(REVISION),$(CHECK_REVISIONS))
 flow-ci: finish-engine
-	python3 scripts/check_flow.py --revision base $(levels)
-	@$(MAKE) --no-print-directory finish-engine REVISION=final
-	python3 scripts/check_flow.py --revision final $(levels)
+	python3 scripts/check_flow.py --revision $(REVISION) $(levels)
+ifneq ($(other_revision),)
+	@$(MAKE) --no-print-directory finish-engine REVISION=$(other_revision)
+	python3 scripts/check_flow.py --revision $(other_revision) $(levels)
+endif
+ifneq ($(filter final,$(CHECK_REVISIONS)),)
 	@$(foreach level,$(levels),python3 scripts/compare_revisions.py \
 		--base build/$(level)/base/final.def --final build/$(level)/final/final.def &&) true
+endif
 
 # the final revision's design descriptions name the patched copy of the RTL
 design_engine := design.json
@@ -170,36 +177,80 @@ final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_BARS ?= --release
 signoff_flags = $(if $(filter 1,$(RECORD)),--record,$(SIGNOFF_BARS))
+signoff_results = build/signoff/results_$(REVISION).txt
+
+# own scripts that count toward sign-off, each run in the given revision alone
+signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
+	check-scan-description flat-timing handoff
+
+# The sign-off runs and the own scripts are on separate lines, because make -n runs every
+# line that calls make. Their results meet in $(signoff_results).
 signoff: finish-engine
-	@status=0; mkdir -p build/signoff; \
+	@mkdir -p build/signoff; : > $(signoff_results); \
 	for level in $(levels); do \
 		config=signoff/$$level.toml; out=build/signoff/$$level; defines="-D revision=$(REVISION)"; \
 		if [ $(REVISION) = final ]; then \
 			out=$$out-final; test -f signoff/$$level-final.toml && config=signoff/$$level-final.toml; \
-			$(call final_design,$$level) || status=1; \
+			$(call final_design,$$level) || echo "final design of $$level: FAIL" >> $(signoff_results); \
 			defines="$$defines -D suffix=-final -D design=build/final/designs/$$level.json"; \
 			test $$level = engine && defines="$$defines -D rtl=build/final/rtl"; \
 		fi; \
 		start=$$(date +%s); echo "signoff: $$level $(REVISION) started $$(date -u +%H:%M:%S)"; \
 		signoff run $$config -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
-		code=$$?; test $$code -eq 0 || status=1; \
-		echo "$$level,$(REVISION),$$code,$$(( $$(date +%s) - start ))" >> build/signoff/wall_$(REVISION).csv; \
-		echo "signoff: $$level $(REVISION) exit $$code after $$(( $$(date +%s) - start )) s"; \
-	done; \
-	$(MAKE) --no-print-directory checks scan-check scan-sim scan-sim-fails flat-timing handoff || status=1; \
-	exit $$status
+		code=$$?; seconds=$$(( $$(date +%s) - start )); \
+		echo "$$level,$(REVISION),$$code,$$seconds" >> build/signoff/wall_$(REVISION).csv; \
+		echo "signoff: $$level $(REVISION) exit $$code after $$seconds s"; \
+		echo "sign-off of $$level: exit $$code after $$seconds s" >> $(signoff_results); \
+	done
+	@mkdir -p build/signoff; for script in $(signoff_scripts); do \
+		start=$$(date +%s); echo "signoff: $$script in the $(REVISION) revision"; \
+		if $(MAKE) --no-print-directory $$script CHECK_REVISIONS=$(REVISION); then result=PASS; else result=FAIL; fi; \
+		echo "$$script: $$result after $$(( $$(date +%s) - start )) s" >> $(signoff_results); \
+	done
+	@echo "signoff: $(REVISION) revision"; sed 's/^/signoff:   /' $(signoff_results); \
+	if [ $$(grep -c "^sign-off of " $(signoff_results)) -ne $(words $(levels)) ] || \
+		[ $$(grep -c "^[a-z-]*: [A-Z]* after " $(signoff_results)) -ne $(words $(signoff_scripts)) ]; then \
+		echo "signoff: FAIL, $(signoff_results) lacks a result"; exit 1; fi; \
+	if grep -q ": FAIL\|: exit [1-9]" $(signoff_results); then echo "signoff: FAIL, a sign-off run or an own script failed"; exit 1; fi; \
+	echo "signoff: every level's sign-off run exited 0 and every own script passed"
 
 # flat timing of the engine over every level's routed netlist, one mode and corner a session
+flat_modes := func shift
 flat_corners := SS FF
-flat-timing: eco-engine
+flat-timing-reports: eco-engine
 	@mkdir -p build/flat_timing/$(REVISION)
-	@for mode in func shift; do for corner in $(flat_corners); do \
+	@for mode in $(flat_modes); do for corner in $(flat_corners); do \
 		stem=build/flat_timing/$(REVISION)/flat_$${mode}_$${corner}; \
 		echo "flat-timing: $$mode at $$corner"; \
 		$(call time_flat,scripts/flat_timing.tcl,SIGNOFF_MODE=$$mode CORNER=$$corner REVISION=$(REVISION) \
 			OUT_DIR=build/flat_timing/$(REVISION)) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
 		grep " worst " $$stem.rpt; \
 	done; done
+
+# no negative slack in the reports, but for the misses that signoff/pending lists
+flat-timing: flat-timing-reports
+	python3 scripts/check_flat_timing.py --revision $(REVISION) --modes $(flat_modes) --corners $(flat_corners)
+
+# The same check must fail on the reports of tests/cases, for their three faults alone.
+bad_flat_timing = tests/cases/flat_timing_bad
+bad_flat_timing_faults = flat-timing-base-func-FF-hold:,$(bad_flat_timing)/base/flat_shift_SS.rpt line 3:,$(bad_flat_timing)/base/flat_shift_FF.rpt: missing
+flat-timing-fails:
+	@mkdir -p build/checks
+	@echo "flat-timing-fails: $(bad_flat_timing), a hold miss at FF that is not listed, a line cut short" \
+		"in shift at SS and the shift report at FF missing, with a listed setup miss at SS"
+	@python3 scripts/check_flat_timing.py --reports $(bad_flat_timing) --revision base \
+		--pending $(bad_flat_timing)/pending > build/checks/flat_timing_bad.log 2>&1; status=$$?; \
+		grep "^FAIL\|^LISTED" build/checks/flat_timing_bad.log; \
+		if [ $$status -ne 1 ]; then echo "flat-timing-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		faults="$(bad_flat_timing_faults)"; IFS=','; count=0; for fault in $$faults; do count=$$((count + 1)); \
+			grep -qF "FAIL $$fault" build/checks/flat_timing_bad.log || \
+				{ echo "flat-timing-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if ! grep -q "^LISTED flat-timing-base-func-SS-setup:" build/checks/flat_timing_bad.log; then \
+			echo "flat-timing-fails: FAIL, the listed setup miss was not reported"; exit 1; fi; \
+		if [ $$(grep -c "^FAIL" build/checks/flat_timing_bad.log) -ne $$count ]; then \
+			echo "flat-timing-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
+		echo "flat-timing-fails: PASS, the check failed on the $$count faults alone and reported the listed miss"
 
 # hand-off views of the engine: the abstract from its routed database, and the timing
 # models, netlist, parasitics and constraints with the engine linked flat over every level
@@ -232,7 +283,7 @@ git_tree = $(shell git rev-parse HEAD > /dev/null 2>&1 || { echo unknown; exit; 
 
 handoff: handoff-engine
 
-handoff-engine: finish-engine flat-timing
+handoff-engine: finish-engine flat-timing-reports
 	@$(call layout,engine,handoff_engine,build/engine/$(REVISION)/6_eco.odb,handoff/$(top_engine).lef,handoff_abstract,$(block_lefs_engine) build/rebalancer/$(REVISION)/6_eco.odb,VIEW=abstract REB_DB=build/rebalancer/$(REVISION)/6_eco.odb $(views_environment_engine))
 	$(foreach corner,$(view_corners),$(call engine_timing_view,$(corner)))
 	@$(STAMP) build/engine/$(REVISION)/handoff_gds.stamp --in build/engine/$(REVISION)/final.gds \
@@ -245,7 +296,7 @@ handoff-engine: finish-engine flat-timing
 
 # scan chain descriptions, each level's in its own hand-off folder, and the
 # partitions' beside the engine's, whose segments refer to them
-scan_description = build/$1/$(REVISION)/handoff/$(top_$1).scan
+scan_description = build/$1/$(or $2,$(REVISION))/handoff/$(top_$1).scan
 scan_liberty = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_*.lib.gz)
 scan_lefs_slice = $(foreach macro,$(macros_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -271,10 +322,13 @@ scan-description-engine: $(partitions:%=scan-description-%)
 $(partitions:%=handoff-%): handoff-%: scan-description-%
 handoff-engine: scan-description-engine
 
-# each level's description read back against a trace of its netlist
-check-scan-description: scan-description-engine
-	python3 scripts/check_scan_description.py --platform $(PLATFORM_DIR) --lef $(block_lefs_engine) \
-		$(foreach level,$(levels),--level $(top_$(level)):build/$(level)/$(REVISION)/6_eco.v:$(scan_chains_$(level)):$(call scan_description,$(level)))
+# each level's description read back against a trace of its netlist, in each checked revision
+check_scan_description = python3 scripts/check_scan_description.py --platform $(PLATFORM_DIR) \
+	--lef $(foreach level,$(partitions),build/$(level)/$1/handoff/$(top_$(level)).lef) \
+	$(foreach level,$(levels),--level $(top_$(level)):build/$(level)/$1/6_eco.v:$(scan_chains_$(level)):$(call scan_description,$(level),$1))
+check-scan-description:
+	@$(foreach revision,$(CHECK_REVISIONS),$(MAKE) --no-print-directory scan-description-engine REVISION=$(revision) &&) true
+	@status=0; $(foreach revision,$(CHECK_REVISIONS),$(call check_scan_description,$(revision)) || status=1;) exit $$status
 
 # The same check must fail on the bad description of tests/cases, for its three faults alone.
 bad_scan = tests/cases/scan_description_bad
@@ -294,19 +348,18 @@ check-scan-description-fails:
 			echo "check-scan-description-fails: FAIL, more than the three faults failed"; exit 1; fi; \
 		echo "check-scan-description-fails: PASS, the check failed on the three faults alone"
 
-# own check of the engine's views against its routed layout, in both revisions
+# own check of the engine's views against its routed layout, in each checked revision
 view_check_lefs = $(cell_lefs) $(foreach level,$(partitions),$(foreach macro,$(macros_$(level)),$(PLATFORM_DIR)/lef/$(macro).lef))
 check-views: flow-ci
-	@for revision in base final; do \
-		$(MAKE) --no-print-directory handoff-engine REVISION=$$revision || exit 1; \
+	@$(foreach revision,$(CHECK_REVISIONS),$(MAKE) --no-print-directory handoff-engine REVISION=$(revision) &&) true
+	@status=0; for revision in $(CHECK_REVISIONS); do \
 		views=build/engine/$$revision/handoff; \
 		python3 scripts/check_views.py --def build/engine/$$revision/final.def --abstract $$views/$(top_engine).lef \
 			--liberty $(foreach corner,$(view_corners),$$views/$(top_engine)_$(corner).lib) \
 			--sdc $$views/$(top_engine)_func.sdc --inner u_rebalancer:build/rebalancer/$$revision/final.def \
 			--lef $(view_check_lefs) $(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef) \
-			|| exit 1; \
-		$(MAKE) --no-print-directory check-scan-description REVISION=$$revision || exit 1; \
-	done
+			|| status=1; \
+	done; exit $$status
 
 # The same check must fail on the bad views of tests/cases, for their five faults alone.
 bad_views = tests/cases/check_views_bad
@@ -343,15 +396,14 @@ check-floorplan-fails:
 			echo "check-floorplan-fails: FAIL, more than the $$count planted faults failed"; exit 1; fi; \
 		echo "check-floorplan-fails: PASS, the check failed on the $$count planted faults alone"
 
-# own check of the spare cell groups of every routed level, in both revisions. The
-# final rebalancer's utilization is 0.01 points under its bound, a listed miss.
-SPARE_LISTED := utilization
+# own check of the spare cell groups of every routed level, in each checked revision,
+# with the misses that signoff/pending lists as spares-LEVEL-REVISION-ITEM
 check-spares: flow-ci
-	@status=0; for revision in base final; do for level in $(levels); do \
+	@status=0; for revision in $(CHECK_REVISIONS); do for level in $(levels); do \
 		blocks=; test $$level = engine && blocks="$(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef)"; \
-		listed=; test $$level/$$revision = rebalancer/final && listed="--listed $(SPARE_LISTED)"; \
 		python3 scripts/check_spares.py --level $$level --revision $$revision --def build/$$level/$$revision/final.def \
-			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks $$listed || status=1; \
+			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks --pending signoff/pending \
+			|| status=1; \
 	done; done; exit $$status
 
 # The same check must fail on the spares of tests/cases, for their five faults alone.
@@ -395,9 +447,9 @@ checks: flow-ci check-floorplan-fails
 		--def build/$(level)/$(REVISION)/3_place.def $(floorplan_args_$(level)) &&) true
 	$(foreach level,rebalancer engine,python3 scripts/check_floorplan.py --level $(level) --revision $(REVISION) \
 		--routed --def build/$(level)/$(REVISION)/final.def $(routed_floorplan_args_$(level)) &&) true
-	python3 scripts/check_vt.py --self-test build/slice/base/final.def
-	python3 scripts/check_vt.py $(foreach level,$(levels),build/$(level)/base/final.def build/$(level)/final/final.def)
-	python3 scripts/compare_revisions.py --self-test build/slice/base/final.def
+	python3 scripts/check_vt.py --self-test build/slice/$(REVISION)/final.def
+	python3 scripts/check_vt.py $(foreach revision,$(CHECK_REVISIONS),$(foreach level,$(levels),build/$(level)/$(revision)/final.def))
+	python3 scripts/compare_revisions.py --self-test build/slice/$(REVISION)/final.def
 
 # the reference model's own tests
 model-test:
@@ -408,9 +460,9 @@ mutants-ci:
 	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
-test: bench model-test flow-ci checks check-views check-views-fails check-scan-description-fails check-spares \
-	check-spares-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails mutants-ci shadow-mutants \
-	shadow-mutants-fails
+test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
+	check-spares check-spares-fails flat-timing-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
+	mutants-ci shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:

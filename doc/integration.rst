@@ -10,8 +10,13 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Both revisions are signed off at every level and released as release 1.1,
-commit 085f640. The layout figures below are read from the routed
+Release 1.1, commit 085f640, gave SIGNOFF PASS at every level of both
+revisions, but neither revision is signed off by the specification's
+definition. Flat timing of the base revision misses setup by 7.3 ps on slice
+2's lane results (section 'Port budgets'), and the final rebalancer's
+utilization with spares and the shadow map's ``read_busy`` mutant stay
+listed misses of the project's own checks, in both revisions
+(``signoff/pending``). The layout figures below are read from the routed
 layouts of that commit (``final.def`` of each level and revision), on which the
 whole sign-off runs excerpted in ``runs/signoff/`` were made from a clean
 checkout (run record 'Release runs from a clean checkout'). Each other figure names its run. Figures that

@@ -31,6 +31,9 @@ GROUP_MIX = {
     "tie": (1, "TIELOx1", "L"),
 }
 SCAN_PINS = ("SI", "SE")
+LEVELS = ("slice", "rebalancer", "engine")
+REVISIONS = ("base", "final")
+PENDING_PREFIX = "spares-"
 
 
 class ParseError(Exception):
@@ -38,19 +41,35 @@ class ParseError(Exception):
 
 
 class Report:
-    def __init__(self, listed_misses=()):
+    def __init__(self):
         self.failed = []
         self.listed = []
-        self.listed_misses = set(listed_misses)
+        self.listed_misses = {}
 
     def result(self, name, passed, detail):
         if not passed and name in self.listed_misses:
-            print(f"FAIL {name} (a listed miss): {detail}", flush=True)
+            print(f"FAIL {name} (a listed miss): {detail}; pending: {self.listed_misses[name]}", flush=True)
             self.listed.append(name)
             return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
         if not passed:
             self.failed.append(name)
+
+
+def read_pending(path, level, revision):
+    """Items that the pending list names as misses of one level and revision, with their rows' text."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        key, _, text = line.strip().replace("\t", " ").partition(" ")
+        if not key.startswith(PENDING_PREFIX) or line.startswith("#"):
+            continue
+        parts = key[len(PENDING_PREFIX):].split("-", 2)
+        if len(parts) != 3 or parts[0] not in LEVELS or parts[1] not in REVISIONS or not text.strip():
+            raise ParseError(f"{path}: {key} is no row of the form {PENDING_PREFIX}LEVEL-REVISION-ITEM "
+                             f"with a figure and reason")
+        if parts[:2] == [level, revision]:
+            rows[parts[2].replace("-", " ")] = text.strip()
+    return rows
 
 
 def listed(faults, limit=4):
@@ -426,18 +445,20 @@ def check_level(report, design, netlist, masters, level, revision):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the spare cell groups of a routed level to their rules.")
-    parser.add_argument("--level", required=True, choices=["slice", "rebalancer", "engine"])
-    parser.add_argument("--revision", required=True, choices=["base", "final"])
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    parser.add_argument("--revision", required=True, choices=REVISIONS)
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
     parser.add_argument("--netlist", required=True, help="the routed netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
-    parser.add_argument("--listed", nargs="*", default=[], metavar="ITEM",
-                        help="items whose failure is a known miss, reported but not failing the run")
+    parser.add_argument("--pending", help="the pending list, whose rows spares-LEVEL-REVISION-ITEM name known misses "
+                                          "(spaces in ITEM written as hyphens), reported but not failing the run")
     arguments = parser.parse_args()
 
-    report = Report(arguments.listed)
+    report = Report()
     print(f"check_spares: {arguments.level} ({arguments.revision})", flush=True)
     try:
+        if arguments.pending:
+            report.listed_misses = read_pending(arguments.pending, arguments.level, arguments.revision)
         masters, sites = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
         netlist = read_netlist(arguments.netlist)
@@ -454,7 +475,7 @@ def main():
 
     print(f"check_spares: {len(report.failed)} failed" + (f": {', '.join(report.failed)}" if report.failed else "")
           + (f"; listed misses: {', '.join(report.listed)}" if report.listed else ""))
-    unused = report.listed_misses - set(report.listed)
+    unused = set(report.listed_misses) - set(report.listed)
     if unused:
         print(f"check_spares: FAIL, the listed miss {', '.join(sorted(unused))} passed: take it off the list")
         return 1
