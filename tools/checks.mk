@@ -73,9 +73,8 @@ shadow_mutants = python3 tools/shadow_mutants.py --simulator "$(simulate)" \
 
 .PHONY: shadow-mutants shadow-mutants-fails
 
-# read_busy stays a listed miss: a write in the cycle of a visit's read makes the
-# move stale whatever the read returns, so no port shows it (runs/mutants.rst)
-SHADOW_MUTANT_LISTED ?= read_busy
+# survivors that signoff/pending lists as shadow-mutants-NAME, each with its reason
+SHADOW_MUTANT_LISTED ?= $(shell awk '$$1 ~ /^shadow-mutants-/ { sub(/^shadow-mutants-/, "", $$1); print $$1 }' signoff/pending)
 
 shadow-mutants:
 	@$(shadow_mutants) $(addprefix --listed ,$(SHADOW_MUTANT_LISTED))

@@ -161,7 +161,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--listed", action="append", default=[],
-                        help="a survivor listed as a known miss in runs/mutants.rst")
+                        help="a survivor listed as a known miss in signoff/pending")
     args = parser.parse_args()
     started = time.monotonic()
 
@@ -254,7 +254,7 @@ def main():
     unlisted = [name for name in survivors if name not in args.listed]
     now_caught = [name for name in args.listed if name not in survivors]
     for name in listed:
-        log(f"LISTED MISS {name}: survives, as runs/mutants.rst lists it")
+        log(f"LISTED MISS {name}: survives, as signoff/pending lists it")
     if now_caught:
         log(f"FAIL, listed as a miss but caught now, remove the listing: {', '.join(now_caught)}")
         sys.exit(1)
