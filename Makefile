@@ -19,7 +19,8 @@ blackboxes_engine := wcmp_slice,wcmp_rebalancer
 power_grid_slice := flow/pdn_partition.tcl
 power_grid_rebalancer := flow/pdn_partition.tcl
 power_grid_engine := flow/pdn_engine.tcl
-flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1)
+settings_engine := flow/balance.tcl flow/reference.tcl
+flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1) $(settings_$1)
 view_corners := SS TT FF
 
 include tools/tools.mk
@@ -27,6 +28,7 @@ include tools/checks.mk
 
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci signoff checks model-test mutants-ci
 .PHONY: flat-timing flat-timing-reports flat-timing-fails
+.PHONY: model-check model-check-fails
 .PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-floorplan-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
@@ -76,7 +78,7 @@ $(levels:%=place-%): place-%: floorplan-%
 	@$(call layout,$*,place,build/$*/$(REVISION)/2_floorplan.odb,3_place.odb 3_place.def,place,$(views_$*) $(call spare_sites,$*),$(views_environment_$*) SPARE_SITES=$(call spare_sites,$*))
 
 $(levels:%=cts-%): cts-%: place-%
-	@$(call layout,$*,cts,build/$*/$(REVISION)/3_place.odb,4_cts.odb 4_cts.def,cts,$(views_$*),$(views_environment_$*))
+	@$(call layout,$*,cts,build/$*/$(REVISION)/3_place.odb,4_cts.odb 4_cts.def,cts,$(views_$*) $(latencies_$*),$(views_environment_$*))
 
 $(levels:%=route-%): route-%: cts-%
 	@$(call layout,$*,route,build/$*/$(REVISION)/4_cts.odb,5_route.odb 5_route.def 5_route.v,route,$(views_$*),$(views_environment_$*))
@@ -117,7 +119,7 @@ $(levels:%=finish-%): finish-%: eco-%
 
 # hand-off views, one corner a session, the rest with the slow one
 define handoff_corner
-	@$(call layout,$1,handoff,build/$1/$(REVISION)/6_eco.odb,handoff/$(top_$1)_$2.lib $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)
+	@$(call layout,$1,handoff,build/$1/$(REVISION)/6_eco.odb,handoff/$(top_$1)_$2.lib handoff/$(top_$1)_$2.latency $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)
 
 endef
 
@@ -132,6 +134,7 @@ slice_views = build/slice/$(REVISION)/handoff/wcmp_slice
 rebalancer_views = build/rebalancer/$(REVISION)/handoff/wcmp_rebalancer
 views_engine = $(foreach stem,$(slice_views) $(rebalancer_views),$(stem).lef $(stem)_SS.lib $(stem)_FF.lib)
 views_environment_engine = SLICE_VIEWS=$(slice_views) REB_VIEWS=$(rebalancer_views)
+latencies_engine = $(foreach stem,$(slice_views) $(rebalancer_views),$(stem)_SS.latency $(stem)_FF.latency)
 floorplan-engine: $(partitions:%=handoff-%)
 
 place: $(partitions:%=handoff-%) place-engine
@@ -181,7 +184,7 @@ signoff_results = build/signoff/results_$(REVISION).txt
 
 # own scripts that count toward sign-off, each run in the given revision alone
 signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
-	check-scan-description flat-timing handoff
+	check-scan-description flat-timing model-check handoff
 
 # The sign-off runs and the own scripts are on separate lines, because make -n runs every
 # line that calls make. Their results meet in $(signoff_results).
@@ -251,6 +254,38 @@ flat-timing-fails:
 		if [ $$(grep -c "^FAIL" build/checks/flat_timing_bad.log) -ne $$count ]; then \
 			echo "flat-timing-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
 		echo "flat-timing-fails: PASS, the check failed on the $$count faults alone and reported the listed miss"
+
+# the partitions' timing models against their routed netlists and parasitics, both
+# linked into the engine, one corner a session
+model_check_tables = $(flat_corners:%=build/model_check/$(REVISION)/model_check_%.txt)
+model-check: eco-engine
+	@mkdir -p build/model_check/$(REVISION)
+	@for corner in $(flat_corners); do \
+		stem=build/model_check/$(REVISION)/model_check_$$corner; rm -f $$stem.txt; \
+		echo "model-check: $$corner"; \
+		$(call time_flat,scripts/model_check.tcl,CORNER=$$corner REVISION=$(REVISION) \
+			OUT_DIR=build/model_check/$(REVISION)) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
+	done
+	@python3 scripts/model_check.py $(model_check_tables) > build/model_check/$(REVISION)/summary.txt; \
+		status=$$?; cat build/model_check/$(REVISION)/summary.txt; exit $$status
+
+# The summary must fail on the bad table of tests/cases, for its five faults alone.
+bad_model_check = tests/cases/model_check_bad
+model-check-fails:
+	@mkdir -p build/checks
+	@echo "model-check-fails: $(bad_model_check), the FF table missing, a short row, a row without its model" \
+		"value, a wrong difference and an input without its setup row"
+	@python3 scripts/model_check.py $(bad_model_check)/model_check_SS.txt $(bad_model_check)/model_check_FF.txt \
+		> build/checks/model_check_bad.log 2>&1; status=$$?; \
+		grep "^FAIL" build/checks/model_check_bad.log; \
+		if [ $$status -ne 1 ]; then echo "model-check-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		for fault in "table" "parse" "one view" "difference" "classes"; do \
+			grep -q "^FAIL $$fault:" build/checks/model_check_bad.log || \
+				{ echo "model-check-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "^FAIL" build/checks/model_check_bad.log) -ne 5 ]; then \
+			echo "model-check-fails: FAIL, more than the five faults failed"; exit 1; fi; \
+		echo "model-check-fails: PASS, the summary failed on the five faults alone"
 
 # hand-off views of the engine: the abstract from its routed database, and the timing
 # models, netlist, parasitics and constraints with the engine linked flat over every level
@@ -461,7 +496,7 @@ mutants-ci:
 
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
-	check-spares check-spares-fails flat-timing-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
+	check-spares check-spares-fails flat-timing-fails model-check-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
 	mutants-ci shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 

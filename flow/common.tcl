@@ -43,6 +43,16 @@ if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 
+# Repair hold, through the tool's hook where it chooses its ends its own way
+proc repair_hold {args} {
+  if {[info exists ::env(TOOL_HOOKS)] && [file exists $::env(TOOL_HOOKS)/hold_repair.tcl]} {
+    set hold_repair_options $args
+    source $::env(TOOL_HOOKS)/hold_repair.tcl
+  } else {
+    repair_timing -hold {*}$args
+  }
+}
+
 # Read technology, cell and macro abstracts
 proc read_abstracts {} {
   global platform_dir macro_masters

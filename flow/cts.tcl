@@ -123,17 +123,22 @@ read_constraints $::env(SDC) $flow_sdc_drop flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the partitions' clocks to the top's registers
+if {[llength [partition_views]] > 0} {
+  source $flow_dir/balance.tcl
+}
+
 # Report the tree before repair
 report_clock_skew > $report_dir/cts_tree_skew.rpt
 report_clock_latency > $report_dir/cts_tree_latency.rpt
 
 # Repair setup, then hold with a margin for the engine's flat timing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold -hold_margin $hold_margin -max_buffer_percent 60
 
 # Mend the slew of hold cells that drive long wires, then hold again
 repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # top's setup.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
+repair_hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
 
 # Repair setup with 5 ps in hand, since the new cells' wires are estimated
 # here and come out a few ps slower once routed

@@ -57,3 +57,17 @@ set scan_ports {clk {112 123} pclk {124 125}}
 
 # Spare cells, clocked from the main clock's tree
 set spare_clock_port clk
+
+# Clock balance of the partitions against the top's registers, in ps. A
+# partition gets the shortest chain that brings its registers' mean no more
+# than 20 ps before the top's at SS, where the lane results' setup begins,
+# and no more than 12 ps after it at FF, where the 2,700 inputs of a slice
+# begin to need hold cells in the south band. The stage stops if one stays
+# over the tolerance at any corner.
+set balance_early 20
+set balance_late 12
+set balance_tolerance 20
+set balance_chains {
+  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+}

@@ -22,6 +22,16 @@ read_spef $spef
 # the model would count into every arc
 read_constraints $::env(SDC) {^\s*set_driving_cell\M}
 set_propagated_clock [all_clocks]
+
+# Record the mean register latency behind the clock pin against the slew at
+# the pin, which the top's tree balances against
+set latency [open $handoff_dir/${design_top}_$corner.latency w]
+foreach slew {0 10 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $latency [format "clk %d %.2f" $slew [mean_clock_arrival clk]]
+}
+close $latency
+set_input_transition 0 [get_ports clk]
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
   $handoff_dir/${design_top}_$corner.lib
 puts "handoff: $handoff_dir/${design_top}_$corner.lib"

@@ -265,6 +265,7 @@ proc link_engine {} {
   }
 }
 set ::clock_tree_built 1
+source $flow_dir/reference.tcl
 
 # Write the model in functional timing, from the constraints less their
 # driving cells, which the model would count into every arc

@@ -24,7 +24,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -34,8 +34,10 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 read_spef -path u_rebalancer build/rebalancer/$revision/6_eco.spef
 
-# Time with the engine's constraints on built trees
+# Time with the engine's constraints on built trees, counting the port
+# budgets from the engine's own registers as its sign-off does
 set ::clock_tree_built 1
+source flow/reference.tcl
 read_sdc constraints/engine.sdc
 set_propagated_clock [all_clocks]
 
@@ -66,6 +68,41 @@ foreach {check delay} {setup max hold min} {
   }
   set total [expr {$delay eq "max" ? [worst_slack -max] : [worst_slack -min]}]
   puts $report [format "%s %-32s %8.1f ps" $check worst $total]
+}
+
+# Give the reference of the port budgets
+lassign $::engine_reference(clk) reference_mean reference_pin
+puts $report [format "reference clk %s %.1f ps" $corner $reference_mean]
+
+# Give the clock arrival at the registers on the engine's port paths, by level
+set port_registers [dict create]
+foreach {direction ports} {from {lk*_req_* ld_*} to {lk*_rsp_*}} {
+  foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]
+    set instance [file dirname [get_full_name $pin]]
+    if {$instance eq "." || [dict exists $port_registers $instance]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet $instance/CLK]
+    if {$clock_pin eq "" || [regexp {^ICG} [get_property [get_cells $instance] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 6 $clock_pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set port_registers $instance [expr {($early + $late) / 2}]
+    }
+  }
+}
+set by_level [dict create]
+dict for {instance arrival} $port_registers {
+  dict lappend by_level [region $instance/CLK] $arrival
+}
+foreach level [lsort [dict keys $by_level]] {
+  set values [dict get $by_level $level]
+  puts $report [format "arrival %s %s mean %.1f ps min %.1f ps max %.1f ps registers %d" $level $corner \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 close $report
 puts "flat_timing: [exec cat $out_dir/flat_${mode}_${corner}.rpt]"
