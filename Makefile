@@ -28,7 +28,7 @@ include tools/checks.mk
 
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci signoff checks model-test mutants-ci
 .PHONY: flat-timing flat-timing-reports flat-timing-fails
-.PHONY: model-check model-check-fails
+.PHONY: model-check model-check-fails hold-cells hold-cells-fails
 .PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-floorplan-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
@@ -459,6 +459,42 @@ check-spares-fails:
 			echo "check-spares-fails: FAIL, more than the five faults failed"; exit 1; fi; \
 		echo "check-spares-fails: PASS, the check failed on the five faults alone"
 
+# hold cells of every level by the endpoints they serve, at the fast corner, with
+# scan inputs timed in shift mode and every other endpoint in functional mode.
+# HOLD_CELLS_BEFORE names an earlier census folder to compare with.
+hold_cells_dir = build/hold_cells/$(REVISION)
+hold_margin := $(shell sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' flow/common.tcl)
+hold_cell_models_engine = $(slice_views)_FF.lib $(rebalancer_views)_FF.lib
+HOLD_CELLS_BEFORE ?=
+hold-cells: eco-engine
+	@mkdir -p $(hold_cells_dir)
+	@for level in $(levels); do for mode in func shift; do \
+		echo "hold-cells: $$level, $(REVISION) revision, $$mode timing"; \
+		models=; test $$level = engine && models="$(hold_cell_models_engine)"; \
+		$(call time_flat,scripts/hold_cells.tcl,LEVEL=$$level REVISION=$(REVISION) SIGNOFF_MODE=$$mode \
+			BUILD_DIR=build/$$level/$(REVISION) OUT_DIR=$(hold_cells_dir) SDC=constraints/$$level.sdc \
+			PARTITION_LIBERTY="$$models") > $(hold_cells_dir)/$${level}_$$mode.log 2>&1 || \
+			{ tail -20 $(hold_cells_dir)/$${level}_$$mode.log; exit 1; }; \
+	done; done
+	python3 scripts/hold_cells.py $(HOLD_CELLS_BEFORE) $(hold_cells_dir) --margin $(hold_margin)
+
+# The summary must fail on the bad census of tests/cases, for its two faults alone.
+bad_hold_cells = tests/cases/hold_cells_bad
+bad_hold_cell_faults := slice: $(bad_hold_cells)/slice_func_paths.rpt line 59:,rebalancer: $(bad_hold_cells)/rebalancer_shift_nominal.rpt: missing
+hold-cells-fails:
+	@mkdir -p build/checks
+	@echo "hold-cells-fails: $(bad_hold_cells), a slice path row cut short and the rebalancer's nominal shift paths missing"
+	@python3 scripts/hold_cells.py $(bad_hold_cells) --levels slice rebalancer > build/checks/hold_cells_bad.log 2>&1; \
+		status=$$?; grep "FAIL" build/checks/hold_cells_bad.log; \
+		if [ $$status -ne 1 ]; then echo "hold-cells-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		faults="$(bad_hold_cell_faults)"; IFS=','; count=0; for fault in $$faults; do count=$$((count + 1)); \
+			grep -qF "hold_cells: FAIL $$fault" build/checks/hold_cells_bad.log || \
+				{ echo "hold-cells-fails: FAIL, '$$fault' was not found"; exit 1; }; \
+		done; \
+		if [ $$(grep -c "^hold_cells: FAIL [a-z]*:" build/checks/hold_cells_bad.log) -ne $$count ]; then \
+			echo "hold-cells-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
+		echo "hold-cells-fails: PASS, the summary failed on the $$count faults alone"
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
@@ -496,7 +532,7 @@ mutants-ci:
 
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
-	check-spares check-spares-fails flat-timing-fails model-check-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
+	check-spares check-spares-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
 	mutants-ci shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
