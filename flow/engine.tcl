@@ -61,8 +61,8 @@ set spare_clock_port clk
 # Clock balance of the partitions against the top's registers, in ps. A
 # partition gets the shortest chain that brings its registers' mean no more
 # than 20 ps before the top's at SS, where the lane results' setup begins,
-# and no more than 12 ps after it at FF, where the 2,700 inputs of a slice
-# begin to need hold cells in the south band. The stage stops if one stays
+# and no more than 12 ps after it at FF, where the 690 request inputs of a
+# slice begin to need hold cells in the south band. The stage stops if one stays
 # over the tolerance at any corner.
 set balance_early 20
 set balance_late 12
