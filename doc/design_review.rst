@@ -385,3 +385,107 @@ gave the findings that follow them.
        figures are both right: a stack's M8 landing is 0.054 um along x and
        0.04 um along y in the technology LEF's vias.
      - None.
+
+Release 1.2 review
+------------------
+
+Release 1.1 was read against the specification's definition of signed
+off, which gave R1 to R4, and the plan of release 1.2 was read before it was
+built, which gave T1 to T5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Flat timing of the base revision misses setup by 7.3 ps at SS on
+       ``lk21_rsp_tag[8]``, where the engine's own sign-off reads +58.0 ps.
+     - high
+     - The flat run counts the port budgets from the engine's own
+       registers, as the engine's sign-off does, the partitions' clocks are
+       balanced against them, and hold repair no longer pads the lane
+       results. Flat setup is now at least +39.9 ps on the lane results
+       and +13.2 ps overall. The 65.3 ps are taken apart in the run record
+       'Clock reference across the hierarchy'.
+     - ``make flat-timing`` in both revisions, at SS and FF in both modes.
+   * - R2
+     - ``make flat-timing`` could not fail, so ``make signoff`` exited 0 and
+       the README called a revision signed off that one of the sign-off
+       scripts did not pass.
+     - high
+     - The flat timing check fails on a negative slack, a missing report
+       or an unparsed line unless ``signoff/pending`` lists the miss.
+     - ``make flat-timing-fails`` in CI.
+   * - R3
+     - ``signoff/pending`` was empty while three own checks held listed
+       misses in lists of their own.
+     - medium
+     - Each miss of an own script stands in ``signoff/pending`` under a key
+       without a colon, with its figure, and the scripts read it there. A
+       listed row under which nothing fails is itself a failure.
+     - ``make check-spares``, ``make shadow-mutants`` and ``make
+       flat-timing``.
+   * - R4
+     - Hold repair cost setup at every level (120 ps of hold cells on one
+       output path of the engine, 16 ps of the rebalancer's setup in one
+       ECO stage), and no hold cell had been traced to a cause.
+     - medium
+     - The router's hold repair padded ends that met the margin. It now
+       repairs only ends that miss, which took the engine from 5,222 hold
+       cells to 601, the slice from 3,773 to 2,720 and the rebalancer from
+       4,386 to 3,262 (base). The census gives each class's cause.
+     - ``make hold-cells`` (``hold-cells-fails`` in CI), run record 'Clock
+       reference across the hierarchy', section 'Hold cells'.
+   * - T1
+     - Two references: the engine's own sign-off counts port budgets from
+       its own registers and the flat run from all registers, so fixing the
+       flat path alone leaves the published budgets on an unstated choice.
+     - high
+     - One reference: the mean clock arrival of the engine's own registers,
+       stated per corner in the integration notes. Flat timing and the
+       hand-off constraints count from it, and every level's port registers
+       lie within 25.7 ps of it at SS and 12.8 ps at FF.
+     - ``reference`` and ``arrival`` lines of ``make flat-timing``.
+   * - T2
+     - Advancing slice 2's clock alone, or writing the slice views without
+       the clock driver, makes the engine's hold repair add delay to the
+       same lane results.
+     - medium
+     - No partition's clock is advanced. A partition's clock pin may only
+       be delayed, by a chain chosen against the top's registers at SS and
+       FF, and the views stay written without driving cells. The engine's
+       own run adds no hold cell on a lane result in either revision.
+     - The clock tree stage's balance report, the engine's hold repair
+       counts and the hold cell census.
+   * - T3
+     - The listed misses hold in both revisions, so neither release 1.1
+       revision was signed off by the definition, while the integration
+       notes' opening said both were.
+     - medium
+     - The README's status and the integration notes say so, and the
+       README says the design is not signed off while a row stands in
+       ``signoff/pending``.
+     - None.
+   * - T4
+     - The engine's hand-off Liberty is written with the partitions linked
+       flat, so it gives flat's clock-to-output already. The views that
+       could be optimistic are the partitions' models that the engine's
+       sign-off reads.
+     - medium
+     - The partitions' models are compared pin by pin with their routed
+       netlists in the engine. The largest difference of any arc class is
+       2.63 ps.
+     - ``make model-check`` (``model-check-fails`` in CI).
+   * - T5
+     - ``make signoff`` never ran the four-state simulation, the spare
+       check, the shadow map's mutant check, the view check or the scan
+       description check, so it could exit 0 with one of them failing.
+     - high
+     - ``make signoff`` runs every own script of its revision, keeps going
+       after a failure and exits non-zero if one fails.
+     - ``make signoff`` in both revisions.

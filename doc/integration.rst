@@ -10,13 +10,14 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.1, commit 085f640, gave SIGNOFF PASS at every level of both
-revisions, but neither revision is signed off by the specification's
-definition. Flat timing of the base revision misses setup by 7.3 ps on slice
-2's lane results (section 'Port budgets'), and the final rebalancer's
+Release 1.2 gives SIGNOFF PASS at every level of both revisions, and its
+flat timing across the hierarchy meets every port budget (section 'Port
+budgets'). The design is still not signed off by the specification's
+definition, because the final slice's and the final rebalancer's
 utilization with spares and the shadow map's ``read_busy`` mutant stay
-listed misses of the project's own checks, in both revisions
-(``signoff/pending``). The layout figures below are read from the routed
+listed misses of the project's own checks (``signoff/pending``). Release
+1.1, commit 085f640, missed a port budget in flat timing. Unless a figure
+names release 1.2, the layout figures below are read from the routed
 layouts of that commit (``final.def`` of each level and revision), on which the
 whole sign-off runs excerpted in ``runs/signoff/`` were made from a clean
 checkout (run record 'Release runs from a clean checkout'). Each other figure names its run. Figures that
@@ -268,16 +269,16 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.1, at TT on the sustained lookup workload, with each slice and
+release 1.2, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
-refer (9.91 mV is 1.42%).
+refer (9.90 mV is 1.41%).
 
 ========  ==================  ================  ============================
 Revision  Power               Current per rail  Current per bump, mean of 40
 ========  ==================  ================  ============================
-base      680.3 mW, estimate  0.972 A           24.3 mA
-final     688.1 mW, estimate  0.983 A           24.6 mA
+base      679.5 mW, estimate  0.971 A           24.3 mA
+final     687.8 mW, estimate  0.983 A           24.6 mA
 ========  ==================  ================  ============================
 
 The static IR drop limit of 3% per rail is divided between the levels, 2.2%
@@ -347,23 +348,28 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 416, 308, 248 ps
-     - 374, 276, 220 ps
+     - 362.6, 269.2, 216.1 ps
+     - 398.9, 295.4, 237.0 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 130, 93, 73 ps
-     - 129, 92, 72 ps
+     - 129.5, 93.0, 72.9 ps
+     - 123.3, 87.9, 68.5 ps
 
 The constraints take every port budget from the clock as it arrives at the
-engine's port registers, not at its clock pin. Each external delay refers
-to the register whose clock arrives nearest the mean arrival of the port
-registers, which is the figure in the table (the engine's whole sign-off
-runs of release 1.1). So you get the full budget of a port when your
-register at its other end is clocked at that latency. At SS the ``clk``
-port registers lie within 6.1 ps of the mean. The lookup ports are
-registered inside the slices, and the Liberty model of the hand-off gives
-their arcs from the engine's ``clk`` pin.
+engine's registers, not at its clock pin. Each external delay refers to the
+engine's own register whose clock arrives nearest the mean arrival of the
+engine's own registers, which is the figure in the table (flat timing of
+release 1.2, midway between early and late). The engine's
+sign-off, which sees the partitions as models, counts from the same
+registers, and so do flat timing and the hand-off constraints. So you get
+the full budget of a port when your register at its other end is clocked
+at that latency. The lookup ports are registered inside the slices, whose
+clocks the engine's tree balances against its own registers: every
+register on an engine port path, in the top logic or in a slice, lies
+within 25.7 ps of the reference at SS and 12.8 ps at FF (run record 'Clock
+reference across the hierarchy'). The Liberty model of the hand-off gives
+the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
 relation between them. They meet only at two-flop synchronizers
@@ -413,11 +419,13 @@ Port budgets
 The external delays below are the constraints' and hold in ``func`` and
 ``shift`` at SS and FF with 5% OCV. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
-The slack is what the engine leaves at SS beyond the budget. It comes from
-flat timing where that separates the path (the run record 'Flat timing of
-the engine', which links all three levels' routed netlists and
-extractions), and otherwise from the engine's whole sign-off runs of release
-1.1.
+The slack is what the engine leaves at SS beyond the budget, counted from
+the reference of 'Clocks and resets' with the early arrival of the
+reference register for setup, in release 1.2. It comes
+from flat timing, which links all three levels' routed netlists and
+extractions (run record 'Flat timing of the engine'), and for the load
+samples from the engine's own timing in the same timer, since flat timing
+does not separate them.
 
 .. list-table::
    :header-rows: 1
@@ -431,34 +439,34 @@ extractions), and otherwise from the engine's whole sign-off runs of release
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +70.8 ps
-     - at least +69.7 ps
+     - at least +59.5 ps
+     - at least +71.9 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - -7.3 ps
-     - +59.9 ps
+     - +39.9 ps
+     - +50.9 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - +7.5 ps
-     - +34.2 ps
-     - sign-off
+     - +67.0 ps
+     - +47.1 ps
+     - the engine's own timing
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
      - ``pclk``
      - 4 ns and 0 input
-     - +5.16 ns
-     - +5.28 ns
-     - sign-off
+     - more than +5 ns
+     - more than +5 ns
+     - flat timing, ``shift``
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4 ns and 0 output
-     - +5.68 ns
-     - +5.72 ns
-     - sign-off
+     - more than +5 ns
+     - more than +5 ns
+     - flat timing, ``shift``
    * - ``scan_in``, ``scan_out``
      - ``clk``, ``pclk`` for chains 124 and 125
      - 200 ps and 0
@@ -468,22 +476,21 @@ extractions), and otherwise from the engine's whole sign-off runs of release
 
 Flat timing groups the lookup requests with the top's control bus into the
 slices, so their figure is a lower bound. On hold, the lookup requests keep
-+21.7 ps at FF in the base revision and +17.2 ps in the final. The load
-samples' figure is their worst setup path in func at SS, and the APB figures
-are the worst paths in shift, where ``pclk`` keeps its 10 ns. The min delays
-of 0 mean that a port must not change before the engine's clock edge at its
-port registers.
++14.8 ps at FF in the base revision and +10.0 ps in the final. The APB
+figures are bounded by the worst path of all in shift, where ``pclk``
+keeps its 10 ns. The
+min delays of 0 mean that a port must not change before the engine's clock
+edge at its registers.
 
-The base revision misses the results' budget on slice 2. Flat timing reads
--7.3 ps at SS from ``u_slice2`` to ``lk21_rsp_tag[8]`` (lane 1 of slice 2's
-results), so that bit reaches the port 7.3 ps later than the 270 ps output
-delay allows. The four next worst paths of the report also end on slice 2's
-results, in both lanes, at -6.9 to -5.8 ps. The results of the other slices
-keep at least +5.3 ps. The engine's own sign-off, which times the slices by
-their Liberty models, reads +58.0 ps on ``lk21_rsp_tag[8]`` and does not
-show the miss. In the base revision your logic after slice 2's result pins
-therefore has 262.7 ps, not 270 ps. The final revision keeps at least
-+59.9 ps on every result pin.
+The sign-off command counts a port budget from the late arrival of its
+reference register and gives no credit for the clock path that launch and
+reference share, so it reads the port paths higher than the figures above
+(on release 1.1, +58.0 ps where flat timing read -7.3 ps, run record 'Clock
+reference across the hierarchy'). The figures above count the stricter
+way, which is what your side can rely on.
+
+Release 1.1 missed the results' budget on slice 2 by 7.3 ps in the base
+revision. Release 1.2 meets every result pin in both revisions.
 
 Scan and test
 -------------
@@ -513,8 +520,8 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+11.1 ps at FF (final +10.9 ps) in its whole sign-off runs, and setup by
-more than 5.1 ns.
++10.0 ps at FF (final +9.6 ps) in its whole sign-off runs of release 1.2,
+and setup by more than 5.1 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
 chain 16k + j is chain j of ``u_slice<k>``, engine chain 64 + j is chain j of

@@ -110,9 +110,16 @@ gates open, which only removes gating conditions. The clock gates are
 ``ICGx*`` cells with ``test_mode`` on their test enable.
 
 The ``clk`` pin is on the north edge near the middle. Each partition builds a
-clock tree in its own flow, and the engine's tree drives the partition clock
-pins with each partition's insertion delay taken into account, so the
-registers on both sides of a partition boundary are balanced.
+clock tree in its own flow, and its hand-off records the mean latency of its
+registers behind its clock pin for each corner and pin slew. The engine's
+tree drives the partition clock pins, and after it is built a partition's
+pin gets the shortest chain of clock buffers that brings the partition's
+registers no more than 20 ps before the engine's own registers at SS and no
+more than 12 ps after them at FF. No partition's clock is advanced. A
+buffer's delay grows 1.7 to 2 times from FF to SS, against 1.68 for the
+engine's tree and 1.57 for a partition's, so the two corners cannot both be
+balanced exactly. The FF bound keeps the 690 request inputs of a slice
+from needing hold cells in the south band.
 
 Resets
 ------
@@ -542,6 +549,11 @@ are counted in the outline.
      - 6 ns less uncertainty
      - the top, in ``pclk``
 
+Every port budget counts from the mean clock arrival of the engine's own
+registers, which the engine's sign-off, flat timing across the hierarchy
+and the hand-off constraints all use, and which the integration notes
+state per corner. With the partitions balanced as above, every register on
+an engine port path lies within 30 ps of it at SS and FF.
 The port budgets apply in ``func`` and ``shift`` (finding DR-9). All
 partition ports are registered inside the partition. The control bus and the
 status return are one register stage each way between the hub and a slice,

@@ -190,6 +190,47 @@ alone, judged with flat timing, is the likely fix.
 The final revision's flat worst is +16.0 ps, inside the rebalancer's band
 multiplier. Hold is met flat in both revisions, at +10.9 ps.
 
+Release 1.2
+-----------
+
+Release 1.2 counts the port budgets from the mean clock arrival of the
+engine's own registers, the reference of the engine's sign-off, in place of
+the mean over every register of the linked design (``flow/reference.tcl``),
+and each report gives that reference and the clock arrival at the
+registers on the engine's port paths by level. ``make flat-timing`` now
+fails on a negative slack, a missing report or an unparsed line unless
+``signoff/pending`` lists the miss. The layouts are those of the sign-off
+record runs of release 1.2 (run record 'Clock reference across the
+hierarchy'). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base, setup and hold
+     - Final, setup and hold
+   * - ``func``, SS
+     - +14.7 and +18.4
+     - +13.2 and +23.5
+   * - ``func``, FF
+     - +171.2 and +10.1
+     - +164.3 and +10.0
+   * - ``shift``, SS
+     - +5134.9 and +18.4
+     - +5132.0 and +23.5
+   * - ``shift``, FF
+     - +5562.8 and +10.1
+     - +5569.4 and +10.0
+
+The worst setup path lies inside each slice in both revisions
+(``u_substitute.live_7[2]``, the same figure on all four copies, against
++15.7 ps in the slice's own sign-off). The lane results keep +39.9 ps
+(base) and +50.9 ps (final) at SS, and the load samples and the paths
+between the levels keep more than +30 ps. Hold is met with 10 ps at FF in
+every level. Run on the layouts of release 1.1, the same script reads
++4.9 ps on ``lk21_rsp_tag[8]``, where the mean over every register had given
+-7.3 ps.
+
 Not checked
 -----------
 

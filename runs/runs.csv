@@ -52,3 +52,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-22,slice,final,release,085f640,23247,3270.3,0.000,0.000,0.0080,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; setup +24.9 ps; IR 0.36%; frozen outline and pins; 10 min 44 s
 2026-12-22,rebalancer,final,release,085f640,34263,5923.7,0.000,0.000,0.0108,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; mutants 29 of 30 and 19 of 20; 17 min 26 s
 2026-12-22,engine,final,release,085f640,16967,1969.0,0.000,0.000,0.0109,0,0,release 1.1 final revision whole sign-off --release PASS from a clean checkout; setup +29.4 ps; IR 1.43%; mutants 28 of 30 and 19 of 20; 22 min 8 s
+2026-12-22,engine,base,eco,d4f8e81,,,0.000,0.000,,0,,release 1.2 trial before the commit: missed-only hold repair at every level and partitions balanced nearest the top at the worse corner with latency at an ideal edge; flat setup +14.7 ps and lane results +22.5 ps at SS; engine hold cells 3037 to 589
+2026-12-22,engine,final,eco,d4f8e81,,,,,0.0001,,,release 1.2 trial before the commit: same rule; ECO stage stopped at its 5% buffer cap (RSZ-0060) with 2586 slice request inputs under the 10 ps hold margin; slices 12 to 15 ps late at FF once routed
+2026-12-22,engine,final,eco,d4f8e81,,,,,,,,release 1.2 trial before the commit: ECO cap at 15%; 2513 hold cells at the slices' request pins and global routing overflowed in the south band (GRT-0232); cap back to 5%
+2026-12-22,engine,final,route,d4f8e81,,,,,,,,release 1.2 trial before the commit: shortest chain to within 20 ps at SS; global routing overflowed in the south band at slice 3's lane 0 requests (GRT-0232); routed slices 8 ps later than the tree stage estimated
+2026-12-22,engine,base,eco,d4f8e81,15315,1851.8,0.000,0.000,0.0101,0,0,release 1.2: latency at the pin's slew and bounds of 20 ps at SS and 12 ps at FF; no partition needed a delay; flat setup +14.7 ps and hold +10.1 ps; engine hold cells 601
+2026-12-22,engine,final,eco,d4f8e81,16505,1945.8,0.000,0.000,0.0100,0,0,release 1.2: slices 0 and 1 delayed by one BUFx12f each; flat setup +13.2 ps and hold +10.0 ps; engine hold cells 1971
