@@ -10,9 +10,9 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.2 gives SIGNOFF PASS at every level of both revisions, and its
-flat timing across the hierarchy meets every port budget (section 'Port
-budgets'). The design is still not signed off by the specification's
+Release 1.2, commit b97b45e, gives SIGNOFF PASS at every level of both
+revisions, and its flat timing across the hierarchy meets every port budget
+(section 'Port budgets'). The design is still not signed off by the specification's
 definition, because the final slice's and the final rebalancer's
 utilization with spares and the shadow map's ``read_busy`` mutant stay
 listed misses of the project's own checks (``signoff/pending``). Release
@@ -360,7 +360,7 @@ The constraints take every port budget from the clock as it arrives at the
 engine's registers, not at its clock pin. Each external delay refers to the
 engine's own register whose clock arrives nearest the mean arrival of the
 engine's own registers, which is the figure in the table (flat timing of
-release 1.2, midway between early and late). The engine's
+release 1.2, commit b97b45e, midway between early and late). The engine's
 sign-off, which sees the partitions as models, counts from the same
 registers, and so do flat timing and the hand-off constraints. So you get
 the full budget of a port when your register at its other end is clocked
@@ -421,7 +421,7 @@ The external delays below are the constraints' and hold in ``func`` and
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
 The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
-reference register for setup, in release 1.2. It comes
+reference register for setup, in release 1.2 (commit b97b45e). It comes
 from flat timing, which links all three levels' routed netlists and
 extractions (run record 'Flat timing of the engine'), and for the load
 samples from the engine's own timing in the same timer, since flat timing

@@ -1,6 +1,79 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit b97b45e. It was cloned into an empty folder, with an
+empty build folder and an empty home folder, and built and signed off by
+make alone, with the same commands as release 1.0 (below). Sign-off 1.6d
+ran on 15 cores and 47 GB, and nothing else of the project ran beside the
+sign-off runs. The clean folder has no locked copy of the limits beside it,
+so the ``lock`` check had nothing to compare there (N/A). It passed in the
+record runs of the same layouts, and ``signoff lock`` passes in the working
+folder.
+
+Wall time
+~~~~~~~~~
+
+============================== ======= =======
+Step                           Base    Final
+============================== ======= =======
+layout of every level to GDS   266 s   237 s
+slice sign-off                 540 s   598 s
+rebalancer sign-off            935 s   1038 s
+engine sign-off                1030 s  1143 s
+own scripts, views, the rest   317 s   391 s
+whole ``make signoff``         2822 s  3170 s
+============================== ======= =======
+
+From the clone to the last view took 6495 s (108 minutes).
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+All six configurations give SIGNOFF PASS at the release bars, and make
+exits 0 in both revisions. Two own rows stand in ``signoff/pending``, and
+the command left them alone (run record 'Clock reference across the
+hierarchy', 'Listed misses and the release bars'). The excerpts are in
+``runs/signoff/``.
+
+============== ========= ========= ======= ============== ================= ======== =========
+Configuration  Setup, ps Hold, ps  IR drop Mutants, all   Mutants, control  Power    Die, um2
+============== ========= ========= ======= ============== ================= ======== =========
+slice          +15.7     +8.9      0.80%   29 of 30       20 of 20          160.4 mW 11,584.7
+rebalancer     +27.7     +8.6      0.39%   29 of 30       19 of 20          31.5 mW  13,901.6
+engine         +35.5     +10.0     1.41%   28 of 30       19 of 20          679.5 mW 75,113.5
+slice-final    +22.1     +6.6      0.36%   29 of 30       20 of 20          162.4 mW 11,584.7
+rebalancer-    +27.7     +8.6      0.39%   29 of 30       19 of 20          31.5 mW  13,901.6
+final
+engine-final   +37.5     +9.6      1.43%   28 of 30       19 of 20          687.8 mW 75,113.5
+============== ========= ========= ======= ============== ================= ======== =========
+
+Setup is the worst at SS and hold the worst at FF over both modes, as the
+sign-off command counts them (run record 'Clock reference across the
+hierarchy', 'Term by term', for how its port figures differ from flat
+timing's). The ``record`` check of every run passes: ``runs/signoff.csv``
+holds the figures of whole runs with ``--record``, one configuration at a
+time, on layouts built in the working folder before the release commit,
+which changed a comment of the flow since. The DEF and SPEF of every level and revision built from the
+clean checkout are byte-identical to those of the record runs.
+
+Own scripts
+~~~~~~~~~~~
+
+``make signoff`` ran every own sign-off script in each revision and every
+one passed: the layout checks, the scan trace and shift simulation, the
+four-state simulation, the shadow map's mutant check (12 of 13, the listed
+``read_busy`` aside), the spare check (the final slice's and rebalancer's
+utilization as listed misses), the view check, the scan description check,
+flat timing (base +14.7 ps setup and +10.1 ps hold, final +13.2 and +10.0
+ps), the model check and the hand-off views.
+
+What was not run: ``--record`` beside ``--release`` (the command refuses
+it; the figures equal the record); the flow's ``make lvs``, which fails as
+installed.
+
 Release 1.1
 -----------
 

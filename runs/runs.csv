@@ -58,3 +58,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-22,engine,final,route,d4f8e81,,,,,,,,release 1.2 trial before the commit: shortest chain to within 20 ps at SS; global routing overflowed in the south band at slice 3's lane 0 requests (GRT-0232); routed slices 8 ps later than the tree stage estimated
 2026-12-22,engine,base,eco,d4f8e81,15315,1851.8,0.000,0.000,0.0101,0,0,release 1.2: latency at the pin's slew and bounds of 20 ps at SS and 12 ps at FF; no partition needed a delay; flat setup +14.7 ps and hold +10.1 ps; engine hold cells 601
 2026-12-22,engine,final,eco,d4f8e81,16505,1945.8,0.000,0.000,0.0100,0,0,release 1.2: slices 0 and 1 delayed by one BUFx12f each; flat setup +13.2 ps and hold +10.0 ps; engine hold cells 1971
+2026-12-22,slice,base,release,b97b45e,18867,2797.6,0.000,0.000,0.0089,0,0,release 1.2 whole sign-off --release PASS from a clean checkout; setup +15.7 ps; IR 0.80%; 9 min 0 s
+2026-12-22,rebalancer,base,release,b97b45e,33281,5842.5,0.000,0.000,0.0086,0,0,release 1.2 whole sign-off --release PASS from a clean checkout; setup +27.7 ps; mutants 29 of 30 and 19 of 20; 15 min 35 s
+2026-12-22,engine,base,release,b97b45e,15315,1851.8,0.000,0.000,0.0100,0,0,release 1.2 whole sign-off --release PASS from a clean checkout; setup +35.5 ps; IR 1.41%; flat setup +14.7 ps and lane results +39.9 ps; 17 min 10 s
+2026-12-22,slice,final,release,b97b45e,22364,3191.2,0.000,0.000,0.0066,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; setup +22.1 ps; utilization 62.49% with spares a listed miss; 9 min 58 s
+2026-12-22,rebalancer,final,release,b97b45e,33281,5842.5,0.000,0.000,0.0086,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; utilization 62.85% with spares a listed miss; 17 min 18 s
+2026-12-22,engine,final,release,b97b45e,16505,1945.8,0.000,0.000,0.0096,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; setup +37.5 ps; IR 1.43%; flat setup +13.2 ps; 19 min 3 s
