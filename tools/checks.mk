@@ -1,4 +1,4 @@
-# Equivalence, four-state, scan shift and shadow map mutant checks
+# Equivalence, four-state, scan shift and shadow map checks
 
 CHECK_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
@@ -64,11 +64,46 @@ four-state-fails:
 			echo "four-state-fails: FAIL, exit $$status without the unknown output"; exit 1; fi; \
 		echo "four-state-fails: PASS, the bench failed with exit $$status on the unknown lk00_rsp_valid"
 
-# mutants of the shadow map, which the sign-off mutant draw keeps as written
+# the shadow map's own testbench
+SHADOW_UNIT_DIR := $(CHECKS_DIR)/shadow-unit
+shadow_unit_top := wcmp_shadow_map_tb
+shadow_unit_files := rtl/wcmp_pkg.sv rtl/wcmp_ram256x64.sv rtl/wcmp_shadow_map.sv rtl/macros/fakeram_256x64.sv \
+	tb/wcmp_shadow_map_tb.sv
+shadow_unit = $(simulate) $(shadow_unit_files) --timescale 1ns/1ps --top $(shadow_unit_top) --seed 1
+
+.PHONY: shadow-unit shadow-unit-fails
+
+shadow-unit:
+	@mkdir -p $(SHADOW_UNIT_DIR)
+	@echo "shadow-unit: wcmp_shadow_map alone against its reference word memory"
+	@$(shadow_unit) > $(SHADOW_UNIT_DIR)/pass.log 2>&1; status=$$?; \
+		grep "^\[shadow\]\|^ERROR\|^FATAL\|^BENCH" $(SHADOW_UNIT_DIR)/pass.log; \
+		if [ $$status -ne 0 ]; then echo "shadow-unit: FAIL, exit $$status"; exit 1; fi; \
+		if ! grep -qx "BENCH PASS" $(SHADOW_UNIT_DIR)/pass.log || grep -q "^ERROR\|^BENCH FAIL" $(SHADOW_UNIT_DIR)/pass.log; then \
+			echo "shadow-unit: FAIL, exit 0 without a clean BENCH PASS"; exit 1; fi; \
+		echo "shadow-unit: PASS"
+
+# The same bench must fail when its scoreboard expects one wrong value, and on that value alone.
+shadow-unit-fails:
+	@mkdir -p $(SHADOW_UNIT_DIR)
+	@echo "shadow-unit-fails: +wrong_expect, bit 0 of the first word read expected inverted"
+	@$(shadow_unit) +wrong_expect > $(SHADOW_UNIT_DIR)/fails.log 2>&1; status=$$?; \
+		grep "^ERROR\|^BENCH" $(SHADOW_UNIT_DIR)/fails.log; \
+		if [ $$status -eq 0 ]; then echo "shadow-unit-fails: FAIL, the bench passed with a wrong expected value"; exit 1; fi; \
+		if ! grep -qx "BENCH FAIL" $(SHADOW_UNIT_DIR)/fails.log; then \
+			echo "shadow-unit-fails: FAIL, exit $$status without BENCH FAIL"; exit 1; fi; \
+		if [ $$(grep -c "^ERROR \[shadow\] cycle [0-9]*: word [0-9]* read as [0-9a-f]*, expected " $(SHADOW_UNIT_DIR)/fails.log) -ne 1 ] || \
+			[ $$(grep -c "^ERROR" $(SHADOW_UNIT_DIR)/fails.log) -ne 1 ]; then \
+			echo "shadow-unit-fails: FAIL, the errors are not the one wrong read"; exit 1; fi; \
+		echo "shadow-unit-fails: PASS, the bench failed with exit $$status on the one wrong read alone"
+
+# mutants of the shadow map, which the sign-off mutant draw keeps as written,
+# each run through the unit bench and the engine bench
 SHADOW_MUTANT_THREADS ?= 6
 SHADOW_MUTANT_DIR := $(CHECKS_DIR)/shadow-mutants
 shadow_mutants = python3 tools/shadow_mutants.py --simulator "$(simulate)" \
 	--models $(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv \
+	--unit-top $(shadow_unit_top) --unit-files $(shadow_unit_files) \
 	--work $(SHADOW_MUTANT_DIR) --threads $(SHADOW_MUTANT_THREADS)
 
 .PHONY: shadow-mutants shadow-mutants-fails

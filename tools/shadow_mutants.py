@@ -15,6 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MODULE = "wcmp_shadow_map.sv"
+UNIT = "unit"
 
 # name, part, line, text on that line, its replacement, change as the sign-off draw words it
 MUTANTS = [
@@ -65,8 +66,12 @@ def fail(message, pool=None):
     sys.exit(2)
 
 
-def shown_run(plusarg, verdict):
-    return plusarg.lstrip("+") + (" (hung)" if verdict == "hung" else "")
+def shown_run(label, verdict):
+    return label.lstrip("+") + (" (hung)" if verdict == "hung" else "")
+
+
+def shown_label(label):
+    return "the unit bench" if label == UNIT else label
 
 
 def mutate(text, mutant):
@@ -102,13 +107,13 @@ def read_bench(args):
     return files, bench["files"], bench["top"], options, period, runs
 
 
-def variant(args, name, text, files):
-    """Copy the RTL for one variant and return its source list."""
+def variant(args, name, text, files, unit_files):
+    """Copy the RTL for one variant and return the source lists of the engine bench and the unit bench."""
     folder = ROOT / args.work / name / "rtl"
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    sources = []
+    copies = {}
     for path in files:
         if Path(path).parent == Path(args.rtl):
             target = folder / Path(path).name
@@ -116,10 +121,20 @@ def variant(args, name, text, files):
                 target.write_text(text)
             else:
                 shutil.copyfile(ROOT / path, target)
-            sources.append(os.path.relpath(target, ROOT))
-        else:
-            sources.append(path)
-    return sources
+            copies[path] = os.path.relpath(target, ROOT)
+    return [copies.get(path, path) for path in files], [copies.get(path, path) for path in unit_files]
+
+
+def read_unit_bench(args, files):
+    """The unit bench's sources, whose RTL must be among the design's files."""
+    for path in args.unit_files:
+        if not (ROOT / path).exists():
+            fail(f"{path} is missing")
+        if Path(path).parent == Path(args.rtl) and path not in files:
+            fail(f"{path} of the unit bench is not among the design's files")
+    if not any(Path(path).name == MODULE for path in args.unit_files):
+        fail(f"{MODULE} is not among the unit bench's files")
+    return args.unit_files
 
 
 def simulate(command, log_path, timeout):
@@ -156,6 +171,9 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--unit-top", required=True, help="top of the shadow map's own testbench")
+    parser.add_argument("--unit-files", nargs="+", required=True,
+                        help="sources of the shadow map's own testbench, the RTL named as under --rtl")
     parser.add_argument("--work", default="build/checks/shadow-mutants")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=60)
@@ -176,69 +194,92 @@ def main():
     if not shutil.which(simulator[0]):
         fail(f"no simulator '{simulator[0]}' on PATH")
     files, bench_files, top, options, period, runs = read_bench(args)
+    unit_files = read_unit_bench(args, files)
     original = (ROOT / args.rtl / MODULE).read_text()
     mutants = [NO_EFFECT] if args.self_test else MUTANTS
     texts = {mutant[0]: mutate(original, mutant) for mutant in mutants}
     log(f"{len(mutants)} {'mutant' if len(mutants) == 1 else 'mutants'} of {args.rtl}/{MODULE}, "
-        f"{len(runs)} runs each, {jobs} at a time, "
+        f"the unit bench and {len(runs)} engine runs each, {jobs} at a time, "
         f"time-out {args.timeout} s a run")
 
     # elaborate every variant once
     (ROOT / args.work).mkdir(parents=True, exist_ok=True)
     common = ["--timescale", "1ns/1ps", "--top", top, "--seed", "1", "--threads", "1", "--build-threads", "1"]
-    sources = {"none": variant(args, "none", original, files)}
+    unit_common = ["--timescale", "1ns/1ps", "--top", args.unit_top, "--seed", "1", "--threads", "1",
+                   "--build-threads", "1"]
+    sources = {"none": variant(args, "none", original, files, unit_files)}
     for name, text in texts.items():
-        sources[name] = variant(args, name, text, files)
-    for name, design_files in sources.items():
-        command = simulator + design_files + args.models + bench_files + options + common + ["--lint-only"]
-        status = simulate(command, ROOT / args.work / name / "build.log", args.timeout)
-        if status != 0:
-            fail(f"{name} does not elaborate (exit {status}), see {args.work}/{name}/build.log")
-    log(f"{len(sources)} variants elaborated, the RTL and each mutant")
+        sources[name] = variant(args, name, text, files, unit_files)
 
-    def run(name, plusarg):
-        command = simulator + sources[name] + args.models + bench_files + options + common + [plusarg, period]
-        log_path = ROOT / args.work / name / f"{plusarg.lstrip('+')}.log"
+    def command_of(name, label):
+        design_files, unit_sources = sources[name]
+        if label == UNIT:
+            return simulator + unit_sources + unit_common
+        return simulator + design_files + args.models + bench_files + options + common + [label, period]
+
+    for name, (design_files, unit_sources) in sources.items():
+        for bench, command in (("engine", simulator + design_files + args.models + bench_files + options + common),
+                               ("unit", simulator + unit_sources + unit_common)):
+            status = simulate(command + ["--lint-only"], ROOT / args.work / name / f"build_{bench}.log", args.timeout)
+            if status != 0:
+                fail(f"{name} does not elaborate with the {bench} bench (exit {status}), "
+                     f"see {args.work}/{name}/build_{bench}.log")
+    log(f"{len(sources)} variants elaborated with both benches, the RTL and each mutant")
+
+    def run(name, label):
+        log_path = ROOT / args.work / name / f"{label.lstrip('+')}.log"
         begun = time.monotonic()
-        status = simulate(command, log_path, args.timeout)
+        status = simulate(command_of(name, label), log_path, args.timeout)
         verdict, evidence = judge(status, log_path)
-        return name, plusarg, verdict, evidence, time.monotonic() - begun
+        return name, label, verdict, evidence, time.monotonic() - begun
 
+    labels = [UNIT] + runs
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        # pass every run with no mutant on
-        for future in as_completed([pool.submit(run, "none", plusarg) for plusarg in runs]):
-            _, plusarg, verdict, evidence, seconds = future.result()
-            log(f"no mutant, {plusarg}: {verdict or 'no verdict'} in {seconds:.1f} s")
+        # pass both benches with no mutant on
+        for future in as_completed([pool.submit(run, "none", label) for label in labels]):
+            _, label, verdict, evidence, seconds = future.result()
+            log(f"no mutant, {shown_label(label)}: {verdict or 'no verdict'} in {seconds:.1f} s")
             if verdict != "pass":
-                fail(f"with no mutant on, {plusarg} does not pass: {evidence}", pool)
-        log(f"every run passes with no mutant on, {time.monotonic() - started:.0f} s")
+                fail(f"with no mutant on, {shown_label(label)} does not pass: {evidence}", pool)
+        log(f"the unit bench and every engine run pass with no mutant on, {time.monotonic() - started:.0f} s")
 
-        # run every mutant through every run
+        # run every mutant through the unit bench, then through every engine run
         results = {mutant[0]: {} for mutant in mutants}
-        futures = [pool.submit(run, mutant[0], plusarg) for mutant in mutants for plusarg in runs]
+        futures = [pool.submit(run, mutant[0], UNIT) for mutant in mutants]
+        futures += [pool.submit(run, mutant[0], plusarg) for mutant in mutants for plusarg in runs]
         for future in as_completed(futures):
-            name, plusarg, verdict, evidence, seconds = future.result()
+            name, label, verdict, evidence, seconds = future.result()
             if verdict is None:
-                fail(f"mutant {name}, {plusarg}: {evidence}, see {args.work}/{name}", pool)
-            results[name][plusarg] = (verdict, evidence)
-            if len(results[name]) == len(runs):
-                shown = [shown_run(plusarg, results[name][plusarg][0]) for plusarg in runs
-                         if results[name][plusarg][0] != "pass"]
-                done = sum(len(result) == len(runs) for result in results.values())
+                fail(f"mutant {name}, {shown_label(label)}: {evidence}, see {args.work}/{name}", pool)
+            results[name][label] = (verdict, evidence)
+            if len(results[name]) == len(labels):
+                shown = [shown_run(label, results[name][label][0]) for label in labels
+                         if results[name][label][0] != "pass"]
+                done = sum(len(result) == len(labels) for result in results.values())
                 log(f"[{done}/{len(mutants)}] {name}: " + (f"caught by {', '.join(shown)}" if shown else "survived"))
 
     # write the table and the verdict
     rows = []
     survivors = []
     for name, part, line, old, new, change in mutants:
+        unit_verdict, unit_evidence = results[name][UNIT]
         failed = [plusarg for plusarg in runs if results[name][plusarg][0] != "pass"]
-        if not failed:
+        benches = (["unit"] if unit_verdict != "pass" else []) + (["engine"] if failed else [])
+        if not benches:
             survivors.append(name)
-        first = results[name][failed[0]][1] if failed else ""
-        rows.append([name, part, str(line), f"'{old}' -> '{new}'", change, "caught" if failed else "survived",
-                     " ".join(shown_run(plusarg, results[name][plusarg][0]) for plusarg in failed), first])
+        unit_first = unit_evidence if unit_verdict != "pass" else ""
+        engine_first = results[name][failed[0]][1] if failed else ""
+        rows.append([name, part, str(line), f"'{old}' -> '{new}'", change, "caught" if benches else "survived",
+                     " ".join(benches), unit_verdict,
+                     " ".join(shown_run(plusarg, results[name][plusarg][0]) for plusarg in failed),
+                     unit_first, engine_first])
+        log(f"{name}: " + (f"caught by {' and '.join(benches)}" if benches else "survived"))
+        for bench, first in (("unit", unit_first), ("engine", engine_first)):
+            if first:
+                log(f"  {bench} first error: {first}")
     table = ROOT / args.work / "mutants.tsv"
-    header = ["mutant", "part", "line", "substitution", "change", "verdict", "runs that fail", "first error"]
+    header = ["mutant", "part", "line", "substitution", "change", "verdict", "caught by", "unit bench",
+              "engine runs that fail", "unit first error", "engine first error"]
     table.write_text("\n".join("\t".join(row) for row in [header] + rows) + "\n")
     wall = time.monotonic() - started
     caught = len(mutants) - len(survivors)
