@@ -471,6 +471,86 @@ The three macros are used as follows:
      - once per member at each fold and band update, by weight and
        descriptor copies, and cleared after reset
 
+Shadow map
+~~~~~~~~~~
+
+The shadow map (``wcmp_shadow_map``) holds the rebalancer's copy of the
+bucket table in the two shadow-map macros. Bucket B is byte B[2:0] of word
+B[11:3], in bits 8·B[2:0]+7 to 8·B[2:0], and bit 8 of the word selects the
+macro: words 0 to 255 are in the low one and 256 to 511 in the high one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``write_valid``
+     - in
+     - 1
+     - a table write copy, at most one a cycle
+   * - ``write_bucket``
+     - in
+     - 12
+     - the bucket written
+   * - ``write_member``
+     - in
+     - 8
+     - its new member
+   * - ``read_request``
+     - in
+     - 1
+     - held with ``read_word`` until ``read_valid``
+   * - ``read_word``
+     - in
+     - 9
+     - the word to read
+   * - ``read_valid``
+     - out
+     - 1
+     - one cycle: ``read_data`` holds the word
+   * - ``read_data``
+     - out
+     - 64
+     - the word read
+
+The macros have no write mask, so the map gathers the writes to one word and
+then hands the word to a flush, which reads it from its macro, merges the
+written bytes into it and writes it back. A word is handed over in the first
+cycle after its last write that brings no write to it, or later if the
+previous flush has not ended. The flush runs in the two cycles after the
+handoff. A later write to a byte replaces an earlier one.
+
+A read is taken in a cycle in which ``read_request`` is high and the map is
+idle, that is, no write arrives, no word is gathered and no flush runs.
+``read_valid`` follows three cycles later, and ``read_data`` then holds the
+word with every write that arrived before the read was taken and with none
+that arrived after it. A read is therefore taken at the earliest in the
+fourth cycle after a write and, once writes stop, at the latest in the
+sixth. Where reads and writes meet, the map returns the following:
+
+* A read asked for in the cycle of a write to its word is not taken in that
+  cycle, and it returns the word with that write.
+* A read asked for during a burst of writes to its word waits until the
+  burst has ended and the word has been flushed. It returns the word with
+  every write of the burst, including the writes after the request. A burst
+  that runs into the next word is flushed one word after the other before
+  the read is taken.
+* A read asked for while its word is flushed is taken after the flush has
+  written the word back, and returns the merged word. A write that arrives
+  after a read has been taken does not change that read's data and shows in
+  the next read.
+
+Users must keep one input rule, which the module's own assertion checks:
+every write in the cycle of a handoff and in the two cycles after it must go
+to one word (the same ``write_bucket[11:3]``). A write to a second word in
+those cycles would replace the gathered word before the flush can take it.
+Writes to three words in three consecutive cycles break the rule, and so do
+writes to words A, B and A. In the engine only a fill writes in consecutive
+cycles, and after its first word it moves to the next word every eighth
+cycle.
+
 Top
 ---
 

@@ -320,3 +320,121 @@ as it is.
    one cycle of the flush at a time, so it was not added. A bench that drives
    the shadow map alone, with a read asked for in the cycle of a write to the
    same word, would show the mutant in a few cycles.
+
+The shadow map's own testbench now catches it (next section).
+
+Shadow map mutants with the unit testbench
+------------------------------------------
+
+The shadow map's behaviour where reads and writes meet is stated in the
+specification ('Shadow map'), and ``tb/wcmp_shadow_map_tb.sv`` checks the
+module alone against it. ``tools/shadow_mutants.py`` now runs each mutant
+through that bench first (``make shadow-unit``, under a second) and then
+through the twelve engine runs. A mutant is caught when either bench fails,
+and ``mutants.tsv`` records which bench caught it and the first error of
+each. Before the mutants, the unmutated module must pass both benches. The
+row ``shadow-mutants-read_busy`` was taken out of ``signoff/pending``.
+
+The run is on this release's commit, with the RTL unchanged::
+
+   make shadow-mutants SHADOW_MUTANT_THREADS=6
+
+::
+
+   shadow_mutants: [12/13] read_busy: caught by unit
+   shadow_mutants: read_busy: caught by unit
+   shadow_mutants:   unit first error: ERROR [shadow] cycle 6150: word 0 read as b21ad0d14fc50121, expected b21ad0d14fc5014f, asked for at cycle 6147 (exit 1)
+   shadow_mutants: 13 of 13 mutants caught, wall 44 s, table in build/checks/shadow-mutants/mutants.tsv
+   shadow_mutants: PASS, every mutant caught
+
+``read_busy`` fails the first directed case of the unit bench. At cycle
+6147 the bench writes byte 0 of word 0 into an idle map and asks for word 0
+in the same cycle. The mutant takes the read at once and returns byte 0 as
+``21``, the value of the fill, instead of the new ``4f``. The bench also
+reports that the read was taken in the cycle of a write. The engine runs
+still pass with it, for the reason given above.
+
+Every other mutant fails both benches. The engine runs that fail each
+mutant are those of the 'Result' table above, with the same first errors.
+First errors of the unit bench, shortened (word 0 reads after the fill
+expect ``b21ad0d14fc50121``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Mutant
+     - Caught by
+     - First error of the unit bench
+   * - ``byte_select``
+     - both
+     - cycle 4102, word 0 read as ``xxb2xxd0xx4fxx01``
+   * - ``byte_write``
+     - both
+     - cycle 4102, word 0 read as ``xxxxxxxxxxxxxxb2``
+   * - ``mask_set``
+     - both
+     - cycle 4102, word 0 read as ``xxxxxxxxxxxxxx21``
+   * - ``mask_first``
+     - both
+     - cycle 6154, word 0 read as ``b21ad0d14fc55a4f``, expected
+       ``b21ad0d14fc5014f``
+   * - ``word_compare``
+     - both
+     - cycle 4102, word 0 read as ``0a80354ebfc25a1c``
+   * - ``handoff_idle``
+     - both
+     - cycle 6598, word 101 read as ``fe92ac972df0e429``, expected
+       ``29c616b6c9d0c929``
+   * - ``handoff_word``
+     - both
+     - the module's assertion (line 122), then at cycle 4102 word 0 read
+       as ``xx1ad0d14fc50121``
+   * - ``collect_clear``
+     - both
+     - cycle 4105, no answer to the read of word 0 asked for at cycle 4099
+   * - ``flush_merge``
+     - both
+     - cycle 4102, word 0 read as all ``x``
+   * - ``flush_write``
+     - both
+     - cycle 4102, word 0 read as all ``x``
+   * - ``merge_mask``
+     - both
+     - cycle 6154, word 0 read as ``0a80354ebfc25a4f``, expected
+       ``b21ad0d14fc5014f``
+   * - ``read_busy``
+     - unit bench
+     - cycle 6150, word 0 read as ``b21ad0d14fc50121``, expected
+       ``b21ad0d14fc5014f``
+   * - ``read_bank``
+     - both
+     - cycle 5126, word 256 read as ``a84306c88cfd589d``, expected
+       ``63c64c41c5bcaf97``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine bench alone
+     - With the unit bench
+   * - mutants caught
+     - 12 of 13
+     - 13 of 13
+   * - ``make shadow-mutants``, wall, six threads
+     - 44 s and 40 s
+     - 44 s and 49 s
+   * - ``make shadow-mutants-fails``, wall
+     - not recorded
+     - 7.5 s and 7.0 s, ``merge_bank`` survives both benches
+   * - ``make shadow-unit``, wall
+     - none
+     - 0.1 s to 0.2 s, 39,117 cycles, 2,324 reads checked
+
+``make shadow-unit-fails`` passes: with ``+wrong_expect`` the bench reports
+exactly one error, the inverted bit of the first read, and exits 1. A
+failing control run was also seen to fail the check with exit 2, with a
+copy of the bench that always expects the wrong value. The unit bench
+passes with seeds 1, 2, 3, 77 and 12345 in the simulator, and in Verilator
+from random register and memory contents. It does not reset the map in
+mid-traffic or raise ``scan_en``.
