@@ -19,7 +19,7 @@ blackboxes_engine := wcmp_slice,wcmp_rebalancer
 power_grid_slice := flow/pdn_partition.tcl
 power_grid_rebalancer := flow/pdn_partition.tcl
 power_grid_engine := flow/pdn_engine.tcl
-settings_engine := flow/balance.tcl flow/reference.tcl
+settings_engine := flow/balance.tcl flow/reference.tcl flow/engine_ports.txt
 flow_settings = flow/common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl flow/$1.tcl flow/floorplan_$1.tcl $(power_grid_$1) $(settings_$1)
 view_corners := SS TT FF
 
@@ -83,9 +83,11 @@ $(levels:%=cts-%): cts-%: place-%
 $(levels:%=route-%): route-%: cts-%
 	@$(call layout,$*,route,build/$*/$(REVISION)/4_cts.odb,5_route.odb 5_route.def 5_route.v,route,$(views_$*),$(views_environment_$*))
 
-# hold and slew repair on the routed database, with only the changed nets routed again
+# hold and setup repair on the routed database in two rounds, each on the extraction
+# of the one before, with only the changed nets routed again
 $(levels:%=eco-%): eco-%: route-%
-	@$(call layout,$*,eco,build/$*/$(REVISION)/5_route.odb,6_eco.odb 6_eco.def 6_eco.v 6_eco.spef,eco,$(views_$*) build/$*/$(REVISION)/5_route.spef,$(views_environment_$*))
+	@$(call layout,$*,eco,build/$*/$(REVISION)/5_route.odb,6_eco_first.odb 6_eco_first.spef,eco_first,$(views_$*) build/$*/$(REVISION)/5_route.spef,$(views_environment_$*) ECO_ROUND=first)
+	@$(call layout,$*,eco,build/$*/$(REVISION)/6_eco_first.odb,6_eco.odb 6_eco.def 6_eco.v 6_eco.spef,eco,$(views_$*) build/$*/$(REVISION)/6_eco_first.spef,$(views_environment_$*) ECO_ROUND=last)
 
 # GDS and picture of the routed layout
 macros_slice := fakeregfile_128x64 fakeregfile_64x64

@@ -717,8 +717,13 @@ that the final slice needed fewer hold buffers than that room allowed
 (61.0%) and that the rebalancer grew more in layout than its outline allowed
 (65.8%). The partition widths were therefore derived once more from the
 routed cell areas (the run record 'Outlines for the utilization targets').
-The utilization is that of the routed layout after its ECO stage, counted as
-the floorplan check counts it.
+Release 1.2 then left out the hold cells that the router had padded onto
+paths which already met hold, and each partition held about 1% less cell
+area than its outline was sized for. Release 1.3 sizes the widths a third
+time, from release 1.2's routed final netlists. The utilization is that of
+the routed layout after its ECO stage, with spares, counted as the spare
+cell check counts it (cells, spares, taps and macros, with decap and fill
+left out).
 
 .. list-table::
    :header-rows: 1
@@ -737,19 +742,19 @@ the floorplan check counts it.
      - 13,395
      - 15,955
      - 72 x 230 um
-     - 56.16 x 206.28 um
-     - 55.296 x 205.2 um
+     - 55.728 x 206.28 um
+     - 54.864 x 205.2 um
      - 63%
-     - 63.4% (base 60.1%)
+     - 62.83% (base 60.14%)
    * - rebalancer
      - 35,000
      - 25,308
      - 25,308
      - 54 x 230 um
-     - 67.392 x 206.28 um
-     - 66.528 x 205.2 um, less the keep-out
+     - 66.096 x 206.28 um
+     - 65.232 x 205.2 um, less the keep-out
      - 64%
-     - 63.9%
+     - 64.07%
    * - top logic
      - 25,000
      - 7,977
@@ -770,16 +775,23 @@ the floorplan check counts it.
      - not applicable
 
 A partition's core lies 0.432 um inside its die at the sides and 0.54 um at
-the top and bottom. The width of the slice follows from its routed final
-revision: 3,358 um2 of cells and 3,839 um2 of SRAMs need 11,424 um2 at 63%,
-or 55.7 um of core at 205.2 um, and the next width on the 0.432 um grid
-below that is 55.296 um. The base revision then reaches 60.1%, three points
-below the final rather than the five that the requirements expect, because
-the final revision adds 19% to the slice's cells but the SRAMs, which it
-leaves alone, take more than half of the area. The rebalancer's 6,036 um2 of
-cells and 2,107 um2 of SRAMs need 12,723 um2 at 64%, plus the 900 um2
-keep-out, or 66.4 um of core, and the width is rounded to 66.528 um so that
-the channels stay whole steps (below).
+the top and bottom, and both partitions keep the 206.28 um height. Counted
+as the spare cell check counts it, release 1.2's final slice held 62.49% of
+its 55.296 x 205.2 um core, or 7,091 um2 of cells, spares, taps and SRAMs.
+At 63% that needs 11,255 um2, or 54.85 um of core, and the next width on
+the 0.432 um grid is 54.864 um, which gives 62.98%. One step narrower would
+give 63.48%, at the edge of the half-point band. Release 1.2's rebalancer
+held 62.85% of its 12,752 um2 (the core less the 900 um2 keep-out), or
+8,014 um2. At 64% that needs 12,522 um2 and the keep-out, or 65.41 um of
+core. 65.232 um gives 64.19% and 65.664 um gives 63.74%, so the rebalancer's
+core is 65.232 um. Four steps would give 64.65%, over the band. One step is
+about 0.49 points of the slice and 0.44 of the rebalancer, which is why the
+count must include the taps, which take about half a point at each level.
+
+The base slice reaches about 60%, three points below the final rather than
+the five that the requirements expect, because the final revision adds 19%
+to the slice's cells but the SRAMs, which it leaves alone, take more than
+half of the area.
 
 Port buffer band
 ~~~~~~~~~~~~~~~~
@@ -804,13 +816,51 @@ detoured through the band. The four channels therefore grew from 7.78 to
 their buffers in the north strip (finding DR-14).
 
 A channel must be a whole number of 0.432 um, which is a multiple of the M3
-and M5 pitches on which the slices' pins lie and of the 0.054 um site. When
-the partitions were resized for their utilization targets, the engine's
-outline stayed as it was. The four slices gave up 8.64 um and the
-rebalancer took 3.024 um, so the channels grew to 9.936 um, still under the
-12 um limit, and the core's east margin grew by one step to 2.16 um to take
-up the rest. The rebalancer now starts 133.92 um from the west edge, which
-moves the keep-out inside it to 18.912 um from its own west edge.
+and M5 pitches on which the slices' pins lie and of the 0.054 um site. The
+engine's outline, its 1.728 um west margin and the rebalancer's west edge at
+133.92 um stay fixed whenever the partitions are resized. The monitor
+window's via stacks sit in the gaps of the engine's M7 straps over the
+rebalancer's M5 pairs, which repeat every 2.7 um from those two edges, and a
+shift that is not a multiple of 10.8 um would move a pair into a gap or
+across the window's edge. Each channel west of the rebalancer therefore
+grows by the width its slice gives up, and the width freed east of the
+rebalancer goes to the two eastern channels and the east margin, placed so
+that every partition keeps its west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - West edge, um
+     - Width, um
+     - Channel to the east, um
+   * - ``u_slice0``
+     - 1.728
+     - 55.728
+     - 10.368
+   * - ``u_slice1``
+     - 67.824
+     - 55.728
+     - 10.368
+   * - ``u_rebalancer``
+     - 133.920
+     - 66.096
+     - 11.232
+   * - ``u_slice2``
+     - 211.248
+     - 55.728
+     - 10.368
+   * - ``u_slice3``
+     - 277.344
+     - 55.728
+     - east margin 2.592
+
+Every channel stays under the 12 um limit. The engine's ports are the chip's
+interface and keep their places of release 1.2
+(``flow/engine_ports.txt``). A slice's south pins spread over a row 0.432 um
+shorter than before, so a lane port may sit up to 0.432 um off its slice
+pin, and its buffer in the port band takes up the offset. The keep-out stays
+18.912 um from the rebalancer's west edge.
 
 Thermal monitor keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,6 +53,22 @@ proc repair_hold {args} {
   }
 }
 
+# Leave the hold of the level's listed pins to the routed ECO stage, or give
+# it back before the stage reports
+proc defer_hold {deferred} {
+  global hold_on_extraction
+  if {![info exists hold_on_extraction]} {
+    return
+  }
+  set pins [get_pins $hold_on_extraction]
+  if {$deferred} {
+    set_false_path -hold -to $pins
+    puts "hold: [llength $pins] pins left to the routed ECO stage"
+  } else {
+    unset_path_exceptions -hold -to $pins
+  }
+}
+
 # Read technology, cell and macro abstracts
 proc read_abstracts {} {
   global platform_dir macro_masters

@@ -16,11 +16,18 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
+# Run in two rounds. The first repairs on the route stage's extraction, the
+# last on the first round's, so that a repair whose estimate was wrong gets
+# mended on real wires. Only the last round adds decap and fill.
+set eco_round $::env(ECO_ROUND)
+set stage [expr {$eco_round eq "last" ? "eco" : "eco_$eco_round"}]
+set stem $out_dir/6_$stage
+
 # Time on the routed wires, each corner from its own reading of the extraction
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   read_spef -corner $scene [file rootname $::env(IN_DB)].spef
 }
-report_stage_timing eco_start
+report_stage_timing ${stage}_start
 
 # Note every placed cell, so that only new and resized cells move
 set before [dict create]
@@ -78,32 +85,36 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "$stage: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # Add decap after the last change of placement, since removing fillers would
 # take it too, then fill the rest
-source [file join $flow_dir decap.tcl]
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+if {$eco_round eq "last"} {
+  source [file join $flow_dir decap.tcl]
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+}
 
 # Save before extraction, which drops the router's patches
-write_db $out_dir/6_eco.odb
-write_def $out_dir/6_eco.def
-write_verilog $out_dir/6_eco.v
+write_db $stem.odb
+if {$eco_round eq "last"} {
+  write_def $stem.def
+  write_verilog $stem.v
+}
 
 # Count router markers, open nets and loose supply pins
-set markers [regexp -all -line {violation type} [exec cat $report_dir/eco_drc.rpt]]
-set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set markers [regexp -all -line {violation type} [exec cat $report_dir/${stage}_drc.rpt]]
+set antennas [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "eco: unrouted net [$net getName]"
+    puts "$stage: unrouted net [$net getName]"
     incr unrouted
   }
 }
@@ -115,17 +126,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set checks [open $report_dir/eco_checks.rpt w]
+set checks [open $report_dir/${stage}_checks.rpt w]
 puts $checks "router_markers $markers\nantennas $antennas\nunrouted_nets $unrouted\nloose_supply_pins $loose_supply\ncells_changed $changed"
 close $checks
-puts "eco: [exec cat $report_dir/eco_checks.rpt]"
+puts "$stage: [exec cat $report_dir/${stage}_checks.rpt]"
 
 # Report timing on extracted wires with the sign-off constraints
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_eco.spef
+write_spef $stem.spef
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
-  read_spef -corner $scene $out_dir/6_eco.spef
+  read_spef -corner $scene $stem.spef
 }
-report_stage_timing eco
+report_stage_timing $stage

@@ -6,14 +6,14 @@ set macro_masters {}
 # Outline, 1.5 to 1, over the partition row and the north strip
 set die_width 335.664
 set die_height [expr {$die_width / 1.5}]
-# The east margin is one 0.432 um step wider than the west, so that the
-# partition row with whole-step channels fills the core exactly
-set core_margins {1.728 0.54 2.16 1.08}
-
-# Keep each channel a whole number of 0.432 um, a multiple of the M3 and M5
-# pitches and of the site, or the slices' pins fall off the tracks and the
-# partition row overruns the core
-set channel_width 9.936
+# The west margin and the rebalancer's west edge hold the monitor window's
+# via stacks between the engine's M7 straps and the rebalancer's M5 pairs, so
+# they stay put. Each channel and the east margin is a whole number of 0.432 um
+# steps, a multiple of the M3 and M5 pitches and of the site, or the slices'
+# pins fall off the tracks. The channels keep every partition's west edge
+# where the wider partitions of release 1.2 had it.
+set core_margins {1.728 0.54 2.592 1.08}
+set channel_widths {10.368 10.368 11.232 10.368}
 
 # Eight rows under the partition row for the lane ports' buffers
 set south_band 2.16
@@ -34,9 +34,10 @@ set window {168.7 64.761 170.856 65.49}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 
-# Pins
-set north_pin_layers {M5}
-set north_pin_pitch 0.192
+# Pins at the places of the chip's interface, each lane port within reach of
+# its slice pin
+set port_places [file join $flow_dir engine_ports.txt]
+set lane_port_reach 2.16
 
 # Power grid, with VDD and VSS bumps alternating every 20 um
 set power_grid pdn_engine.tcl
@@ -45,6 +46,11 @@ set bump_first_x 20.0
 set bump_strap_width 2.0
 set bump_strap_shifts {-6.4 0.0 6.4}
 set routing_top_layer M7
+
+# Repair the hold of the slices' request inputs on the routed, extracted
+# layout only. Global routes read them 5 to 10 ps worse at FF than the
+# extraction does, and repair there put hold cells on inputs that met hold.
+set hold_on_extraction {u_slice*/lk*_req_*}
 
 # Placement and routing
 set port_buffers 1

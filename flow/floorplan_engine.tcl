@@ -17,15 +17,14 @@ if {[llength $slices] != 4 || [llength $rebalancer] != 1} {
 # Stand them in one row above the band of port buffer rows
 set x $core_llx
 set row_y [format %.3f [expr {$core_lly + $south_band + $macro_halo_y}]]
-foreach name [list {*}[lrange $slices 0 1] $rebalancer {*}[lrange $slices 2 3]] {
+foreach name [list {*}[lrange $slices 0 1] $rebalancer {*}[lrange $slices 2 3]] channel [concat $channel_widths 0] {
   place_macro -macro_name $name -location [list $x $row_y] -orientation R0 -exact
   set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $units}]
   puts "macro: $name at $x $row_y, [format %.3f $width] um wide"
-  set x [expr {$x + $width + $channel_width}]
+  set x [expr {$x + $width + $channel}]
 }
-set row_end [expr {$x - $channel_width}]
-if {abs($row_end - $core_urx) > 0.01} {
-  error "the partition row ends at $row_end um, not at the core edge $core_urx um"
+if {abs($x - $core_urx) > 0.01} {
+  error "the partition row ends at $x um, not at the core edge $core_urx um"
 }
 
 # Check the keep-out falls where the rebalancer carries it
@@ -47,57 +46,34 @@ proc partition_pin {port_name} {
   return ""
 }
 
-# Put each lane port right under its slice pin, on the same layer
-set south 0
+# Put every port where the chip expects it
+set places [open $port_places]
+set placed 0
+foreach line [split [read $places] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line port layer port_x port_y
+  place_pin -pin_name $port -layer $layer -location [list $port_x $port_y] -force_to_die_boundary
+  incr placed
+}
+close $places
+puts "pins: $placed ports at their places from [file tail $port_places]"
+
+# Check each lane port still lies within reach of its slice pin, where the
+# port buffer band takes up the offset
+set worst 0.0
 foreach port [ports_in_order lk*] {
   set iterm [partition_pin $port]
   if {$iterm eq ""} {
     error "lane port $port joins no slice pin"
   }
   set pin_box [$iterm getBBox]
-  set layer [[[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] getTechLayer]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
-  set pin_y [expr {([$pin_box yMax] - [$pin_box yMin]) / 2.0 / $units}]
-  place_pin -pin_name $port -layer [$layer getName] -location [list $pin_x $pin_y] -force_to_die_boundary
-  incr south
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set offset [expr {abs(([$pin_box xMin] + [$pin_box xMax]) - ([$port_box xMin] + [$port_box xMax])) / 2.0 / $units}]
+  set worst [expr {max($worst, $offset)}]
 }
-puts "pins: $south lane ports under their slice pins"
-
-# Aim north ports at their partition pin, the rest at the middle
-set middle [ports_in_order {ld_* clk rst_n test_mode scan_en apb_* pclk presetn}]
-set middle_start [expr {$die_width / 2.0 - [llength $middle] * $north_pin_pitch}]
-set aims {}
-set index 0
-foreach port $middle {
-  lappend aims [list [expr {$middle_start + 2 * $index * $north_pin_pitch}] $port]
-  incr index
+if {$worst > $lane_port_reach} {
+  error "a lane port lies [format %.3f $worst] um off its slice pin, more than $lane_port_reach um"
 }
-foreach port [ports_in_order {scan_in* scan_out*}] {
-  set iterm [partition_pin $port]
-  if {$iterm ne ""} {
-    set pin_box [$iterm getBBox]
-    lappend aims [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}] $port]
-  } else {
-    lappend aims [list [expr {$die_width / 2.0}] $port]
-  }
-}
-
-# Spread them apart in that order, first east and then back west
-set aims [lsort -real -index 0 $aims]
-set places {}
-set previous -1e9
-foreach aim $aims {
-  set previous [expr {max([lindex $aim 0], $previous + $north_pin_pitch)}]
-  lappend places $previous
-}
-set limit [expr {$die_width - 1.0}]
-for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
-  set limit [expr {min([lindex $places $index], $limit)}]
-  lset places $index $limit
-  set limit [expr {$limit - $north_pin_pitch}]
-}
-foreach aim $aims place $places {
-  place_pin -pin_name [lindex $aim 1] -layer [lindex $north_pin_layers 0] \
-    -location [list $place $die_height] -force_to_die_boundary
-}
-puts "pins: [llength $aims] ports on the north edge"
+puts "pins: lane ports at most [format %.3f $worst] um off their slice pins"

@@ -5,7 +5,7 @@ set macro_masters {fakeram_256x64}
 set macro_clock_pins {clk}
 
 # Outline
-set die_width 67.392
+set die_width 66.096
 set die_height 206.28
 set core_margins {0.432 0.54 0.432 0.54}
 

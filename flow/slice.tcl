@@ -5,7 +5,7 @@ set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_clock_pins {wclk rclk}
 
 # Outline
-set die_width 56.16
+set die_width 55.728
 set die_height 206.28
 set core_margins {0.432 0.54 0.432 0.54}
 
