@@ -489,3 +489,125 @@ built, which gave T1 to T5.
      - ``make signoff`` runs every own script of its revision, keeps going
        after a failure and exits non-zero if one fails.
      - ``make signoff`` in both revisions.
+
+Release 1.3 review
+------------------
+
+Release 1.2 was read against the specification's definition of signed off,
+which gave R5 and R6. The plan of release 1.3 was read before it was built,
+which gave U1 to U5, and its layouts and benches gave U6 to U10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R5
+     - Three rows stood in ``signoff/pending`` (the final slice's and the
+       final rebalancer's utilization with spares, and the shadow map's
+       ``read_busy`` mutant), so release 1.2 was not signed off although
+       every sign-off run passed.
+     - high
+     - The partitions are sized to their routed netlists (62.83% and
+       64.07%), and a unit testbench of the shadow map catches
+       ``read_busy``. ``signoff/pending`` is empty.
+     - ``make check-spares`` and ``make shadow-mutants`` in both
+       revisions, run record 'Outlines for the utilization targets',
+       'Release 1.3', and ``runs/mutants.rst``.
+   * - R6
+     - The final engine kept 1,393 hold cells at the slices' request
+       inputs, 902 of whose endpoints met hold with the margin once routed.
+     - medium
+     - The request inputs' hold is repaired on the routed, extracted
+       layout only. The final engine holds 620 hold cells (49.3 um2)
+       against 1,971 (145.8 um2), and 9 at partition inputs.
+     - ``make hold-cells REVISION=final``, run record 'Request input hold
+       on routed wires'.
+   * - U1
+     - ``make check-spares`` counts taps, about half a point at each level,
+       so widths worked without them miss: the rebalancer at four steps
+       would read 64.65%, over its bound.
+     - high
+     - The widths are worked from the spare check's own count, taps
+       included, in the plan's outline section, and the rebalancer takes
+       three steps.
+     - ``make check-spares``.
+   * - U2
+     - Hold slack at FF is +6.6 to +9.6 ps at the levels. The
+       specification's bar is 0 with 8 ps uncertainty, and the 10 ps is the
+       repair margin, so holding the levels to 10 ps would add hold cells
+       after the widths are set.
+     - low
+     - The levels are held to the specification's bar, and the repair
+       margin stays 10 ps.
+     - The sign-off runs' hold figures at FF in both modes.
+   * - U3
+     - The engine's lane ports stand under their slice pins, so a narrower
+       slice would move them.
+     - medium
+     - The engine's ports keep their places of release 1.2 from
+       ``flow/engine_ports.txt``. A lane port may sit up to 0.432 um off its
+       slice pin, and the floorplan fails beyond 2.16 um.
+     - The engine's floorplan log (``pins: lane ports at most 0.432 um
+       off their slice pins``).
+   * - U4
+     - The monitor window's via stacks need the rebalancer's M5 pairs
+       under the engine's M7 straps, so any shift of the rebalancer's west
+       edge or the engine's west margin that is not a multiple of 10.8 um
+       breaks them.
+     - high
+     - Neither moves. Every partition keeps its west edge, and the
+       channels and east margin take up the freed width.
+     - The sign-off runs' grid and DRC checks of the engine.
+   * - U5
+     - The shadow map accepts a new word only while its flush is idle, so
+       a unit bench with bursts back to back fails on the unmutated module
+       unless the input rule is stated and kept.
+     - medium
+     - The plan states the input rule ('Shadow map'), and the unit bench
+       keeps it exactly.
+     - ``make shadow-unit`` and ``shadow-unit-fails`` in CI.
+   * - U6
+     - A hold cell added by the ECO stage on a rebalancer scan input read
+       positive setup in the repair's estimate and -2.3 ps in the sign-off
+       timer, behind a 92 um wire from the port's buffer.
+     - high
+     - The ECO stage runs a second round on the first round's extraction,
+       which resized three cells (+12.2 ps).
+     - The rebalancer's ECO reports, run record 'Request input hold on
+       routed wires'.
+   * - U7
+     - The base engine's setup fell from +20.8 to +7.9 ps on a load sample
+       input, whose four hold cells the tree and route stages placed for
+       its 0 ps minimum budget on the re-laid partitions' views. Flat setup
+       fell from +14.7 to +7.6 ps.
+     - medium
+     - None in this release. Repairing those inputs on routed wires only
+       left +4.2 ps and was taken out. The slack stays positive at every
+       level and flat.
+     - ``make flat-timing``, run record 'Request input hold on routed
+       wires'.
+   * - U8
+     - The base slice grew by 1,086 cells, most of them hold cells at SRAM
+       inputs limited by clock skew on the narrower slice's tree.
+     - low
+     - None. The base slice has no utilization target.
+     - ``make hold-cells``.
+   * - U9
+     - A read of the shadow map is taken only while the map is idle, so an
+       unbroken stream of writes holds it off without bound. In the engine
+       the longest such stream is one fill of up to 4,096 cycles.
+     - low
+     - None. The plan states the behaviour ('Shadow map').
+     - The unit bench's burst cases.
+   * - U10
+     - The shadow map's own assertion is checked in the simulator, and in
+       Verilator only in a build with assertions enabled. The unit bench
+       never resets the map mid-traffic or raises ``scan_en``.
+     - low
+     - None.
+     - ``make shadow-unit``.

@@ -10,21 +10,20 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.2, commit b97b45e, gives SIGNOFF PASS at every level of both
-revisions, and its flat timing across the hierarchy meets every port budget
-(section 'Port budgets'). The design is still not signed off by the specification's
-definition, because the final slice's and the final rebalancer's
-utilization with spares and the shadow map's ``read_busy`` mutant stay
-listed misses of the project's own checks (``signoff/pending``). Release
-1.1, commit 085f640, missed a port budget in flat timing. Unless a figure
-names release 1.2, the layout figures below are read from the routed
-layouts of that commit (``final.def`` of each level and revision), on which the
-whole sign-off runs excerpted in ``runs/signoff/`` were made from a clean
-checkout (run record 'Release runs from a clean checkout'). Each other figure names its run. Figures that
-rest on the SRAM macros are marked as estimates, because the macros' timing
-views are typical only and their power is the Liberty's 10.65 mW a macro.
-That is about four times the 2.5 mW that the specification allows, so the
-currents and drops below are pessimistic.
+Release 1.3 gives SIGNOFF PASS at every level of both revisions, its flat
+timing across the hierarchy meets every port budget (section 'Port
+budgets'), every own sign-off script passes and no row stands in
+``signoff/pending``, so it is signed off by the specification's definition.
+Release 1.2, commit b97b45e, passed every sign-off run but kept three listed
+misses. Unless a figure names another release, the layout figures below are
+read from the routed layouts of release 1.3 (``final.def`` of each level and
+revision), on which the whole sign-off runs excerpted in ``runs/signoff/``
+were made (run record 'Release runs from a clean checkout'). Each other
+figure names its run. Figures that rest on the SRAM macros are marked as
+estimates, because the macros' timing views are typical only and their
+power is the Liberty's 10.65 mW a macro. That is about four times the
+2.5 mW that the specification allows, so the currents and drops below are
+pessimistic.
 
 Placing the engine
 ------------------
@@ -33,15 +32,19 @@ The origin is the engine's south-west corner. The partitions stand at
 y = 3.78 um, 206.28 um tall, with the lane ports' buffers in eight rows
 below them and the top logic in a strip above them.
 
-================  ==================
-Instance          x, um
-================  ==================
-``u_slice0``      1.728 to 57.888
-``u_slice1``      67.824 to 123.984
-``u_rebalancer``  133.920 to 201.312
-``u_slice2``      211.248 to 267.408
-``u_slice3``      277.344 to 333.504
-================  ==================
+================  ==================  =====================
+Instance          x, um               Channel to the east, um
+================  ==================  =====================
+``u_slice0``      1.728 to 57.456     10.368
+``u_slice1``      67.824 to 123.552   10.368
+``u_rebalancer``  133.920 to 200.016  11.232
+``u_slice2``      211.248 to 266.976  10.368
+``u_slice3``      277.344 to 333.072  2.592 to the east edge
+================  ==================  =====================
+
+A slice is 55.728 x 206.28 um and the rebalancer 66.096 x 206.28 um from
+release 1.3 on. Each partition kept its west edge when it was narrowed, and
+no engine port moved: every port has the place it had in release 1.2.
 
 Place the engine unrotated (R0) or mirrored about its vertical axis (MY).
 Both keep the lookup pins on the south edge. R180 and MX put them on the
@@ -269,23 +272,23 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.2, at TT on the sustained lookup workload, with each slice and
+release 1.3, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
-refer (9.90 mV is 1.41%).
+refer (10.1 mV is 1.44%).
 
 ========  ==================  ================  ============================
 Revision  Power               Current per rail  Current per bump, mean of 40
 ========  ==================  ================  ============================
-base      679.5 mW, estimate  0.971 A           24.3 mA
-final     687.8 mW, estimate  0.983 A           24.6 mA
+base      679.4 mW, estimate  0.971 A           24.3 mA
+final     687.6 mW, estimate  0.982 A           24.6 mA
 ========  ==================  ================  ============================
 
 The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs of release 1.1,
+each level's worst point from the whole sign-off runs of release 1.3,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -300,39 +303,39 @@ worst points need not coincide, the sum is an upper bound.
      - Final, VSS
    * - engine grid, from the bump pads
      - 2.2%
-     - 1.42% (9.91 mV)
-     - 1.28% (8.98 mV)
-     - 1.43% (10.0 mV)
-     - 1.30% (9.09 mV)
+     - 1.44% (10.1 mV)
+     - 1.32% (9.25 mV)
+     - 1.46% (10.2 mV)
+     - 1.34% (9.37 mV)
    * - slice
      - 0.8%
-     - 0.80% (5.58 mV)
-     - 0.75% (5.25 mV)
-     - 0.36% (2.55 mV)
-     - 0.34% (2.40 mV)
+     - 0.26% (1.81 mV)
+     - 0.25% (1.75 mV)
+     - 0.25% (1.75 mV)
+     - 0.25% (1.75 mV)
    * - rebalancer
      - 0.8%
-     - 0.22% (1.53 mV)
-     - 0.39% (2.76 mV)
-     - 0.22% (1.53 mV)
-     - 0.39% (2.76 mV)
+     - 0.23% (1.59 mV)
+     - 0.72% (5.01 mV)
+     - 0.23% (1.59 mV)
+     - 0.72% (5.01 mV)
    * - engine and worst partition
      - 3%
-     - 2.21%
-     - 2.03%
-     - 1.80%
-     - 1.69%
+     - 1.70%
+     - 2.04%
+     - 1.71%
+     - 2.06%
    * - left of the 3% for the chip
      -
-     - 0.79%
-     - 0.97%
-     - 1.20%
-     - 1.31%
+     - 1.30%
+     - 0.96%
+     - 1.29%
+     - 0.94%
 
 The sign-off takes the bump pads as ideal sources, so the drop in your
 bumps, package and grid above the pads must fit in the last row. All these
-drops are estimates, and the base slice's 0.80% on VDD is close to its
-0.8% share.
+drops are estimates, and the rebalancer's 0.72% on VSS, at an output port
+buffer in its north-east corner, is close to its 0.8% share.
 
 Clocks and resets
 -----------------
@@ -348,27 +351,27 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 362.6, 269.2, 216.1 ps
-     - 398.9, 295.4, 237.0 ps
+     - 392.8, 291.9, 235.0 ps
+     - 343.3, 257.0, 208.6 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 129.5, 93.0, 72.9 ps
-     - 123.3, 87.9, 68.5 ps
+     - 126.0, 89.7, 69.8 ps
+     - 133.5, 95.9, 75.2 ps
 
 The constraints take every port budget from the clock as it arrives at the
 engine's registers, not at its clock pin. Each external delay refers to the
 engine's own register whose clock arrives nearest the mean arrival of the
 engine's own registers, which is the figure in the table (flat timing of
-release 1.2, commit b97b45e, midway between early and late). The engine's
+release 1.3, midway between early and late). The engine's
 sign-off, which sees the partitions as models, counts from the same
 registers, and so do flat timing and the hand-off constraints. So you get
 the full budget of a port when your register at its other end is clocked
 at that latency. The lookup ports are registered inside the slices, whose
 clocks the engine's tree balances against its own registers: every
 register on an engine port path, in the top logic or in a slice, lies
-within 25.7 ps of the reference at SS and 12.8 ps at FF (run record 'Clock
-reference across the hierarchy'). The Liberty model of the hand-off gives
+within 21.0 ps of the reference at SS and 7.3 ps at FF in release 1.3 (run
+record 'Flat timing of the engine', 'Release 1.3'). The Liberty model of the hand-off gives
 the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
@@ -421,11 +424,9 @@ The external delays below are the constraints' and hold in ``func`` and
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
 The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
-reference register for setup, in release 1.2 (commit b97b45e). It comes
-from flat timing, which links all three levels' routed netlists and
-extractions (run record 'Flat timing of the engine'), and for the load
-samples from the engine's own timing in the same timer, since flat timing
-does not separate them.
+reference register for setup, in release 1.3. It comes from flat timing,
+which links all three levels' routed netlists and extractions (run record
+'Flat timing of the engine', 'Release 1.3').
 
 .. list-table::
    :header-rows: 1
@@ -439,21 +440,21 @@ does not separate them.
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +59.5 ps
-     - at least +71.9 ps
+     - at least +68.7 ps
+     - at least +74.2 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - +39.9 ps
-     - +50.9 ps
+     - +44.4 ps
+     - +53.6 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - +67.0 ps
-     - +47.1 ps
-     - the engine's own timing
+     - +7.6 ps
+     - +51.6 ps
+     - flat timing
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
      - ``pclk``
@@ -476,7 +477,10 @@ does not separate them.
 
 Flat timing groups the lookup requests with the top's control bus into the
 slices, so their figure is a lower bound. On hold, the lookup requests keep
-+14.8 ps at FF in the base revision and +10.0 ps in the final. The APB
++13.4 ps at FF in the base revision and +16.2 ps in the final, with no hold
+cell at the slices' request pins in the base and 9 in the final. The load
+samples of the base revision keep +7.6 ps, on ``ld_member[6]``, whose four
+hold cells serve its 0 ps minimum budget at FF. The APB
 figures are bounded by the worst path of all in shift, where ``pclk``
 keeps its 10 ns. The
 min delays of 0 mean that a port must not change before the engine's clock
@@ -490,7 +494,7 @@ reference across the hierarchy'). The figures above count the stricter
 way, which is what your side can rely on.
 
 Release 1.1 missed the results' budget on slice 2 by 7.3 ps in the base
-revision. Release 1.2 meets every result pin in both revisions.
+revision. Releases 1.2 and 1.3 meet every result pin in both revisions.
 
 Scan and test
 -------------
@@ -520,7 +524,7 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+10.0 ps at FF (final +9.6 ps) in its whole sign-off runs of release 1.2,
++8.8 ps at FF (final +9.0 ps) in its whole sign-off runs of release 1.3,
 and setup by more than 5.1 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
@@ -596,9 +600,9 @@ named ``spare_gNN_KIND_N`` (``spare_g03_nand2_1``, say), its tie net
 =========== ====== ============== ========================
 Level       Groups Spare cells    Farthest row site
 =========== ====== ============== ========================
-slice       6      96 a slice     38.8 um
-rebalancer  8      128            39.3 um
-engine      22     352            39.1 um
+slice       6      96 a slice     38.3 um
+rebalancer  8      128            38.7 um
+engine      23     368            39.4 um
 =========== ====== ============== ========================
 
 Every spare input other than a clock is on its group's tie net, and every
@@ -612,8 +616,8 @@ net.
 
 Decap cells (``DECAPx1`` to ``DECAPx10``) fill the rows that the logic
 leaves free, first beside the clock cells and SRAMs (Engine plan, section
-"Decoupling capacitance"): 14,615 to 15,233 a slice, 20,611 in the
-rebalancer and about 31,200 in the engine's own rows. They are placed after
+"Decoupling capacitance"): 14,809 (final) to 14,984 (base) a slice, 20,177
+in the rebalancer and about 32,800 in the engine's own rows, in release 1.3. They are placed after
 the last step that places cells, and they carry only supply pins. A later
 change that needs free sites removes decap with the fillers and places it
 again after legalization, as the layout's ECO stage does.

@@ -119,7 +119,11 @@ more than 12 ps after them at FF. No partition's clock is advanced. A
 buffer's delay grows 1.7 to 2 times from FF to SS, against 1.68 for the
 engine's tree and 1.57 for a partition's, so the two corners cannot both be
 balanced exactly. The FF bound keeps the 690 request inputs of a slice
-from needing hold cells in the south band.
+from needing hold cells in the south band. The engine repairs the hold of
+those inputs only on its routed, extracted layout, in the ECO stage,
+because the estimate on global routes reads them 5 to 10 ps worse at FF and
+put hold cells on inputs that met hold. The ECO stage runs twice, the
+second time on the first's extraction.
 
 Resets
 ------
@@ -1058,21 +1062,21 @@ lie pairwise more than 80 um apart, since no group reaches two of them.
    * - slice
      - 6
      - 5
-     - 38.8 um
+     - 38.3 um
      - 96
      - 11.6 um2
    * - rebalancer
      - 8
      - 6
-     - 39.3 um
+     - 38.7 um
      - 128
      - 15.5 um2
    * - engine, own rows
-     - 22
+     - 23
      - 18
-     - 39.1 um
-     - 352
-     - 42.7 um2
+     - 39.4 um
+     - 368
+     - 44.6 um2
 
 The spares are placed after global placement and fixed there, so that
 legalization, the clock tree, repair and the ECO stage move the other cells

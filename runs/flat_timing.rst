@@ -231,6 +231,49 @@ every level. Run on the layouts of release 1.1, the same script reads
 +4.9 ps on ``lk21_rsp_tag[8]``, where the mean over every register had given
 -7.3 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 narrows the slices and the rebalancer, keeps every partition's
+west edge and every engine port in place, and repairs the slices' request
+input hold on routed wires only (run records 'Outlines for the utilization
+targets', 'Release 1.3', and 'Request input hold on routed wires'). The
+layouts are those of the sign-off record runs of release 1.3. Worst slack
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base, setup and hold
+     - Final, setup and hold
+   * - ``func``, SS
+     - +7.6 and +23.5
+     - +12.2 and +24.2
+   * - ``func``, FF
+     - +150.3 and +10.1
+     - +165.4 and +10.1
+   * - ``shift``, SS
+     - +5003.4 and +23.5
+     - +4963.6 and +24.2
+   * - ``shift``, FF
+     - +5492.7 and +10.1
+     - +5475.0 and +10.1
+
+The worst setup path of the base revision is the load sample input
+``ld_member[6]``, on the engine's own registers (+7.6 ps, release 1.2
++20.8 ps), and that of the final revision lies inside the rebalancer
+(``u_bands.second_minus_first[45]``, +12.2 ps). The lane results keep
++44.4 ps (base) and +53.6 ps (final). The reference, the mean clock arrival
+of the engine's own registers, is 392.8 ps at SS and 235.0 ps at FF (base)
+and 343.3 and 208.6 ps (final). Every register on an engine port path lies
+within 21.0 ps of it at SS and 7.3 ps at FF.
+
+The same script was also run once at TT in ``func`` mode, outside ``make
+flat-timing``, for the reference at TT that the integration notes give
+(291.9 ps base, 257.0 ps final). It read setup +101.2 ps and hold +15.7 ps
+(base), and +127.7 and +15.0 ps (final).
+
 Not checked
 -----------
 

@@ -335,7 +335,7 @@ and ``mutants.tsv`` records which bench caught it and the first error of
 each. Before the mutants, the unmutated module must pass both benches. The
 row ``shadow-mutants-read_busy`` was taken out of ``signoff/pending``.
 
-The run is on this release's commit, with the RTL unchanged::
+The run is on commit d804dcf of release 1.3, whose RTL is that of release 1.2::
 
    make shadow-mutants SHADOW_MUTANT_THREADS=6
 

@@ -64,3 +64,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-22,slice,final,release,b97b45e,22364,3191.2,0.000,0.000,0.0066,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; setup +22.1 ps; utilization 62.49% with spares a listed miss; 9 min 58 s
 2026-12-22,rebalancer,final,release,b97b45e,33281,5842.5,0.000,0.000,0.0086,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; utilization 62.85% with spares a listed miss; 17 min 18 s
 2026-12-22,engine,final,release,b97b45e,16505,1945.8,0.000,0.000,0.0096,0,0,release 1.2 final revision whole sign-off --release PASS from a clean checkout; setup +37.5 ps; IR 1.43%; flat setup +13.2 ps; 19 min 3 s
+2026-12-23,slice,base,signoff,12db311,19953,2871.6,0.000,0.000,0.0091,0,0,release 1.3 record run: outline 55.728 x 206.28 um; whole sign-off PASS; IR 0.26%; utilization 60.14% with spares; setup +11.9 ps
+2026-12-23,rebalancer,base,signoff,12db311,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.3 record run: outline 66.096 x 206.28 um; whole sign-off PASS; two ECO rounds; IR 0.72%; utilization 64.07% with spares; setup +17.1 ps
+2026-12-23,engine,base,signoff,12db311,15225,1837.8,0.000,0.000,0.0088,0,0,release 1.3 record run: ports at their release 1.2 places; request input hold on routed wires; flat setup +7.6 ps; engine hold cells 520; setup +8.9 ps
+2026-12-23,slice,final,signoff,12db311,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.3 record run: whole sign-off PASS; utilization 62.83% with spares (target 63%); setup +15.5 ps
+2026-12-23,rebalancer,final,signoff,12db311,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.3 record run: the base's layout; utilization 64.07% with spares (target 64%); setup +17.1 ps
+2026-12-23,engine,final,signoff,12db311,15117,1834.2,0.000,0.000,0.0090,0,0,release 1.3 record run: no partition clock delayed; flat setup +12.2 ps and hold +10.1 ps; engine hold cells 620 (1971 in release 1.2); setup +27.5 ps

@@ -2,92 +2,92 @@ name,figure,value
 engine,bench_lock_commit_cycles,7
 engine,bench_lookup_latency_cycles,9
 engine,bench_slice_lookup_gps,2.9806
-engine,cell_area_um2,1851.82
-engine,core_area_um2,73634.4
+engine,cell_area_um2,1837.79
+engine,core_area_um2,73538.5
 engine,die_area_um2,75113.5
 engine,excepted_endpoints,352
 engine,exceptions,8
-engine,hold_slack_ns,0.00998
+engine,hold_slack_ns,0.008848
 engine,max_delays_ns,10.671
 engine,period_ns,0.671
-engine,power_mw,679.466
-engine,setup_slack_ns,0.035519
+engine,power_mw,679.406
+engine,setup_slack_ns,0.008927
 engine,synth_cells,6969
 engine,timed_endpoints,14418
-engine,wire_length_um,124160
+engine,wire_length_um,123089
 engine-final,bench_lock_commit_cycles,7
 engine-final,bench_lookup_latency_cycles,9
 engine-final,bench_slice_lookup_gps,2.9806
-engine-final,cell_area_um2,1945.76
-engine-final,core_area_um2,73634.4
+engine-final,cell_area_um2,1834.19
+engine-final,core_area_um2,73538.5
 engine-final,die_area_um2,75113.5
 engine-final,excepted_endpoints,352
 engine-final,exceptions,8
-engine-final,hold_slack_ns,0.009558
+engine-final,hold_slack_ns,0.008981
 engine-final,max_delays_ns,10.671
 engine-final,period_ns,0.671
-engine-final,power_mw,687.84
-engine-final,setup_slack_ns,0.037459
+engine-final,power_mw,687.573
+engine-final,setup_slack_ns,0.027501
 engine-final,synth_cells,6969
 engine-final,timed_endpoints,14418
-engine-final,wire_length_um,130595
+engine-final,wire_length_um,120301
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
-rebalancer,cell_area_um2,5842.5
-rebalancer,core_area_um2,13651.5
-rebalancer,die_area_um2,13901.6
+rebalancer,cell_area_um2,5827.71
+rebalancer,core_area_um2,13385.6
+rebalancer,die_area_um2,13634.3
 rebalancer,excepted_endpoints,0
 rebalancer,exceptions,2
-rebalancer,hold_slack_ns,0.008637
+rebalancer,hold_slack_ns,0.004828
 rebalancer,period_ns,0.671
-rebalancer,power_mw,31.4759
-rebalancer,setup_slack_ns,0.027667
+rebalancer,power_mw,31.2975
+rebalancer,setup_slack_ns,0.017071
 rebalancer,synth_cells,25305
 rebalancer,timed_endpoints,34503
-rebalancer,wire_length_um,256388
+rebalancer,wire_length_um,254517
 rebalancer-final,bench_lock_commit_cycles,7
 rebalancer-final,bench_lookup_latency_cycles,9
 rebalancer-final,bench_slice_lookup_gps,2.9806
-rebalancer-final,cell_area_um2,5842.5
-rebalancer-final,core_area_um2,13651.5
-rebalancer-final,die_area_um2,13901.6
+rebalancer-final,cell_area_um2,5827.71
+rebalancer-final,core_area_um2,13385.6
+rebalancer-final,die_area_um2,13634.3
 rebalancer-final,excepted_endpoints,0
 rebalancer-final,exceptions,2
-rebalancer-final,hold_slack_ns,0.008637
+rebalancer-final,hold_slack_ns,0.004828
 rebalancer-final,period_ns,0.671
-rebalancer-final,power_mw,31.4759
-rebalancer-final,setup_slack_ns,0.027667
+rebalancer-final,power_mw,31.2975
+rebalancer-final,setup_slack_ns,0.017071
 rebalancer-final,synth_cells,25305
 rebalancer-final,timed_endpoints,34503
-rebalancer-final,wire_length_um,256388
+rebalancer-final,wire_length_um,254517
 slice,bench_lock_commit_cycles,7
 slice,bench_lookup_latency_cycles,9
 slice,bench_slice_lookup_gps,2.9806
-slice,cell_area_um2,2797.62
-slice,core_area_um2,7025.23
-slice,die_area_um2,11584.7
+slice,cell_area_um2,2871.57
+slice,core_area_um2,6936.58
+slice,die_area_um2,11495.6
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.008894
+slice,hold_slack_ns,0.009128
 slice,period_ns,0.671
-slice,power_mw,160.409
-slice,setup_slack_ns,0.015717
+slice,power_mw,160.475
+slice,setup_slack_ns,0.011873
 slice,synth_cells,13381
 slice,timed_endpoints,14832
-slice,wire_length_um,169090
+slice,wire_length_um,169910
 slice-final,bench_lock_commit_cycles,7
 slice-final,bench_lookup_latency_cycles,9
 slice-final,bench_slice_lookup_gps,2.9806
-slice-final,cell_area_um2,3191.15
-slice-final,core_area_um2,7025.23
-slice-final,die_area_um2,11584.7
+slice-final,cell_area_um2,3174.24
+slice-final,core_area_um2,6936.58
+slice-final,die_area_um2,11495.6
 slice-final,excepted_endpoints,0
 slice-final,exceptions,2
-slice-final,hold_slack_ns,0.006582
+slice-final,hold_slack_ns,0.007419
 slice-final,period_ns,0.671
-slice-final,power_mw,162.386
-slice-final,setup_slack_ns,0.022116
+slice-final,power_mw,162.485
+slice-final,setup_slack_ns,0.015484
 slice-final,synth_cells,15941
 slice-final,timed_endpoints,14968
-slice-final,wire_length_um,198583
+slice-final,wire_length_um,200802
