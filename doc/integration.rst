@@ -10,13 +10,14 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.3 gives SIGNOFF PASS at every level of both revisions, its flat
+Release 1.3, commit e2a353f, gives SIGNOFF PASS at every level of both
+revisions from a clean checkout, its flat
 timing across the hierarchy meets every port budget (section 'Port
 budgets'), every own sign-off script passes and no row stands in
 ``signoff/pending``, so it is signed off by the specification's definition.
 Release 1.2, commit b97b45e, passed every sign-off run but kept three listed
 misses. Unless a figure names another release, the layout figures below are
-read from the routed layouts of release 1.3 (``final.def`` of each level and
+read from the routed layouts of release 1.3, commit e2a353f (``final.def`` of each level and
 revision), on which the whole sign-off runs excerpted in ``runs/signoff/``
 were made (run record 'Release runs from a clean checkout'). Each other
 figure names its run. Figures that rest on the SRAM macros are marked as

@@ -70,3 +70,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-23,slice,final,signoff,12db311,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.3 record run: whole sign-off PASS; utilization 62.83% with spares (target 63%); setup +15.5 ps
 2026-12-23,rebalancer,final,signoff,12db311,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.3 record run: the base's layout; utilization 64.07% with spares (target 64%); setup +17.1 ps
 2026-12-23,engine,final,signoff,12db311,15117,1834.2,0.000,0.000,0.0090,0,0,release 1.3 record run: no partition clock delayed; flat setup +12.2 ps and hold +10.1 ps; engine hold cells 620 (1971 in release 1.2); setup +27.5 ps
+2026-12-23,slice,base,release,e2a353f,19953,2871.6,0.000,0.000,0.0091,0,0,release 1.3 whole sign-off --release PASS from a clean checkout with lock and record; setup +11.9 ps; IR 0.26%; 9 min 29 s
+2026-12-23,rebalancer,base,release,e2a353f,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.3 whole sign-off --release PASS from a clean checkout; setup +17.1 ps; IR 0.72%; 14 min 21 s
+2026-12-23,engine,base,release,e2a353f,15225,1837.8,0.000,0.000,0.0088,0,0,release 1.3 whole sign-off --release PASS from a clean checkout; setup +8.9 ps; IR 1.44%; flat setup +7.6 ps; 16 min 32 s
+2026-12-23,slice,final,release,e2a353f,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.3 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; utilization 62.83% with spares; 9 min 30 s
+2026-12-23,rebalancer,final,release,e2a353f,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.3 final revision whole sign-off --release PASS from a clean checkout; utilization 64.07% with spares; 17 min 0 s
+2026-12-23,engine,final,release,e2a353f,15117,1834.2,0.000,0.000,0.0090,0,0,release 1.3 final revision whole sign-off --release PASS from a clean checkout; setup +27.5 ps; IR 1.46%; flat setup +12.2 ps; 17 min 24 s
