@@ -30,6 +30,10 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 10
 
+# Setup slack that the routed ECO stage keeps in hand, since the new cells'
+# wires are estimated there and come out a few ps slower once routed
+set eco_setup_margin 5
+
 # Fill of every flavour, so each filler matches its neighbours' implant
 set filler_cells {}
 foreach flavor {R L SL} {
@@ -53,17 +57,26 @@ proc repair_hold {args} {
   }
 }
 
-# Leave the hold of the level's listed pins to the routed ECO stage, or give
-# it back before the stage reports
-proc defer_hold {deferred} {
-  global hold_on_extraction
-  if {![info exists hold_on_extraction]} {
+# Leave the hold of the level's listed pins to later stages, or give it back
+# before the stage reports. The pins of hold_on_extraction get hold repair on
+# the routed extraction only, those of hold_off_global_routes after the tree
+# and on the extraction, but not on global routes.
+proc defer_hold {deferred stage} {
+  global hold_on_extraction hold_off_global_routes
+  set patterns {}
+  if {[info exists hold_on_extraction]} {
+    lappend patterns {*}$hold_on_extraction
+  }
+  if {$stage eq "route" && [info exists hold_off_global_routes]} {
+    lappend patterns {*}$hold_off_global_routes
+  }
+  if {[llength $patterns] == 0} {
     return
   }
-  set pins [get_pins $hold_on_extraction]
+  set pins [get_pins $patterns]
   if {$deferred} {
     set_false_path -hold -to $pins
-    puts "hold: [llength $pins] pins left to the routed ECO stage"
+    puts "hold: [llength $pins] pins left to a later stage"
   } else {
     unset_path_exceptions -hold -to $pins
   }

@@ -134,13 +134,13 @@ report_clock_latency > $report_dir/cts_tree_latency.rpt
 
 # Repair setup, then hold with a margin for the engine's flat timing
 repair_timing -setup -setup_margin $setup_margin
-defer_hold 1
+defer_hold 1 cts
 repair_hold -hold_margin $hold_margin -max_buffer_percent 60
 
 # Mend the slew of hold cells that drive long wires, then hold again
 repair_design
 repair_hold -hold_margin $hold_margin -max_buffer_percent 60
-defer_hold 0
+defer_hold 0 cts
 detailed_placement
 check_placement -verbose
 

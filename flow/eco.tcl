@@ -42,9 +42,8 @@ remove_fillers
 global_route -start_incremental
 repair_hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
 
-# Repair setup with 5 ps in hand, since the new cells' wires are estimated
-# here and come out a few ps slower once routed
-repair_timing -setup -setup_margin 5
+# Repair setup with the level's margin in hand
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # Legalize the new cells around the locked old ones
 set locked {}

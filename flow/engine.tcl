@@ -52,6 +52,20 @@ set routing_top_layer M7
 # extraction does, and repair there put hold cells on inputs that met hold.
 set hold_on_extraction {u_slice*/lk*_req_*}
 
+# Repair the hold of the load sample registers after the tree and on the
+# extraction, but not on global routes. Repair there added a cell to inputs
+# that met hold once routed (release 1.3: ld_member[6] kept 30.9 ps at FF
+# against the 10 ps margin), and each cell costs the samples' setup about
+# twice its FF delay at SS.
+set hold_off_global_routes {u_load_ingress.rb_ld_*/D}
+
+# Setup slack that the ECO stage keeps in hand on extracted wires. The load
+# samples' 0 ps minimum budget needs about 50 ps of delay at FF, and at 45 ps
+# the repair speeds their hold cells by threshold and size while their hold
+# stays over the margin. In the final revision it also takes the paths from
+# the rebalancer's outputs into the hub from +16.7 to over 45 ps.
+set eco_setup_margin 45
+
 # Placement and routing
 set port_buffers 1
 set place_density 0.62

@@ -24,9 +24,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-defer_hold 1
+defer_hold 1 route
 repair_hold -hold_margin $hold_margin -max_buffer_percent 60
-defer_hold 0
+defer_hold 0 route
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
