@@ -221,7 +221,7 @@ signoff: finish-engine
 
 # flat timing of the engine over every level's routed netlist, one mode and corner a session
 flat_modes := func shift
-flat_corners := SS FF
+flat_corners := SS TT FF
 flat-timing-reports: eco-engine
 	@mkdir -p build/flat_timing/$(REVISION)
 	@for mode in $(flat_modes); do for corner in $(flat_corners); do \
@@ -259,10 +259,11 @@ flat-timing-fails:
 
 # the partitions' timing models against their routed netlists and parasitics, both
 # linked into the engine, one corner a session
-model_check_tables = $(flat_corners:%=build/model_check/$(REVISION)/model_check_%.txt)
+model_corners := SS FF
+model_check_tables = $(model_corners:%=build/model_check/$(REVISION)/model_check_%.txt)
 model-check: eco-engine
 	@mkdir -p build/model_check/$(REVISION)
-	@for corner in $(flat_corners); do \
+	@for corner in $(model_corners); do \
 		stem=build/model_check/$(REVISION)/model_check_$$corner; rm -f $$stem.txt; \
 		echo "model-check: $$corner"; \
 		$(call time_flat,scripts/model_check.tcl,CORNER=$$corner REVISION=$(REVISION) \
