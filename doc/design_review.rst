@@ -494,7 +494,7 @@ Release 1.3 review
 ------------------
 
 Release 1.2 was read against the specification's definition of signed off,
-which gave R5 and R6. The plan of release 1.3 was read before it was built,
+which gave R5 to R8. The plan of release 1.3 was read before it was built,
 which gave U1 to U5, and its layouts and benches gave U6 to U10.
 
 .. list-table::
@@ -527,6 +527,27 @@ which gave U1 to U5, and its layouts and benches gave U6 to U10.
        against 1,971 (145.8 um2), and 9 at partition inputs.
      - ``make hold-cells REVISION=final``, run record 'Request input hold
        on routed wires'.
+   * - R7
+     - The release runs from the clean checkout reported the ``lock``
+       check N/A, so no release run compared the locked limits and
+       testbench.
+     - high
+     - The clean checkout is cloned beside the working folder, where the
+       sign-off command finds the locked copy.
+     - Run record 'Release runs from a clean checkout', 'Release 1.3' on:
+       ``lock`` passes at all six configurations.
+   * - R8
+     - The run record 'Clock reference across the hierarchy' read the
+       sign-off command's port budget timing from a copy of its timing
+       script with a report added.
+     - medium
+     - The command's checks are not copied, wrapped or altered, even to
+       read them. The record says how that figure was read, and later
+       diagnosis reads only the command's reports, logs and
+       ``report.json``.
+     - Run records 'Request input hold on routed wires' and 'Load sample
+       hold and the engine's setup', which read the sign-off runs' timing
+       reports and tables.
    * - U1
      - ``make check-spares`` counts taps, about half a point at each level,
        so widths worked without them miss: the rebalancer at four steps
@@ -586,9 +607,8 @@ which gave U1 to U5, and its layouts and benches gave U6 to U10.
        its 0 ps minimum budget on the re-laid partitions' views. Flat setup
        fell from +14.7 to +7.6 ps.
      - medium
-     - None in this release. Repairing those inputs on routed wires only
-       left +4.2 ps and was taken out. The slack stays positive at every
-       level and flat.
+     - None in release 1.3, where repairing those inputs on routed wires
+       only left +4.2 ps and was taken out. Closed in release 1.4 (W1).
      - ``make flat-timing``, run record 'Request input hold on routed
        wires'.
    * - U8
@@ -611,3 +631,57 @@ which gave U1 to U5, and its layouts and benches gave U6 to U10.
      - low
      - None.
      - ``make shadow-unit``.
+
+Release 1.4 review
+------------------
+
+Release 1.3 was read against the plan's item that the engine's setup does
+not fall, which gave W1 and W2, and its run records against what they left
+untimed, which gave W3. Trials for W1 and W2 gave W4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - The base engine's sign-off setup fell from +35.5 to +8.9 ps (U7), on
+       a load sample input whose route stage hold cell the extraction did
+       not need: with it the input kept +30.9 ps of hold at FF against the
+       10 ps margin.
+     - high
+     - The route stage leaves the load samples' hold out of its repair,
+       and the engine's ECO stage keeps 45 ps of setup in hand on the
+       extraction, which sped the samples' port buffers. Base engine
+       sign-off setup +38.6 ps.
+     - Run record 'Load sample hold and the engine's setup'.
+   * - W2
+     - The final engine's sign-off setup fell from +37.5 to +27.5 ps, on
+       the paths from the rebalancer's outputs into the hub, which the
+       repairs had left at +16.7 ps in the router's timer.
+     - medium
+     - The engine's ECO margin repairs them too. Final engine sign-off
+       setup +53.7 ps.
+     - Run record 'Load sample hold and the engine's setup'.
+   * - W3
+     - ``make signoff`` timed the engine flat at SS and FF only, and TT
+       rested on a one-off probe.
+     - low
+     - ``make flat-timing`` times ``func`` and ``shift`` at TT too, and
+       the hand-off carries those reports.
+     - ``make flat-timing`` in both revisions, run record 'Flat timing of
+       the engine', 'Release 1.4'.
+   * - W4
+     - The ECO stage's hold repair estimates the wires of its new cells
+       faster than they route, so a large miss is over-repaired: five cells
+       on each load sample, which by the estimate met the margin at
+       +10.2 ps, kept up to +29.4 ps once routed.
+     - low
+     - Large misses are repaired after the tree, and the ECO stage tops
+       up on the extraction. The load samples still keep up to
+       +20.2 ps of hold at FF, which costs their setup.
+     - Run record 'Load sample hold and the engine's setup', trial B.

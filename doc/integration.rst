@@ -10,16 +10,17 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.3, commit e2a353f, gives SIGNOFF PASS at every level of both
-revisions from a clean checkout, its flat
-timing across the hierarchy meets every port budget (section 'Port
-budgets'), every own sign-off script passes and no row stands in
-``signoff/pending``, so it is signed off by the specification's definition.
-Release 1.2, commit b97b45e, passed every sign-off run but kept three listed
-misses. Unless a figure names another release, the layout figures below are
-read from the routed layouts of release 1.3, commit e2a353f (``final.def`` of each level and
-revision), on which the whole sign-off runs excerpted in ``runs/signoff/``
-were made (run record 'Release runs from a clean checkout'). Each other
+Release 1.4 gives SIGNOFF PASS at every level of both revisions in its
+sign-off record runs, its flat timing across the hierarchy meets every port
+budget at SS, TT and FF (section 'Port budgets'), every own sign-off script
+passes and no row stands in ``signoff/pending``, so it is signed off by the
+specification's definition. Its release runs from a clean checkout are
+recorded in the run record 'Release runs from a clean checkout', 'Release
+1.4'. Release 1.4 lays out the engine again on the partitions of release
+1.3 (commit e2a353f), whose layouts it keeps byte for byte. Unless a figure
+names another release, the layout figures below are read from the routed
+layouts of release 1.4 (``final.def`` of each level and revision), on which
+the whole sign-off runs excerpted in ``runs/signoff/`` were made. Each other
 figure names its run. Figures that rest on the SRAM macros are marked as
 estimates, because the macros' timing views are typical only and their
 power is the Liberty's 10.65 mW a macro. That is about four times the
@@ -273,7 +274,7 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.3, at TT on the sustained lookup workload, with each slice and
+release 1.4, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
 refer (10.1 mV is 1.44%).
@@ -289,7 +290,7 @@ The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs of release 1.3,
+each level's worst point from the whole sign-off runs of release 1.4,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -352,27 +353,29 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 392.8, 291.9, 235.0 ps
-     - 343.3, 257.0, 208.6 ps
+     - 392.5, 291.7, 234.9 ps
+     - 343.9, 257.5, 209.0 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 126.0, 89.7, 69.8 ps
-     - 133.5, 95.9, 75.2 ps
+     - 126.3, 90.1, 70.1 ps
+     - 133.8, 96.2, 75.4 ps
 
 The constraints take every port budget from the clock as it arrives at the
 engine's registers, not at its clock pin. Each external delay refers to the
 engine's own register whose clock arrives nearest the mean arrival of the
 engine's own registers, which is the figure in the table (flat timing of
-release 1.3, midway between early and late). The engine's
+release 1.4, midway between early and late; ``pclk`` from the engine's
+sign-off runs). The engine's
 sign-off, which sees the partitions as models, counts from the same
 registers, and so do flat timing and the hand-off constraints. So you get
 the full budget of a port when your register at its other end is clocked
 at that latency. The lookup ports are registered inside the slices, whose
 clocks the engine's tree balances against its own registers: every
 register on an engine port path, in the top logic or in a slice, lies
-within 21.0 ps of the reference at SS and 7.3 ps at FF in release 1.3 (run
-record 'Flat timing of the engine', 'Release 1.3'). The Liberty model of the hand-off gives
+within 19.9 ps of the reference at SS, 9.5 ps at TT and 6.4 ps at FF in
+the base revision of release 1.4, and 17.9 ps at SS, 10.9 ps at TT and 6.8 ps at FF in the final (run record
+'Flat timing of the engine', 'Release 1.4'). The Liberty model of the hand-off gives
 the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
@@ -421,13 +424,13 @@ Port budgets
 ------------
 
 The external delays below are the constraints' and hold in ``func`` and
-``shift`` at SS and FF with 5% OCV. Every input is driven by a
+``shift`` at SS, TT and FF with 5% OCV. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
 The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
-reference register for setup, in release 1.3. It comes from flat timing,
+reference register for setup, in release 1.4. It comes from flat timing,
 which links all three levels' routed netlists and extractions (run record
-'Flat timing of the engine', 'Release 1.3').
+'Flat timing of the engine', 'Release 1.4').
 
 .. list-table::
    :header-rows: 1
@@ -441,20 +444,20 @@ which links all three levels' routed netlists and extractions (run record
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +68.7 ps
-     - at least +74.2 ps
+     - at least +67.8 ps
+     - at least +71.8 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - +44.4 ps
-     - +53.6 ps
+     - +48.4 ps
+     - +53.1 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - +7.6 ps
-     - +51.6 ps
+     - +36.0 ps
+     - +65.8 ps
      - flat timing
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
@@ -478,10 +481,10 @@ which links all three levels' routed netlists and extractions (run record
 
 Flat timing groups the lookup requests with the top's control bus into the
 slices, so their figure is a lower bound. On hold, the lookup requests keep
-+13.4 ps at FF in the base revision and +16.2 ps in the final, with no hold
-cell at the slices' request pins in the base and 9 in the final. The load
-samples of the base revision keep +7.6 ps, on ``ld_member[6]``, whose four
-hold cells serve its 0 ps minimum budget at FF. The APB
++12.9 ps at FF in the base revision and +17.1 ps in the final, with no
+hold cell at the slices' request pins in the base and 9 in the final. The
+load samples carry hold cells for their 0 ps minimum budget at FF, and keep
++36.0 ps of setup in the base revision (``ld_load[1]``). The APB
 figures are bounded by the worst path of all in shift, where ``pclk``
 keeps its 10 ns. The
 min delays of 0 mean that a port must not change before the engine's clock
@@ -495,7 +498,7 @@ reference across the hierarchy'). The figures above count the stricter
 way, which is what your side can rely on.
 
 Release 1.1 missed the results' budget on slice 2 by 7.3 ps in the base
-revision. Releases 1.2 and 1.3 meet every result pin in both revisions.
+revision. Releases 1.2 to 1.4 meet every result pin in both revisions.
 
 Scan and test
 -------------
@@ -525,7 +528,7 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+8.8 ps at FF (final +9.0 ps) in its whole sign-off runs of release 1.3,
++8.7 ps at FF (final +9.3 ps) in its whole sign-off runs of release 1.4,
 and setup by more than 5.1 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
@@ -618,7 +621,7 @@ net.
 Decap cells (``DECAPx1`` to ``DECAPx10``) fill the rows that the logic
 leaves free, first beside the clock cells and SRAMs (Engine plan, section
 "Decoupling capacitance"): 14,809 (final) to 14,984 (base) a slice, 20,177
-in the rebalancer and about 32,800 in the engine's own rows, in release 1.3. They are placed after
+in the rebalancer and about 32,800 in the engine's own rows, in release 1.4. They are placed after
 the last step that places cells, and they carry only supply pins. A later
 change that needs free sites removes decap with the fillers and places it
 again after legalization, as the layout's ECO stage does.
@@ -707,7 +710,7 @@ was missing from the build folder.
      -
    * - ``reports/flat_timing/``
      - flat timing of the engine across every level
-     - ``func`` and ``shift`` at SS and FF
+     - ``func`` and ``shift`` at SS, TT and FF
    * - ``reports/compare_revisions.txt``
      - the comparison of pins and macros between the revisions
      -
@@ -716,8 +719,8 @@ was missing from the build folder.
      -
 
 The kit has one set of extraction rules, so each level's SPEF serves every
-corner (the base revision's sign-off reads 23.71 pF of wire capacitance at SS
-and at FF).
+corner (the base engine's sign-off of release 1.4 reads 23.06 pF of wire
+capacitance at SS, TT and FF).
 
 The SRAM macros have typical-only timing views, so every figure of the model
 on a path through them is an estimate. The partitions' own constraints

@@ -122,8 +122,12 @@ balanced exactly. The FF bound keeps the 690 request inputs of a slice
 from needing hold cells in the south band. The engine repairs the hold of
 those inputs only on its routed, extracted layout, in the ECO stage,
 because the estimate on global routes reads them 5 to 10 ps worse at FF and
-put hold cells on inputs that met hold. The ECO stage runs twice, the
-second time on the first's extraction.
+put hold cells on inputs that met hold. It repairs the hold of the load
+sample registers after the tree and in the ECO stage but not on global
+routes, for the same reason: each of their hold cells costs the samples'
+setup about twice its FF delay at SS. The ECO stage runs twice, the
+second time on the first's extraction, and at the engine it keeps 45 ps of
+setup in hand (5 ps at the partitions).
 
 Resets
 ------

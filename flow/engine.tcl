@@ -61,9 +61,9 @@ set hold_off_global_routes {u_load_ingress.rb_ld_*/D}
 
 # Setup slack that the ECO stage keeps in hand on extracted wires. The load
 # samples' 0 ps minimum budget needs about 50 ps of delay at FF, and at 45 ps
-# the repair speeds their hold cells by threshold and size while their hold
-# stays over the margin. In the final revision it also takes the paths from
-# the rebalancer's outputs into the hub from +16.7 to over 45 ps.
+# the repair speeds their port buffers by threshold and size while their
+# hold stays over the margin. In the final revision it also takes the paths
+# from the rebalancer's outputs into the hub from +16.7 to over 45 ps.
 set eco_setup_margin 45
 
 # Placement and routing

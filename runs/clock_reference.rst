@@ -48,6 +48,10 @@ endpoint added to a copy of its script)::
    825.1   output external delay
     58.0   slack (MET)
 
+This excerpt was read from a copy of the command's script, which its checks
+do not allow; later records read only its reports, logs and ``report.json``
+(design review, R8).
+
 Term by term
 ------------
 

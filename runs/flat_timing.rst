@@ -14,7 +14,9 @@ in a session of its own, on the ECO stage's netlists and parasitics
 (``6_eco.v``, ``6_eco.spef``) with the engine's constraints on built trees.
 Each run writes ``build/flat_timing/REVISION/flat_MODE_CORNER.rpt``, with
 the worst slack of the paths that start and end in each level, and of those
-that cross between levels. The four sessions took 34 seconds in all.
+that cross between levels. Release 1.0 to 1.3 ran ``func`` and ``shift`` at
+SS and FF, four sessions in 34 seconds; from release 1.4 on it runs TT as
+well, six sessions in 36 seconds.
 
 Results
 -------
@@ -273,6 +275,51 @@ The same script was also run once at TT in ``func`` mode, outside ``make
 flat-timing``, for the reference at TT that the integration notes give
 (291.9 ps base, 257.0 ps final). It read setup +101.2 ps and hold +15.7 ps
 (base), and +127.7 and +15.0 ps (final).
+
+Release 1.4
+-----------
+
+Release 1.4 lays out the engine again on release 1.3's partitions, with
+the load samples' hold left off global routes and 45 ps of setup in hand in
+the engine's ECO stage (run record 'Load sample hold and the engine's
+setup'), and ``make flat-timing`` now times TT too. The layouts are those
+of the sign-off record runs of release 1.4. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base, setup and hold
+     - Final, setup and hold
+   * - ``func``, SS
+     - +12.2 and +23.5
+     - +12.2 and +24.2
+   * - ``func``, TT
+     - +118.8 and +15.5
+     - +136.3 and +15.0
+   * - ``func``, FF
+     - +161.4 and +9.8
+     - +172.0 and +10.1
+   * - ``shift``, SS
+     - +5025.5 and +23.5
+     - +4967.7 and +24.2
+   * - ``shift``, TT
+     - +5333.0 and +15.5
+     - +5296.5 and +15.0
+   * - ``shift``, FF
+     - +5499.9 and +9.8
+     - +5476.6 and +10.1
+
+The worst setup path of both revisions lies inside the rebalancer
+(``u_bands.second_minus_first[45]``, +12.2 ps base). The engine's own
+registers keep +36.0 ps (base, ``ld_load[1]``; release 1.3 +7.6 ps) and
++47.3 ps (final), and the lane results +48.4 ps (base) and
++53.1 ps (final). The worst hold at FF is an engine register,
+``u_crossing.request_addr[9]`` in the base revision (+9.8 ps). The reference
+is 392.5, 291.7 and 234.9 ps at SS, TT and FF (base) and 343.9, 257.5, 209.0 ps
+(final). Every register on an engine port path lies within 19.9 ps of it at
+SS, 9.5 ps at TT and 6.4 ps at FF in the base revision, and within
+17.9 ps at SS, 10.9 ps at TT and 6.8 ps at FF in the final.
 
 Not checked
 -----------

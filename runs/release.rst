@@ -1,6 +1,14 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that holds the sign-off record of its own
+layouts (``make signoff RECORD=1`` in both revisions, run record 'Load
+sample hold and the engine's setup'). Its runs from a clean checkout are
+recorded here by the commit that follows it.
+
 Release 1.3
 -----------
 
