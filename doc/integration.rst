@@ -10,8 +10,9 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.4 gives SIGNOFF PASS at every level of both revisions in its
-sign-off record runs, its flat timing across the hierarchy meets every port
+Release 1.4, commit 49c7341, gives SIGNOFF PASS at every level of both
+revisions from a clean checkout and in its sign-off record runs, its flat
+timing across the hierarchy meets every port
 budget at SS, TT and FF (section 'Port budgets'), every own sign-off script
 passes and no row stands in ``signoff/pending``, so it is signed off by the
 specification's definition. Its release runs from a clean checkout are
@@ -19,7 +20,8 @@ recorded in the run record 'Release runs from a clean checkout', 'Release
 1.4'. Release 1.4 lays out the engine again on the partitions of release
 1.3 (commit e2a353f), whose layouts it keeps byte for byte. Unless a figure
 names another release, the layout figures below are read from the routed
-layouts of release 1.4 (``final.def`` of each level and revision), on which
+layouts of release 1.4, commit 49c7341 (``final.def`` of each level and
+revision), on which
 the whole sign-off runs excerpted in ``runs/signoff/`` were made. Each other
 figure names its run. Figures that rest on the SRAM macros are marked as
 estimates, because the macros' timing views are typical only and their

@@ -4,10 +4,71 @@ Release runs from a clean checkout
 Release 1.4
 -----------
 
-Release 1.4 is the commit that holds the sign-off record of its own
+Release 1.4 is commit 49c7341, which holds the sign-off record of its own
 layouts (``make signoff RECORD=1`` in both revisions, run record 'Load
-sample hold and the engine's setup'). Its runs from a clean checkout are
-recorded here by the commit that follows it.
+sample hold and the engine's setup'). It was cloned into an empty folder
+beside the working folder, so that the sign-off command's ``lock`` check
+finds the locked limits, with an empty build folder and an empty home
+folder, and built and signed off by make alone, with the same commands as
+release 1.0 (below). Sign-off 1.6d ran on 15 cores and 47 GB, and nothing
+else of the project ran beside the sign-off runs.
+
+Wall time
+~~~~~~~~~
+
+============================== ======= =======
+Step                           Base    Final
+============================== ======= =======
+layout of every level to GDS   303 s   297 s
+slice sign-off                 648 s   536 s
+rebalancer sign-off            1026 s  899 s
+engine sign-off                1040 s  919 s
+own scripts, views, the rest   341 s   326 s
+whole ``make signoff``         3055 s  2680 s
+============================== ======= =======
+
+From the clone to the last view took 6335 s (106 minutes).
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+All six configurations give SIGNOFF PASS at the release bars, with the
+``lock`` and ``record`` checks passing at each, and make exits 0 in both
+revisions. The excerpts are in ``runs/signoff/``.
+
+============== ========= ========= ======= ============== ================= ======== =========
+Configuration  Setup, ps Hold, ps  IR drop Mutants, all   Mutants, control  Power    Die, um2
+============== ========= ========= ======= ============== ================= ======== =========
+slice          +11.9     +9.1      0.26%   29 of 30       20 of 20          160.5 mW 11,495.6
+rebalancer     +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+engine         +38.6     +8.7      1.44%   28 of 30       19 of 20          679.4 mW 75,113.5
+slice-final    +15.5     +7.4      0.25%   29 of 30       20 of 20          162.5 mW 11,495.6
+rebalancer-    +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+final
+engine-final   +53.7     +9.3      1.46%   28 of 30       19 of 20          687.6 mW 75,113.5
+============== ========= ========= ======= ============== ================= ======== =========
+
+Setup is the worst at SS and hold the worst at FF over both modes, as the
+sign-off command counts them. The ``record`` check of every run compares
+with ``runs/signoff.csv`` of the same commit. The DEF and SPEF of every
+level and revision built from the clean checkout are byte-identical to
+those of the record runs, and every figure equals the record's. The
+partitions' DEF and SPEF are also byte-identical to release 1.3's.
+
+``make signoff`` ran every own sign-off script in each revision, and every
+one passed: the flow and floorplan checks, scan checks and scan shift
+simulation, the four-state run, the shadow map's mutants with its unit
+testbench (13 of 13 caught), the spare check, the view check, the scan
+description check, flat timing in both modes at SS, TT and FF, the model
+check (largest difference 0.93 ps base, 0.90 ps final) and the engine's
+hand-off with ``scripts/compare_revisions.py``,
+which found no pin or macro moved at any level. ``signoff/pending`` is
+empty.
+
+Not run
+~~~~~~~
+
+The flow's ``make lvs``, which fails as installed.
 
 Release 1.3
 -----------

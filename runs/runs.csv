@@ -82,3 +82,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-23,slice,final,signoff,9b62cad,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.4 record run: the layout of release 1.3 byte for byte; utilization 62.83% with spares; setup +15.5 ps
 2026-12-23,rebalancer,final,signoff,9b62cad,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.4 record run: the base's layout; utilization 64.07% with spares; setup +17.1 ps
 2026-12-23,engine,final,signoff,9b62cad,15117,1834.2,0.000,0.000,0.0093,0,0,release 1.4 record run: ECO setup margin 45 ps; flat setup +12.2 ps (own registers +47.3 ps) and hold +10.1 ps; engine hold cells 620; setup +53.7 ps
+2026-12-23,slice,base,release,49c7341,19953,2871.6,0.000,0.000,0.0091,0,0,release 1.4 whole sign-off --release PASS from a clean checkout with lock and record; setup +11.9 ps; IR 0.26%; 10 min 48 s
+2026-12-23,rebalancer,base,release,49c7341,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.4 whole sign-off --release PASS from a clean checkout; setup +17.1 ps; IR 0.72%; 17 min 6 s
+2026-12-23,engine,base,release,49c7341,15215,1837.1,0.000,0.000,0.0087,0,0,release 1.4 whole sign-off --release PASS from a clean checkout; setup +38.6 ps; IR 1.44%; flat setup +12.2 ps; 17 min 20 s
+2026-12-23,slice,final,release,49c7341,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; utilization 62.83% with spares; 8 min 56 s
+2026-12-23,rebalancer,final,release,49c7341,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; utilization 64.07% with spares; 14 min 59 s
+2026-12-23,engine,final,release,49c7341,15117,1834.2,0.000,0.000,0.0093,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; setup +53.7 ps; IR 1.46%; flat setup +12.2 ps; 15 min 19 s
