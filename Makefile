@@ -119,6 +119,36 @@ $(levels:%=finish-%): finish-%: eco-%
 	@$(call gds_merge,$*)
 	@$(call picture,$*)
 
+# The metal-only register access change (eco/metal_gates.txt) on the routed engine of
+# each revision: spares rewired, every other wire held while only the changed nets are
+# routed again on M2 to M4, and the new wiring spliced into the start DEF
+metal_dir = build/metal/$(REVISION)
+metal_tech_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal-engine
+metal-engine: finish-engine
+	@mkdir -p $(metal_dir)
+	@$(call metal_stage,metal,build/engine/$(REVISION)/final.def,metal_open.def metal_nets.txt metal_spares.txt,metal,eco/metal_gates.txt $(block_lefs_engine),PATCH=eco/metal_gates.txt $(views_environment_engine))
+	@$(STAMP) $(metal_dir)/metal_hold.stamp --in scripts/def_hold.py $(metal_dir)/metal_open.def $(metal_dir)/metal_nets.txt \
+		--out $(metal_dir)/metal_held.def --log $(metal_dir)/metal_hold.log -- \
+		python3 scripts/def_hold.py hold --def $(metal_dir)/metal_open.def --nets $(metal_dir)/metal_nets.txt \
+		--lef $(metal_tech_lef) --out $(metal_dir)/metal_held.def
+	@$(call metal_stage,metal_route,$(metal_dir)/metal_held.def,metal_routed.def,metal_route,$(block_lefs_engine),$(views_environment_engine))
+	@$(STAMP) $(metal_dir)/metal_splice.stamp --in scripts/def_hold.py build/engine/$(REVISION)/final.def \
+		$(metal_dir)/metal_open.def $(metal_dir)/metal_routed.def $(metal_dir)/metal_nets.txt \
+		--out $(metal_dir)/final.def $(metal_dir)/6_eco.def --log $(metal_dir)/metal_splice.log -- \
+		sh -c 'python3 scripts/def_hold.py splice --start build/engine/$(REVISION)/final.def \
+		--patched $(metal_dir)/metal_open.def --routed $(metal_dir)/metal_routed.def \
+		--nets $(metal_dir)/metal_nets.txt --out $(metal_dir)/final.def && cp $(metal_dir)/final.def $(metal_dir)/6_eco.def'
+	@$(call metal_stage,metal_finish,$(metal_dir)/final.def,6_eco.odb 6_eco.v 6_eco.spef reports/metal_summary.rpt,metal_finish,$(views_engine) $(metal_dir)/metal_spares.txt,$(views_environment_engine))
+	@$(STAMP) $(metal_dir)/finish.stamp --in scripts/gds_merge.py $(metal_dir)/final.def $(block_gds_engine) \
+		--out $(metal_dir)/final.gds --log $(metal_dir)/finish.log -- \
+		$(PYTHON_EXE) scripts/gds_merge.py --def $(metal_dir)/final.def --top $(top_engine) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty "fake.*" \
+		--lef $(cell_lefs) $(block_lefs_engine) --gds $(block_gds_engine) $(cell_gds) --out $(metal_dir)/final.gds
+	@cmp -s $(metal_dir)/metal_spares.txt eco/metal_spares_$(REVISION).txt || \
+		{ echo "metal-engine: the spares taken differ from eco/metal_spares_$(REVISION).txt"; exit 1; }
+
 # hand-off views, one corner a session, the rest with the slow one
 define handoff_corner
 	@$(call layout,$1,handoff,build/$1/$(REVISION)/6_eco.odb,handoff/$(top_$1)_$2.lib handoff/$(top_$1)_$2.latency $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)

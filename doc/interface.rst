@@ -46,8 +46,10 @@ Core reset alone
 APB reset alone
   While ``presetn`` is low and for two ``pclk`` edges of its release, every
   APB access completes at once with ``apb_pslverr`` set and changes nothing. An access
-  phase whose setup phase fell in that time also ends at once with
-  ``apb_pslverr`` and changes nothing.
+  phase whose setup phase fell in that time also ends with ``apb_pslverr``
+  and changes nothing. It ends at once, except that an access whose setup
+  phase falls on edge 2 of the release is seen as an access phase without a
+  setup phase, and ends one ``pclk`` cycle later (one wait state).
   The core keeps looking up with the configuration it holds. An operation
   that the core had accepted still completes in the core; its result is lost.
 
@@ -154,6 +156,37 @@ answer with no wait state. Core registers wait for the core, and the access
 ends when the core has finished the operation. An access to an address not
 in the table ends at once with ``apb_pslverr`` set.
 
+Access rules
+  A write to a read-only register (RO in the table: ID, REVISION,
+  CORE_STATE, RESULT_LO, RESULT_HI, MOVE_STATUS, MOVE_COUNT and every word
+  of LANE_LOOKUPS and LANE_SUBST) ends at once, with no wait state, with
+  ``apb_pslverr`` set and ``apb_prdata`` zero, and changes nothing. It is
+  never sent to the core, so it never waits for an operation to finish. A
+  read of OP_CMD, which is write-only (WO), ends the same way. Reads of the
+  read-only registers, and reads and writes of the read-write registers and
+  writes of OP_CMD, are as described above and below.
+
+  Where two rules meet, one outcome holds for every access. An access ends
+  with ``apb_pslverr`` and changes nothing when any rule that applies to it
+  says so (the APB reset and its release, an access phase with no setup
+  phase, an address not in the table, a read-only write, a read of OP_CMD,
+  an undefined OP_CMD code, a core register while the core is down or in
+  reset). It then ends at once, but for the setup phase on edge 2 of the
+  APB reset release, which ends with one wait state as given under "APB
+  reset alone". Otherwise it ends as its register's row describes. A local
+  read (ID, REVISION, CORE_STATE) ends at once without ``apb_pslverr`` also
+  while the core is down or in reset. So a read-only write while the core
+  is down, or to a local register, ends at once with ``apb_pslverr`` and
+  changes nothing, as does a read of OP_CMD.
+
+  These rules are those of the engine's metal revision 1 (release 1.5 and
+  later). Release 1.4 and earlier answer an access to 0x008 with
+  ``apb_pslverr``, send read-only writes of core registers and reads of
+  OP_CMD to the core, which ends them without an error and without an
+  effect, and end writes of ID and CORE_STATE without an error. Software
+  tells the two apart by a read of 0x008: it ends without ``apb_pslverr``,
+  with 1 in ``[3:0]``, only on metal revision 1.
+
 Registers
 ~~~~~~~~~
 
@@ -162,6 +195,7 @@ Offset Name             Access Domain     Fields
 ====== ================ ====== ========== ======================================================
 0x000  ID               RO     local      0x57434D50
 0x004  CORE_STATE       RO     local      [0] core in reset, [1] core ready
+0x008  REVISION         RO     local      [3:0] metal revision, 1; [31:4] zero
 0x010  CTRL             RW     core       [0] rebalancer enable, reset 0
 0x014  EPOCH            RW     core       [31:0] epoch length in ``clk`` cycles, 0 stops the timer, reset 0
 0x018  AVG_INTERVAL     RW     core       [23:0] averaging interval in ``clk`` cycles, 0 stops folding, reset 0

@@ -307,3 +307,87 @@ def test_equal_ratios_go_to_the_lower_member():
         rebalancer.shadow[bucket] = member
     rebalancer.set_bands()
     assert rebalancer.visit(0)[0] == (2, 40, 8)
+
+
+# APB access rules
+
+READ_ONLY = sorted(address for address, (_, access, _) in model.APB_REGISTERS.items() if access == "RO")
+FLAGS = [dict(apb_reset=reset, core_down=down, orphan=orphan, core_in_reset=in_reset)
+         for reset in (False, True) for down in (False, True) for orphan in (False, True)
+         for in_reset in (False, True)]
+
+
+def test_read_only_words():
+    assert len(READ_ONLY) == 23
+    assert READ_ONLY[:3] == [0x000, 0x004, 0x008]
+    assert [address for address in READ_ONLY if address >= 0x040] == list(range(0x040, 0x080, 4))
+
+
+def test_read_only_write_is_refused_whatever_the_state():
+    for address in READ_ONLY:
+        for flags in FLAGS:
+            for data in (0, 0xFFFFFFFF):
+                expected = (False, True, None) if flags["orphan"] else (True, True, 0)
+                assert model.apb_access(True, address, data, **flags) == expected
+
+
+def test_op_cmd_read_is_refused_whatever_the_state():
+    for flags in FLAGS:
+        expected = (False, True, None) if flags["orphan"] else (True, True, 0)
+        assert model.apb_access(False, model.OFFSET_OP_CMD, **flags) == expected
+
+
+def test_revision_reads_one_while_the_core_is_down():
+    assert model.apb_access(False, 0x008) == (True, False, 1)
+    assert model.apb_access(False, 0x008, core_down=True) == (True, False, 1)
+    assert model.apb_access(False, 0x008, core_in_reset=True) == (True, False, 1)
+    assert model.apb_access(False, 0x008, apb_reset=True) == (True, True, None)
+    assert model.apb_access(False, 0x008, orphan=True) == (False, True, None)
+
+
+def test_local_reads():
+    assert model.apb_access(False, 0x000, core_in_reset=True) == (True, False, 0x57434D50)
+    assert model.apb_access(False, 0x004) == (True, False, 0b10)
+    assert model.apb_access(False, 0x004, core_down=True) == (True, False, 0b00)
+    assert model.apb_access(False, 0x004, core_in_reset=True) == (True, False, 0b01)
+
+
+def test_core_registers_wait_for_the_core():
+    for address, (name, access, domain) in model.APB_REGISTERS.items():
+        if domain != "core":
+            continue
+        for write in (False, True):
+            if (write and access == "RO") or (not write and access == "WO"):
+                continue
+            assert model.apb_access(write, address, 3) == (False, False, None), name
+            assert model.apb_access(write, address, 3, core_down=True) == (True, True, None), name
+            assert model.apb_access(write, address, 3, apb_reset=True) == (True, True, None), name
+
+
+def test_operation_codes():
+    for code in range(16):
+        expected = (False, False, None) if code <= model.OP_MEMBER_RD else (True, True, None)
+        assert model.apb_access(True, model.OFFSET_OP_CMD, code) == expected
+    assert model.apb_access(True, model.OFFSET_OP_CMD, 0x10) == (False, False, None)
+
+
+def test_addresses_outside_the_map():
+    for address in (0x009, 0x00A, 0x00C, 0x011, 0x080, 0x100, 0xFFC):
+        for write in (False, True):
+            assert model.apb_access(write, address) == (True, True, None)
+
+
+def test_every_access_has_one_outcome():
+    for address in range(0x000, 0x104):
+        for write in (False, True):
+            for flags in FLAGS:
+                at_once, error, data = model.apb_access(write, address, 5, **flags)
+                if flags["orphan"]:
+                    assert (at_once, error, data) == (False, True, None)
+                    continue
+                assert at_once or not error
+                if not at_once:
+                    assert model.APB_REGISTERS[address][2] == "core"
+                    assert not any(flags.values())
+                if error and data is not None:
+                    assert data == 0

@@ -379,6 +379,78 @@ class Rebalancer:
         return moves
 
 
+# APB registers and access rules
+
+ENGINE_ID = 0x57434D50
+METAL_REVISION = 1
+OP_CODE_LAST = OP_MEMBER_RD
+OFFSET_OP_CMD = 0x02C
+
+# offset: (name, access, domain)
+APB_REGISTERS = {
+    0x000: ("ID", "RO", "local"),
+    0x004: ("CORE_STATE", "RO", "local"),
+    0x008: ("REVISION", "RO", "local"),
+    0x010: ("CTRL", "RW", "core"),
+    0x014: ("EPOCH", "RW", "core"),
+    0x018: ("AVG_INTERVAL", "RW", "core"),
+    0x01C: ("TOLERANCE", "RW", "core"),
+    0x020: ("OP_ADDR", "RW", "core"),
+    0x024: ("OP_DATA0", "RW", "core"),
+    0x028: ("OP_DATA1", "RW", "core"),
+    OFFSET_OP_CMD: ("OP_CMD", "WO", "core"),
+    0x030: ("RESULT_LO", "RO", "core"),
+    0x034: ("RESULT_HI", "RO", "core"),
+    0x038: ("MOVE_STATUS", "RO", "core"),
+    0x03C: ("MOVE_COUNT", "RO", "core"),
+}
+for _lane in range(8):
+    APB_REGISTERS[0x040 + 4 * _lane] = ("LANE_LOOKUPS", "RO", "core")
+    APB_REGISTERS[0x060 + 4 * _lane] = ("LANE_SUBST", "RO", "core")
+
+
+def local_read(name, core_down=False, core_in_reset=False):
+    if name == "ID":
+        return ENGINE_ID
+    if name == "REVISION":
+        return METAL_REVISION
+    return int(core_in_reset) | int(not core_down) << 1
+
+
+def apb_access(write, address, data=0, apb_reset=False, core_down=False, orphan=False, core_in_reset=False):
+    """Return (at_once, error, read_data) for one APB access.
+
+    apb_reset covers presetn low and the two pclk edges of its release, orphan an access phase
+    with no setup phase (the one set up on edge 2 of that release), core_down a core that is
+    in reset or not yet ready. read_data is None
+    where it comes from the core or is not defined.
+    """
+    core_down = core_down or core_in_reset
+
+    # the setup phase on edge 2 of the APB reset release is missed, so its access phase
+    # ends one cycle late
+    if orphan:
+        return False, True, None
+    register = APB_REGISTERS.get(address)
+    if register is None:
+        return True, True, None
+    name, access, domain = register
+
+    # read-only writes and reads of OP_CMD never reach the core
+    if (write and access == "RO") or (not write and access == "WO"):
+        return True, True, 0
+
+    if apb_reset:
+        return True, True, None
+    if write and address == OFFSET_OP_CMD and data & 0xF > OP_CODE_LAST:
+        return True, True, None
+    if domain == "local":
+        return True, False, local_read(name, core_down, core_in_reset)
+    if core_down:
+        return True, True, None
+    return False, False, None
+
+
 # Whole engine as software sees it
 
 class Engine:
