@@ -29,7 +29,7 @@ include tools/checks.mk
 .PHONY: synth place model bench early test clean final-rtl scan-check flow-ci signoff checks model-test mutants-ci
 .PHONY: flat-timing flat-timing-reports flat-timing-fails
 .PHONY: model-check model-check-fails hold-cells hold-cells-fails
-.PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-floorplan-fails
+.PHONY: handoff check-views check-views-fails check-spares check-spares-fails check-spares-in-use-fails check-floorplan-fails
 .PHONY: $(foreach stage,synth floorplan place cts route eco finish views handoff,$(levels:%=$(stage)-%))
 
 # synthesis, base and final revisions
@@ -472,7 +472,13 @@ check-spares: flow-ci
 		python3 scripts/check_spares.py --level $$level --revision $$revision --def build/$$level/$$revision/final.def \
 			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks --pending signoff/pending \
 			|| status=1; \
-	done; done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory metal-engine REVISION=$$revision || status=1; \
+	python3 scripts/check_spares.py --level engine --revision $$revision --def build/metal/$$revision/final.def \
+		--netlist build/metal/$$revision/6_eco.v --lef $(view_check_lefs) \
+		$(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef) \
+		--in-use eco/metal_spares_$$revision.txt --pending signoff/pending || status=1; \
+	done; exit $$status
 
 # The same check must fail on the spares of tests/cases, for their five faults alone.
 bad_spares = tests/cases/check_spares_bad
@@ -491,6 +497,25 @@ check-spares-fails:
 		if [ $$(grep -c "^FAIL" build/checks/check_spares_bad.log) -ne 5 ]; then \
 			echo "check-spares-fails: FAIL, more than the five faults failed"; exit 1; fi; \
 		echo "check-spares-fails: PASS, the check failed on the five faults alone"
+
+# The list of spares in use must fail where it names a spare still on its tie net and
+# leaves out one that is off it, on the bad spares of tests/cases.
+bad_spares_in_use = tests/cases/check_spares_in_use_bad
+check-spares-in-use-fails:
+	@mkdir -p build/checks
+	@echo "check-spares-in-use-fails: $(bad_spares_in_use)/in_use.txt names spare_g00_nand2_0, which is on its tie net," \
+		"and leaves out spare_g01_nand2_0, whose input is on a signal net"
+	@python3 scripts/check_spares.py --level slice --revision base --def $(bad_spares)/spares.def \
+		--netlist $(bad_spares)/spares.v --lef $(cell_lefs) --in-use $(bad_spares_in_use)/in_use.txt \
+		> build/checks/check_spares_in_use_bad.log 2>&1; status=$$?; \
+		grep "^FAIL spare inputs\|^FAIL spares in use" build/checks/check_spares_in_use_bad.log; \
+		if [ $$status -ne 1 ]; then echo "check-spares-in-use-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		grep -q "^FAIL spare inputs:.*spare_g01_nand2_0 B on n0" build/checks/check_spares_in_use_bad.log || \
+			{ echo "check-spares-in-use-fails: FAIL, the unlisted spare_g01_nand2_0 was not found"; exit 1; }; \
+		grep -q "^FAIL spares in use:.*spare_g00_nand2_0 is listed in use but is still on its tie net" \
+			build/checks/check_spares_in_use_bad.log || \
+			{ echo "check-spares-in-use-fails: FAIL, the listed spare_g00_nand2_0 was not found"; exit 1; }; \
+		echo "check-spares-in-use-fails: PASS, the check failed on the unlisted spare and the listed one on its tie net"
 
 # hold cells of every level by the endpoints they serve, at the fast corner, with
 # scan inputs timed in shift mode and every other endpoint in functional mode.
@@ -565,7 +590,7 @@ mutants-ci:
 
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
-	check-spares check-spares-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
+	check-spares check-spares-fails check-spares-in-use-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
 	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 

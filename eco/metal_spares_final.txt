@@ -1,3 +1,4 @@
+# Spares in use, written by make metal-engine (flow/metal.tcl from eco/metal_gates.txt)
 # gate kind spare x_um y_um
 write_select     inv    spare_g17_inv_1           127.170  196.560
 address_4        inv    spare_g22_inv_0           172.098  218.700

@@ -163,6 +163,7 @@ foreach net_name [lsort [dict keys $changed]] {
 }
 
 set report [open $out_dir/metal_spares.txt w]
+puts $report "# Spares in use, written by make metal-engine (flow/metal.tcl from eco/metal_gates.txt)"
 puts $report "# gate kind spare x_um y_um"
 foreach entry $chosen {
   puts $report [format "%-16s %-6s %-24s %8.3f %8.3f" {*}$entry]

@@ -305,7 +305,7 @@ def clock_nets(design, masters, spares):
     return nets
 
 
-def check_level(report, design, netlist, masters, level, revision):
+def check_level(report, design, netlist, masters, level, revision, in_use=None):
     components = design["components"]
     spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
     flavours = Counter(FLAVOUR.search(master).group(1) for name, (master, *_) in components.items()
@@ -382,10 +382,16 @@ def check_level(report, design, netlist, masters, level, revision):
     clocks = clock_nets(design, masters, spares)
     inputs, outputs, clocked, scan, ties = [], [], [], [], []
     counts = Counter()
+    taken = defaultdict(list)
     for name, (master, *_) in sorted(spares.items()):
         match = SPARE_NAME.match(name)
         tie = f"spare_g{match.group(1)}_lo" if match else None
         kind = match.group(2) if match else None
+        if in_use is not None and name in in_use:
+            lifted = [pin for pin, (direction, use) in masters[master]["pins"].items()
+                      if direction == "INPUT" and use not in ("POWER", "GROUND") and pin_nets[name].get(pin) != tie]
+            taken[name] = lifted
+            continue
         for pin, (direction, use) in masters[master]["pins"].items():
             net = pin_nets[name].get(pin)
             others = [entry for entry in design["nets"].get(net, []) if entry != (name, pin)]
@@ -417,6 +423,17 @@ def check_level(report, design, netlist, masters, level, revision):
                   f"{counts['input'] - len(inputs)} of {counts['input']} inputs on their group's tie net, "
                   f"{len(groups) - len(ties)} of {len(groups)} tie nets held by their own tie cell alone"
                   + listed(inputs + ties))
+    if in_use is not None:
+        faults = [f"{name} is not a spare of the layout" for name in sorted(in_use - set(spares))]
+        faults += [f"{name} is listed in use but is still on its tie net" for name in sorted(in_use & set(spares))
+                   if not taken[name]]
+        faults += [f"{name} is a {SPARE_NAME.match(name).group(2)}, which a metal-only change leaves alone"
+                   for name in sorted(in_use & set(spares)) if SPARE_NAME.match(name).group(2) in ("dff", "icg", "tie")]
+        per_group = Counter(SPARE_NAME.match(name).group(1) for name, lifted in taken.items() if lifted)
+        report.result("spares in use", not faults,
+                      f"{sum(per_group.values())} of {len(in_use)} listed spares off their tie nets, by group "
+                      + (", ".join(f"g{group} {count}" for group, count in sorted(per_group.items())) or "none")
+                      + listed(faults))
     report.result("spare outputs", not outputs,
                   f"{counts['output'] - len(outputs)} of {counts['output']} outputs open" + listed(outputs))
     report.result("spare clocks", not clocked,
@@ -452,6 +469,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--pending", help="the pending list, whose rows spares-LEVEL-REVISION-ITEM name known misses "
                                           "(spaces in ITEM written as hyphens), reported but not failing the run")
+    parser.add_argument("--in-use", help="the list of spares that a change has taken (gate, kind, spare, x, y), "
+                                         "whose inputs may leave their tie net")
     arguments = parser.parse_args()
 
     report = Report()
@@ -469,7 +488,17 @@ def main():
         if None in heights or len(heights) != 1:
             raise ParseError("the rows' sites are not one site of the LEFs")
         design["row_height"] = heights.pop()
-        check_level(report, design, netlist, masters, arguments.level, arguments.revision)
+        in_use = None
+        if arguments.in_use:
+            in_use = set()
+            for number, line in enumerate(Path(arguments.in_use).read_text().splitlines(), 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) != 5 or not SPARE_NAME.match(words[2]):
+                    raise ParseError(f"{arguments.in_use} line {number}: cannot read '{line}'")
+                in_use.add(words[2])
+        check_level(report, design, netlist, masters, arguments.level, arguments.revision, in_use)
     except (ParseError, OSError, ValueError, KeyError) as error:
         report.result("unreadable input", False, str(error))
 
