@@ -25,5 +25,5 @@ period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
 
 [[goal]]
-figure = "die_area_um2"                 # frozen outline 67.392 x 206.28 um: 64% utilization
-max = 13910
+figure = "die_area_um2"                 # outline 66.096 x 206.28 um: 64% utilization
+max = 13640

@@ -34,5 +34,5 @@ figure = "bench_lookup_latency_cycles"  # FIGURE lookup_latency_cycles: longest 
 max = 12
 
 [[goal]]
-figure = "die_area_um2"                 # frozen outline 56.16 x 206.28 um: the final netlist at 63% utilization
-max = 11600
+figure = "die_area_um2"                 # outline 55.728 x 206.28 um: the final netlist at 63% utilization
+max = 11500
