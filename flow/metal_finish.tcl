@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 read_abstracts
-read_timing_views {ss ff}
+read_timing_views {ss tt ff}
 read_def $::env(IN_DEF)
 set block [ord::get_db_block]
 set stem $out_dir/6_eco
@@ -41,9 +41,25 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 }
 report_stage_timing metal
 
-# Paths through the spares in use, one report each way
-set spares [get_cells -quiet [regsub -all {\s+} [string trim [exec awk {!/^#/ {print $3}} $out_dir/metal_spares.txt]] " "]]
-report_checks -through [get_pins -of_objects $spares -filter "direction == output"] -path_delay max \
-  -group_path_count 40 -endpoint_path_count 1 -digits 1 > $report_dir/metal_new_setup.rpt
-report_checks -through [get_pins -of_objects $spares -filter "direction == output"] -path_delay min \
-  -group_path_count 40 -endpoint_path_count 1 -digits 1 > $report_dir/metal_new_hold.rpt
+# Paths through the spares in use, in each mode, with their worst slack by corner
+set spares [get_cells [regsub -all {\s+} [string trim [exec awk {!/^#/ {print $3}} $out_dir/metal_spares.txt]] " "]]
+set spare_outputs [get_pins -of_objects $spares -filter "direction == output"]
+set table [open $report_dir/metal_paths.rpt w]
+puts $table "# mode corner check endpoint slack_ps"
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach check {max min} {
+    report_checks -through $spare_outputs -path_delay $check -group_path_count 100 -endpoint_path_count 1 \
+      -digits 1 > $report_dir/metal_${mode}_$check.rpt
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      foreach path [find_timing_paths -through $spare_outputs -path_delay $check -scene $scene \
+          -group_path_count 100 -endpoint_path_count 1] {
+        puts $table [format "%s %s %s %s %.1f" $mode $scene [expr {$check eq "max" ? "setup" : "hold"}] \
+          [get_full_name [$path endpoint]] [expr {[$path slack] * 1e12}]]
+      }
+    }
+  }
+}
+close $table

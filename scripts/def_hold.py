@@ -5,6 +5,7 @@ hold:   every net not named in --nets keeps its wires as special wiring, so that
         router sees them as fixed shapes and routes the named nets alone.
 splice: the named nets' entries of a routed scratch DEF replace theirs in the
         start DEF, which keeps every other line as it was.
+lengths: the named nets' pins, routed lengths by layer and vias.
 """
 
 import argparse
@@ -178,6 +179,34 @@ def splice(arguments):
     print(f"def_hold: {len(names)} nets spliced in, {len(added)} vias added, {len(merged)} nets")
 
 
+def lengths(arguments):
+    text = Path(arguments.defin).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    start, end = sections(text, "NETS")
+    nets = entries(text[start.end():end.start()])
+    print("# net, pins, routed length in um by layer, vias")
+    for name in Path(arguments.nets).read_text().split():
+        entry = nets.get(name)
+        if entry is None:
+            sys.exit(f"def_hold: net {name} is not in {arguments.defin}")
+        pins = len(re.findall(r"\( \S+ \S+ \)", entry.split("+")[0]))
+        by_layer, vias = {}, 0
+        for statement in re.split(r"\bNEW\b|\+ ROUTED", entry)[1:]:
+            words = statement.split()
+            points, last = [], None
+            for match in POINT.finditer(statement):
+                x = last[0] if match.group(1) == "*" else int(match.group(1))
+                y = last[1] if match.group(2) == "*" else int(match.group(2))
+                points.append((x, y))
+                last = (x, y)
+            length = sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
+            by_layer[words[0]] = by_layer.get(words[0], 0) + length / units
+            vias += bool(re.search(r"\)\s+[A-Za-z]\w*\s*;?\s*$", statement)) and "RECT" not in statement
+        total = sum(by_layer.values())
+        layers = " ".join(f"{layer} {length:.1f}" for layer, length in sorted(by_layer.items()) if length)
+        print(f"{name} {pins} {total:.1f} {layers} vias {vias}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -192,8 +221,11 @@ def main():
     splice_parser.add_argument("--routed", required=True, help="the scratch DEF with the nets routed")
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
+    lengths_parser = commands.add_parser("lengths")
+    lengths_parser.add_argument("--def", dest="defin", required=True)
+    lengths_parser.add_argument("--nets", required=True)
     arguments = parser.parse_args()
-    hold(arguments) if arguments.command == "hold" else splice(arguments)
+    {"hold": hold, "splice": splice, "lengths": lengths}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
