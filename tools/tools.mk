@@ -14,12 +14,13 @@ synthesize = $(STAMP) $4/synth.stamp \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) tools/synth.tcl
 
-# layout stage: $(call layout,LEVEL,STAGE,IN_DB,OUTPUTS,STAMP_NAME,MORE_INPUTS,MORE_ENVIRONMENT)
-layout = $(STAMP) build/$1/$(REVISION)/$5.stamp \
-	--in flow/$2.tcl $(call flow_settings,$1) $(wildcard tools/hooks/*.tcl) constraints/$1.sdc build/$1/$(REVISION)/synth.v $3 $6 \
-	--out $(addprefix build/$1/$(REVISION)/,$4) --log build/$1/$(REVISION)/$5.log -- \
-	env LEVEL=$1 REVISION=$(REVISION) NETLIST=build/$1/$(REVISION)/synth.v SDC=constraints/$1.sdc \
-	MODE=$(MODE) SIGNOFF_MODE=$(MODE) SIGNOFF_HOME=$(SIGNOFF_HOME) IN_DB=$3 OUT_DIR=build/$1/$(REVISION) \
+# layout stage: $(call layout,LEVEL,STAGE,IN_DB,OUTPUTS,STAMP_NAME,MORE_INPUTS,MORE_ENVIRONMENT[,FOLDER])
+layout_dir = $(or $2,build/$1/$(REVISION))
+layout = $(STAMP) $(call layout_dir,$1,$8)/$5.stamp \
+	--in flow/$2.tcl $(call flow_settings,$1) $(wildcard tools/hooks/*.tcl) constraints/$1.sdc $(call layout_dir,$1,$8)/synth.v $3 $6 \
+	--out $(addprefix $(call layout_dir,$1,$8)/,$4) --log $(call layout_dir,$1,$8)/$5.log -- \
+	env LEVEL=$1 REVISION=$(REVISION) NETLIST=$(call layout_dir,$1,$8)/synth.v SDC=constraints/$1.sdc \
+	MODE=$(MODE) SIGNOFF_MODE=$(MODE) SIGNOFF_HOME=$(SIGNOFF_HOME) IN_DB=$3 OUT_DIR=$(call layout_dir,$1,$8) \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=tools/hooks $7 \
 	$(LAYPNR) -threads $(THREADS) -exit flow/$2.tcl
 
