@@ -196,6 +196,9 @@ endif
 ifneq ($(filter final,$(CHECK_REVISIONS)),)
 	@$(foreach level,$(levels),python3 scripts/compare_revisions.py \
 		--base build/$(level)/base/final.def --final build/$(level)/final/final.def &&) true
+ifneq ($(wildcard eco/metal.patch),)
+	@$(MAKE) --no-print-directory metal-compare
+endif
 endif
 
 # the final revision's design descriptions name the patched copy of the RTL
@@ -208,7 +211,8 @@ final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo
 # every level from a clean checkout to GDS and a whole sign-off run at the release bars, one at a time;
 # the final revision adds a hold on the base's pins and outline where a level's layout differs.
 # A release run compares its figures with runs/signoff.csv and can't renew it, so RECORD=1 runs
-# with --record in place of the release bars.
+# with --record in place of the release bars. The engine's metal change runs after the levels,
+# and its own scripts after theirs.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_BARS ?= --release
 signoff_flags = $(if $(filter 1,$(RECORD)),--record,$(SIGNOFF_BARS))
@@ -217,10 +221,11 @@ signoff_results = build/signoff/results_$(REVISION).txt
 # own scripts that count toward sign-off, each run in the given revision alone
 signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
 	check-scan-description flat-timing model-check handoff
+metal_signoff_scripts := metal-check-views metal-flat-timing metal-model-check
 
 # The sign-off runs and the own scripts are on separate lines, because make -n runs every
 # line that calls make. Their results meet in $(signoff_results).
-signoff: finish-engine
+signoff: finish-engine synth-metal
 	@mkdir -p build/signoff; : > $(signoff_results); \
 	for level in $(levels); do \
 		config=signoff/$$level.toml; out=build/signoff/$$level; defines="-D revision=$(REVISION)"; \
@@ -237,14 +242,24 @@ signoff: finish-engine
 		echo "signoff: $$level $(REVISION) exit $$code after $$seconds s"; \
 		echo "sign-off of $$level: exit $$code after $$seconds s" >> $(signoff_results); \
 	done
-	@mkdir -p build/signoff; for script in $(signoff_scripts); do \
+	@$(MAKE) --no-print-directory metal-layout || echo "metal layout of $(REVISION): FAIL" >> $(signoff_results)
+	@out=build/signoff/engine-metal; defines="-D revision=$(REVISION)"; \
+		if [ $(REVISION) = final ]; then out=$$out-final; defines="$$defines -D suffix=-final -D upper_nets=none"; fi; \
+		$(metal_design) || echo "metal design of $(REVISION): FAIL" >> $(signoff_results); \
+		start=$$(date +%s); echo "signoff: engine-metal $(REVISION) started $$(date -u +%H:%M:%S)"; \
+		signoff run signoff/engine-metal.toml -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
+		code=$$?; seconds=$$(( $$(date +%s) - start )); \
+		echo "engine-metal,$(REVISION),$$code,$$seconds" >> build/signoff/wall_$(REVISION).csv; \
+		echo "signoff: engine-metal $(REVISION) exit $$code after $$seconds s"; \
+		echo "sign-off of engine-metal: exit $$code after $$seconds s" >> $(signoff_results)
+	@mkdir -p build/signoff; for script in $(signoff_scripts) $(metal_signoff_scripts); do \
 		start=$$(date +%s); echo "signoff: $$script in the $(REVISION) revision"; \
 		if $(MAKE) --no-print-directory $$script CHECK_REVISIONS=$(REVISION); then result=PASS; else result=FAIL; fi; \
 		echo "$$script: $$result after $$(( $$(date +%s) - start )) s" >> $(signoff_results); \
 	done
 	@echo "signoff: $(REVISION) revision"; sed 's/^/signoff:   /' $(signoff_results); \
-	if [ $$(grep -c "^sign-off of " $(signoff_results)) -ne $(words $(levels)) ] || \
-		[ $$(grep -c "^[a-z-]*: [A-Z]* after " $(signoff_results)) -ne $(words $(signoff_scripts)) ]; then \
+	if [ $$(grep -c "^sign-off of " $(signoff_results)) -ne $(words $(levels) engine-metal) ] || \
+		[ $$(grep -c "^[a-z-]*: [A-Z]* after " $(signoff_results)) -ne $(words $(signoff_scripts) $(metal_signoff_scripts)) ]; then \
 		echo "signoff: FAIL, $(signoff_results) lacks a result"; exit 1; fi; \
 	if grep -q ": FAIL\|: exit [1-9]" $(signoff_results); then echo "signoff: FAIL, a sign-off run or an own script failed"; exit 1; fi; \
 	echo "signoff: every level's sign-off run exited 0 and every own script passed"
@@ -252,15 +267,21 @@ signoff: finish-engine
 # flat timing of the engine over every level's routed netlist, one mode and corner a session
 flat_modes := func shift
 flat_corners := SS TT FF
-flat-timing-reports: eco-engine
-	@mkdir -p build/flat_timing/$(REVISION)
+
+# $(call flat_timing_sessions,NAME,OUT_DIR[,ENVIRONMENT])
+define flat_timing_sessions
+	@mkdir -p $2
 	@for mode in $(flat_modes); do for corner in $(flat_corners); do \
-		stem=build/flat_timing/$(REVISION)/flat_$${mode}_$${corner}; \
-		echo "flat-timing: $$mode at $$corner"; \
+		stem=$2/flat_$${mode}_$${corner}; \
+		echo "$1: $$mode at $$corner"; \
 		$(call time_flat,scripts/flat_timing.tcl,SIGNOFF_MODE=$$mode CORNER=$$corner REVISION=$(REVISION) \
-			OUT_DIR=build/flat_timing/$(REVISION)) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
+			OUT_DIR=$2 $3) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
 		grep " worst " $$stem.rpt; \
 	done; done
+endef
+
+flat-timing-reports: eco-engine
+	$(call flat_timing_sessions,flat-timing,build/flat_timing/$(REVISION))
 
 # no negative slack in the reports, but for the misses that signoff/pending lists
 flat-timing: flat-timing-reports
@@ -290,17 +311,22 @@ flat-timing-fails:
 # the partitions' timing models against their routed netlists and parasitics, both
 # linked into the engine, one corner a session
 model_corners := SS FF
-model_check_tables = $(model_corners:%=build/model_check/$(REVISION)/model_check_%.txt)
-model-check: eco-engine
-	@mkdir -p build/model_check/$(REVISION)
+
+# $(call model_check_sessions,NAME,OUT_DIR[,ENVIRONMENT])
+define model_check_sessions
+	@mkdir -p $2
 	@for corner in $(model_corners); do \
-		stem=build/model_check/$(REVISION)/model_check_$$corner; rm -f $$stem.txt; \
-		echo "model-check: $$corner"; \
+		stem=$2/model_check_$$corner; rm -f $$stem.txt; \
+		echo "$1: $$corner"; \
 		$(call time_flat,scripts/model_check.tcl,CORNER=$$corner REVISION=$(REVISION) \
-			OUT_DIR=build/model_check/$(REVISION)) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
+			OUT_DIR=$2 $3) > $$stem.log 2>&1 || { tail -20 $$stem.log; exit 1; }; \
 	done
-	@python3 scripts/model_check.py $(model_check_tables) > build/model_check/$(REVISION)/summary.txt; \
-		status=$$?; cat build/model_check/$(REVISION)/summary.txt; exit $$status
+	@python3 scripts/model_check.py $(model_corners:%=$2/model_check_%.txt) > $2/summary.txt; \
+		status=$$?; cat $2/summary.txt; exit $$status
+endef
+
+model-check: eco-engine
+	$(call model_check_sessions,model-check,build/model_check/$(REVISION))
 
 # The summary must fail on the bad table of tests/cases, for its five faults alone.
 bad_model_check = tests/cases/model_check_bad
@@ -553,6 +579,114 @@ hold-cells-fails:
 			echo "hold-cells-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
 		echo "hold-cells-fails: PASS, the summary failed on the $$count faults alone"
 
+# Sources, views and own checks of the changed engines of release 1.5, whose layouts
+# make metal-engine writes under the names that build/engine/REVISION uses.
+metal_rtl_source = $(if $(filter final,$(REVISION)),build/final/rtl,rtl)
+metal_layout = $(addprefix $(metal_dir)/,6_eco.odb 6_eco.def 6_eco.v 6_eco.spef final.def final.gds)
+
+.PHONY: metal-rtl synth-metal metal-design metal-layout metal-views metal-same-views-fails metal-check-views
+.PHONY: metal-flat-timing-reports metal-flat-timing metal-model-check metal-compare
+
+# the revision's RTL and the testbench with eco/metal.patch, rewritten only where they change
+metal-rtl: $(if $(filter final,$(REVISION)),final-rtl)
+	@test -f eco/metal.patch || { echo "metal-rtl: eco/metal.patch is not written yet"; exit 1; }
+	@scratch=$(metal_dir)/patched.$$$$; rm -rf $$scratch; mkdir -p $$scratch && \
+	cp -r $(metal_rtl_source) $$scratch/rtl && cp -r tb $$scratch/tb && \
+	patch --quiet -p1 -d $$scratch < eco/metal.patch || \
+		{ rm -rf $$scratch; echo "metal-rtl: eco/metal.patch does not apply to $(metal_rtl_source) and tb"; exit 1; }; \
+	for part in rtl tb; do \
+		diff -rq $$scratch/$$part $(metal_dir)/$$part > /dev/null 2>&1 || \
+			{ rm -rf $(metal_dir)/$$part && mv $$scratch/$$part $(metal_dir)/$$part; }; \
+	done; rm -rf $$scratch
+	@echo "metal-rtl: $(metal_dir)/rtl and tb are $(metal_rtl_source) and tb with eco/metal.patch"
+
+synth-metal: metal-rtl
+	@$(call synthesize,engine,$(REVISION),$(metal_dir)/rtl,$(metal_dir))
+
+# design description of the changed engine, with the access run of the patched testbench
+metal_design = python3 scripts/final_design.py --base $(design_engine) --rtl $(metal_dir)/rtl --tb $(metal_dir)/tb \
+	--revision $(REVISION) --out $(metal_dir)/design.json
+metal-design: metal-rtl
+	@$(metal_design)
+
+metal-layout: metal-engine
+	@for file in $(metal_layout); do test -f $$file || { echo "metal-layout: $$file is missing"; exit 1; }; done
+	@echo "metal-layout: $(metal_dir) holds the changed engine"
+
+# Hand-off views of the changed engine beside release 1.4's. The abstract and the
+# constraints that its layout gives are written to $(metal_dir)/written and must equal
+# release 1.4's byte for byte, because integration keeps release 1.4's copies.
+metal_handoff = $(metal_dir)/handoff
+metal_written = $(metal_dir)/written
+same_view_files = $(top_engine).lef $(top_engine)_func.sdc $(top_engine)_shift.sdc
+metal_timing_inputs = $(foreach level,$(partitions),build/$(level)/$(REVISION)/6_eco.v build/$(level)/$(REVISION)/6_eco.spef) \
+	$(metal_dir)/6_eco.v $(metal_dir)/6_eco.spef
+metal_slow_views = $(addprefix handoff/$(top_engine),.v .spef) $(foreach level,$(partitions),handoff/$(top_$(level)).spef) \
+	$(addprefix written/$(top_engine),_func.sdc _shift.sdc)
+
+define metal_timing_view
+	@$(call layout,engine,handoff_engine,$(metal_dir)/6_eco.odb,handoff/$(top_engine)_$1.lib $(if $(filter SS,$1),$(metal_slow_views)),handoff_$1,$(metal_timing_inputs),VIEW=$1 $(engine_timing_environment) CONSTRAINTS_DIR=$(metal_written),$(metal_dir))
+
+endef
+
+# $(call same_views,NAME,FOLDER,RELEASE_FOLDER)
+same_views = status=0; for file in $(same_view_files); do \
+	if cmp $2/$$file $3/$$file; then echo "$1: PASS $$file equals $3/$$file"; \
+	else echo "$1: FAIL $2/$$file differs from $3/$$file"; status=1; fi; \
+	done; exit $$status
+
+metal-views: handoff-engine synth-metal metal-layout
+	@$(call layout,engine,handoff_engine,$(metal_dir)/6_eco.odb,written/$(top_engine).lef,handoff_abstract,$(block_lefs_engine) build/rebalancer/$(REVISION)/6_eco.odb,VIEW=abstract REB_DB=build/rebalancer/$(REVISION)/6_eco.odb $(views_environment_engine) HANDOFF_DIR=$(metal_written),$(metal_dir))
+	$(foreach corner,$(view_corners),$(call metal_timing_view,$(corner)))
+	@$(STAMP) $(metal_dir)/handoff_gds.stamp --in $(metal_dir)/final.gds \
+		--out $(metal_handoff)/$(top_engine).gds -- cp $(metal_dir)/final.gds $(metal_handoff)/$(top_engine).gds
+	@$(call same_views,metal-views,$(metal_written),$(engine_handoff))
+	@$(foreach file,$(same_view_files),cp $(engine_handoff)/$(file) $(metal_handoff)/$(file) &&) true
+	@echo "metal-views: $(metal_handoff) holds the changed engine's views, with release 1.4's abstract and constraints"
+
+# The comparison must fail on a copy of release 1.4's views with a pin shape widened
+# and a functional constraint added, for those two files alone.
+bad_views_copy = build/checks/metal_views_bad
+metal-same-views-fails: handoff-engine
+	@rm -rf $(bad_views_copy); mkdir -p $(bad_views_copy)
+	@echo "metal-same-views-fails: release 1.4's views with the abstract's first pin shape 36 nm wider" \
+		"and a fanout limit added to the functional constraints"
+	@cp $(addprefix $(engine_handoff)/,$(same_view_files)) $(bad_views_copy)/ && \
+		awk '!done && $$1 == "RECT" { $$4 = sprintf("%.3f", $$4 + 0.036); done = 1 } { print }' \
+			$(engine_handoff)/$(top_engine).lef > $(bad_views_copy)/$(top_engine).lef && \
+		echo "set_max_fanout 16 [current_design]" >> $(bad_views_copy)/$(top_engine)_func.sdc
+	@($(call same_views,metal-same-views-fails,$(bad_views_copy),$(engine_handoff))) > build/checks/metal_views_bad.log 2>&1; \
+		status=$$?; cat build/checks/metal_views_bad.log; \
+		if [ $$status -ne 1 ]; then echo "metal-same-views-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		for file in $(top_engine).lef $(top_engine)_func.sdc; do \
+			grep -qF "FAIL $(bad_views_copy)/$$file differs" build/checks/metal_views_bad.log || \
+				{ echo "metal-same-views-fails: FAIL, $$file was not found to differ"; exit 1; }; \
+		done; \
+		if [ $$(grep -c ": FAIL " build/checks/metal_views_bad.log) -ne 2 ]; then \
+			echo "metal-same-views-fails: FAIL, more than the two changed files failed"; exit 1; fi; \
+		echo "metal-same-views-fails: PASS, the comparison failed on the two changed files alone"
+
+# own checks of the changed engine, with results apart from release 1.4's
+metal-check-views: metal-views
+	python3 scripts/check_views.py --def $(metal_dir)/final.def --abstract $(metal_handoff)/$(top_engine).lef \
+		--liberty $(foreach corner,$(view_corners),$(metal_handoff)/$(top_engine)_$(corner).lib) \
+		--sdc $(metal_handoff)/$(top_engine)_func.sdc --inner u_rebalancer:build/rebalancer/$(REVISION)/final.def \
+		--lef $(view_check_lefs) $(foreach level,$(partitions),build/$(level)/$(REVISION)/handoff/$(top_$(level)).lef)
+
+metal-flat-timing-reports: eco-engine metal-layout
+	$(call flat_timing_sessions,metal-flat-timing,build/flat_timing/metal-$(REVISION),ENGINE_DIR=$(metal_dir))
+
+metal-flat-timing: metal-flat-timing-reports
+	python3 scripts/check_flat_timing.py --variant metal --revision $(REVISION) --modes $(flat_modes) --corners $(flat_corners)
+
+metal-model-check: eco-engine metal-layout
+	$(call model_check_sessions,metal-model-check,build/model_check/metal-$(REVISION),ENGINE_DIR=$(metal_dir))
+
+# the changed engines of both revisions on the same pins, macros and outline
+metal-compare:
+	@$(foreach revision,base final,$(MAKE) --no-print-directory metal-layout REVISION=$(revision) &&) true
+	python3 scripts/compare_revisions.py --base build/metal/base/final.def --final build/metal/final/final.def
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
@@ -591,8 +725,8 @@ mutants-ci:
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
 	check-spares check-spares-fails check-spares-in-use-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
-	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails
+	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails metal-same-views-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
-	rm -rf build/slice build/rebalancer build/engine build/final build/signoff
+	rm -rf build/slice build/rebalancer build/engine build/final build/metal build/signoff

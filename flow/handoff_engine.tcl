@@ -4,6 +4,9 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set view $::env(VIEW)
 set handoff_dir $out_dir/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff_dir $::env(HANDOFF_DIR)
+}
 file mkdir $handoff_dir
 
 # Abstract, from the routed database over the partitions' abstracts
@@ -281,13 +284,18 @@ if {$corner ne "SS"} {
 }
 
 # Write each mode's constraints as applied, with the slow corner
+set constraints_dir $handoff_dir
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+  file mkdir $constraints_dir
+}
 foreach mode {func shift} {
   link_engine
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  write_sdc $handoff_dir/${design_top}_$mode.sdc
-  puts "handoff: $handoff_dir/${design_top}_$mode.sdc"
+  write_sdc $constraints_dir/${design_top}_$mode.sdc
+  puts "handoff: $constraints_dir/${design_top}_$mode.sdc"
 }
 
 # Join the routed netlists of every level in one file

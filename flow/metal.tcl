@@ -70,31 +70,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Resolve every source to a net before any pin moves
-set changed [dict create]
-set outputs [dict create]
-set places [dict create]
-set chosen {}
+# Resolve every source to a net or an earlier gate before any pin moves
+set sources [dict create]
+set anchors [dict create]
+set made {}
 foreach gate $gates {
   lassign $gate name kind
   set inputs {}
   set points {}
   foreach binding [lrange $gate 2 end] {
-    lassign [split $binding =] pin_name source
-    if {[string index $binding [expr {[string length $pin_name] + 1}]] eq "="} {
-      set gate_source [string range $binding [expr {[string length $pin_name] + 2}] end]
-      if {![dict exists $outputs $gate_source]} {
+    set pin_name [lindex [split $binding =] 0]
+    set value [string range $binding [expr {[string length $pin_name] + 1}] end]
+    if {[string index $value 0] eq "="} {
+      set gate_source [string range $value 1 end]
+      if {$gate_source ni $made} {
         error "metal: $name reads $gate_source before it is made"
       }
-      lappend inputs $pin_name [dict get $outputs $gate_source]
-      lappend points [dict get $places $gate_source]
+      lappend inputs $pin_name [list gate $gate_source]
     } else {
-      set iterm [find_pin [string range $binding [expr {[string length $pin_name] + 1}] end]]
+      set iterm [find_pin $value]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         error "metal: $binding has no net"
       }
-      lappend inputs $pin_name $net
+      lappend inputs $pin_name [list net $net]
       lappend points [pin_place $iterm]
     }
   }
@@ -103,16 +102,62 @@ foreach gate $gates {
       lappend points [pin_place [find_pin $reference]]
     }
   }
+  dict set sources $name $inputs
+  dict set anchors $name $points
+  lappend made $name
+}
 
-  # Take the free spare of the kind nearest to the pins it joins
-  set best ""
-  set best_cost 0
-  foreach inst [dict get $free $kind] {
-    lassign [$inst getLocation] x y
-    set cost 0
-    foreach point $points {
-      incr cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+# Gates that each gate's output feeds
+set feeds [dict create]
+foreach gate $gates {
+  dict set feeds [lindex $gate 0] {}
+}
+dict for {name inputs} $sources {
+  foreach {pin_name source} $inputs {
+    if {[lindex $source 0] eq "gate"} {
+      dict lappend feeds [lindex $source 1] $name
     }
+  }
+}
+
+# Wire cost of a gate on a spare: Manhattan distance to its fixed pins and to the
+# spares of the gates it reads and feeds that are placed already
+proc gate_cost {name inst} {
+  global sources anchors feeds assigned
+  lassign [$inst getLocation] x y
+  set points [dict get $anchors $name]
+  foreach {pin_name source} [dict get $sources $name] {
+    if {[lindex $source 0] eq "gate" && [dict exists $assigned [lindex $source 1]]} {
+      lappend points [[dict get $assigned [lindex $source 1]] getLocation]
+    }
+  }
+  foreach other [dict get $feeds $name] {
+    if {[dict exists $assigned $other]} {
+      lappend points [[dict get $assigned $other] getLocation]
+    }
+  }
+  set cost 0
+  foreach point $points {
+    incr cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+  }
+  return $cost
+}
+
+# Take for each gate in turn the free spare of its kind nearest to what it joins
+set assigned [dict create]
+foreach gate $gates {
+  lassign $gate name kind
+  set group ""
+  regexp {^([a-z0-9]+)@(\d+)$} $kind -> kind group
+  if {![dict exists $free $kind]} {
+    error "metal: no $kind spares"
+  }
+  set best ""
+  foreach inst [dict get $free $kind] {
+    if {$group ne "" && ![string match "spare_g${group}_*" [$inst getName]]} {
+      continue
+    }
+    set cost [gate_cost $name $inst]
     if {$best eq "" || $cost < $best_cost} {
       set best $inst
       set best_cost $cost
@@ -122,12 +167,26 @@ foreach gate $gates {
     error "metal: no free $kind spare for $name"
   }
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-  set place [$best getLocation]
-  dict set places $name $place
+  dict set assigned $name $best
+}
 
-  # Lift the spare's inputs off the tie net onto the gate's sources
+# Lift each spare's inputs off the tie net onto the gate's sources
+set changed [dict create]
+set outputs [dict create]
+set chosen {}
+foreach gate $gates {
+  lassign $gate name kind
+  set best [dict get $assigned $name]
   $best setDoNotTouch 0
-  foreach {pin_name net} $inputs {
+  set output [odb::dbNet_create $block metal_$name]
+  dict set outputs $name $output
+}
+foreach gate $gates {
+  lassign $gate name kind
+  regsub {@\d+$} $kind {} kind
+  set best [dict get $assigned $name]
+  foreach {pin_name source} [dict get $sources $name] {
+    set net [expr {[lindex $source 0] eq "gate" ? [dict get $outputs [lindex $source 1]] : [lindex $source 1]}]
     set iterm [$best findITerm $pin_name]
     if {$iterm eq "NULL"} {
       error "metal: [$best getName] has no pin $pin_name"
@@ -137,10 +196,10 @@ foreach gate $gates {
     $iterm connect $net
     dict set changed [$net getName] 1
   }
-  set output [odb::dbNet_create $block metal_$name]
+  set output [dict get $outputs $name]
   [$best findITerm Y] connect $output
   dict set changed [$output getName] 1
-  dict set outputs $name $output
+  set place [$best getLocation]
   lappend chosen [list $name $kind [$best getName] [expr {[lindex $place 0] / double($units)}] [expr {[lindex $place 1] / double($units)}]]
 }
 

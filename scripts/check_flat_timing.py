@@ -8,6 +8,7 @@ from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 REVISIONS = ("base", "final")
+VARIANTS = ("metal",)
 CHECKS = ("setup", "hold")
 PREFIX = "flat-timing-"
 
@@ -38,8 +39,10 @@ class Results:
             self.failed.append(name)
 
 
-def read_pending(path, results):
-    """Rows of the pending list that name a flat timing miss, by key."""
+def read_pending(path, results, variant=None):
+    """Rows of the pending list that name a flat timing miss of the variant, or of the engine as built, by key."""
+    prefix = f"{PREFIX}{variant}-" if variant else PREFIX
+    others = [f"{PREFIX}{other}-" for other in VARIANTS if other != variant]
     rows = {}
     try:
         lines = path.read_text().splitlines()
@@ -48,11 +51,14 @@ def read_pending(path, results):
         return rows
     for line in lines:
         key, _, text = line.strip().replace("\t", " ").partition(" ")
-        if not key.startswith(PREFIX) or line.startswith("#"):
+        if not key.startswith(prefix) or line.startswith("#"):
             continue
-        parts = key[len(PREFIX):].split("-")
+        if any(key.startswith(other) for other in others):
+            print(f"check_flat_timing: {key} is judged with its own variant", flush=True)
+            continue
+        parts = key[len(prefix):].split("-")
         if len(parts) != 4 or parts[0] not in REVISIONS or parts[3] not in CHECKS:
-            results.result(key, False, f"a row of {shown(path)} that is not {PREFIX}REVISION-MODE-CORNER-CHECK "
+            results.result(key, False, f"a row of {shown(path)} that is not {prefix}REVISION-MODE-CORNER-CHECK "
                                        f"with a revision of {', '.join(REVISIONS)} and a check of {', '.join(CHECKS)}")
         elif key in rows:
             results.result(key, False, f"listed twice in {shown(path)}")
@@ -137,6 +143,9 @@ def main():
     parser.add_argument("--reports", type=Path, default=REPOSITORY / "build" / "flat_timing",
                         help="the folder above each revision's reports")
     parser.add_argument("--revision", required=True, choices=REVISIONS)
+    parser.add_argument("--variant", choices=VARIANTS,
+                        help="a changed engine on the revision's partitions, whose reports are in VARIANT-REVISION "
+                             "and whose rows are flat-timing-VARIANT-REVISION-MODE-CORNER-CHECK")
     parser.add_argument("--pending", type=Path, default=REPOSITORY / "signoff" / "pending",
                         help=f"the pending list, whose rows {PREFIX}REVISION-MODE-CORNER-CHECK name known misses")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -144,14 +153,16 @@ def main():
     arguments = parser.parse_args()
 
     results = Results()
-    folder = arguments.reports / arguments.revision
-    print(f"check_flat_timing: {arguments.revision} revision, {' and '.join(arguments.modes)} at "
-          f"{' and '.join(arguments.corners)}, reports in {shown(folder)}", flush=True)
-    rows = read_pending(arguments.pending, results)
+    name = f"{arguments.variant}-{arguments.revision}" if arguments.variant else arguments.revision
+    prefix = f"{PREFIX}{arguments.variant}-" if arguments.variant else PREFIX
+    folder = arguments.reports / name
+    print(f"check_flat_timing: {arguments.revision} revision{f', {arguments.variant} engine' if arguments.variant else ''}, "
+          f"{' and '.join(arguments.modes)} at {' and '.join(arguments.corners)}, reports in {shown(folder)}", flush=True)
+    rows = read_pending(arguments.pending, results, arguments.variant)
 
     # leave the rows of the other revision to its own run
     for key in sorted(rows):
-        revision, mode, corner, _ = key[len(PREFIX):].split("-")
+        revision, mode, corner, _ = key[len(prefix):].split("-")
         if revision != arguments.revision:
             print(f"check_flat_timing: {key} is judged with the {revision} revision", flush=True)
         elif mode not in arguments.modes or corner not in arguments.corners:
@@ -162,7 +173,7 @@ def main():
         for corner in arguments.corners:
             slacks = read_report(folder / f"flat_{mode}_{corner}.rpt", results)
             for check in CHECKS:
-                key = f"{PREFIX}{arguments.revision}-{mode}-{corner}-{check}"
+                key = f"{prefix}{arguments.revision}-{mode}-{corner}-{check}"
                 if slacks is None:
                     if key in rows:
                         print(f"check_flat_timing: {key} is not judged, its report is missing", flush=True)

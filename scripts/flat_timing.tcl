@@ -22,13 +22,19 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
 }
 
 # Link the engine over the partitions' own routed netlists
-foreach level {slice rebalancer engine} {
+set engine_dir build/engine/$revision
+if {[info exists ::env(ENGINE_DIR)]} {
+  set engine_dir $::env(ENGINE_DIR)
+}
+puts "flat_timing: engine from $engine_dir"
+foreach level {slice rebalancer} {
   read_verilog build/$level/$revision/6_eco.v
 }
+read_verilog $engine_dir/6_eco.v
 link_design wcmp_engine
 
 # Annotate the engine's wires, then each partition copy's
-read_spef build/engine/$revision/6_eco.spef
+read_spef $engine_dir/6_eco.spef
 foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $instance build/slice/$revision/6_eco.spef
 }

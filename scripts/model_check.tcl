@@ -173,18 +173,24 @@ proc measure {view} {
 foreach level {slice rebalancer} {
   read_liberty build/$level/$revision/handoff/wcmp_${level}_$corner.lib
 }
-read_verilog build/engine/$revision/6_eco.v
+set engine_dir build/engine/$revision
+if {[info exists ::env(ENGINE_DIR)]} {
+  set engine_dir $::env(ENGINE_DIR)
+}
+puts "model_check: engine from $engine_dir"
+read_verilog $engine_dir/6_eco.v
 link_design wcmp_engine
-read_spef build/engine/$revision/6_eco.spef
+read_spef $engine_dir/6_eco.spef
 constrain_engine
 measure model
 
 # Link the engine again over the partitions' own routed netlists
-foreach level {slice rebalancer engine} {
+foreach level {slice rebalancer} {
   read_verilog build/$level/$revision/6_eco.v
 }
+read_verilog $engine_dir/6_eco.v
 link_design wcmp_engine
-read_spef build/engine/$revision/6_eco.spef
+read_spef $engine_dir/6_eco.spef
 foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $instance build/slice/$revision/6_eco.spef
 }
