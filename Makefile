@@ -146,6 +146,10 @@ metal-engine: finish-engine
 		$(PYTHON_EXE) scripts/gds_merge.py --def $(metal_dir)/final.def --top $(top_engine) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty "fake.*" \
 		--lef $(cell_lefs) $(block_lefs_engine) --gds $(block_gds_engine) $(cell_gds) --out $(metal_dir)/final.gds
+	@$(STAMP) $(metal_dir)/metal_picture.stamp --in scripts/metal_picture.py scripts/def_hold.py $(metal_dir)/final.gds \
+		$(metal_dir)/metal_nets.txt --out $(metal_dir)/metal_change.png --log $(metal_dir)/metal_picture.log -- \
+		$(PYTHON_EXE) scripts/metal_picture.py --gds $(metal_dir)/final.gds --def $(metal_dir)/final.def \
+		--nets $(metal_dir)/metal_nets.txt --lef $(metal_tech_lef) --top $(top_engine) --out $(metal_dir)/metal_change.png
 	@cmp -s $(metal_dir)/metal_spares.txt eco/metal_spares_$(REVISION).txt || \
 		{ echo "metal-engine: the spares taken differ from eco/metal_spares_$(REVISION).txt"; exit 1; }
 
@@ -615,7 +619,8 @@ metal-layout: metal-engine
 
 # Hand-off views of the changed engine beside release 1.4's. The abstract and the
 # constraints that its layout gives are written to $(metal_dir)/written and must equal
-# release 1.4's byte for byte, because integration keeps release 1.4's copies.
+# release 1.4's, pin by pin and line by line (scripts/same_views.py), because
+# integration keeps release 1.4's copies.
 metal_handoff = $(metal_dir)/handoff
 metal_written = $(metal_dir)/written
 same_view_files = $(top_engine).lef $(top_engine)_func.sdc $(top_engine)_shift.sdc
@@ -629,19 +634,21 @@ define metal_timing_view
 
 endef
 
-# $(call same_views,NAME,FOLDER,RELEASE_FOLDER)
-same_views = status=0; for file in $(same_view_files); do \
-	if cmp $2/$$file $3/$$file; then echo "$1: PASS $$file equals $3/$$file"; \
-	else echo "$1: FAIL $2/$$file differs from $3/$$file"; status=1; fi; \
-	done; exit $$status
+# $(call same_views,FOLDER,RELEASE_FOLDER)
+same_views = python3 scripts/same_views.py --release $2 --changed $1 --files $(same_view_files)
 
 metal-views: handoff-engine synth-metal metal-layout
 	@$(call layout,engine,handoff_engine,$(metal_dir)/6_eco.odb,written/$(top_engine).lef,handoff_abstract,$(block_lefs_engine) build/rebalancer/$(REVISION)/6_eco.odb,VIEW=abstract REB_DB=build/rebalancer/$(REVISION)/6_eco.odb $(views_environment_engine) HANDOFF_DIR=$(metal_written),$(metal_dir))
 	$(foreach corner,$(view_corners),$(call metal_timing_view,$(corner)))
 	@$(STAMP) $(metal_dir)/handoff_gds.stamp --in $(metal_dir)/final.gds \
 		--out $(metal_handoff)/$(top_engine).gds -- cp $(metal_dir)/final.gds $(metal_handoff)/$(top_engine).gds
-	@$(call same_views,metal-views,$(metal_written),$(engine_handoff))
+	@$(call same_views,$(metal_written),$(engine_handoff))
 	@$(foreach file,$(same_view_files),cp $(engine_handoff)/$(file) $(metal_handoff)/$(file) &&) true
+	@$(STAMP) $(metal_dir)/gds_layers.stamp --in scripts/gds_layers.py $(metal_dir)/final.gds build/engine/$(REVISION)/final.gds \
+		--out $(metal_handoff)/gds_layers.txt --log $(metal_dir)/gds_layers.log -- \
+		sh -c '$(PYTHON_EXE) scripts/gds_layers.py --before build/engine/$(REVISION)/final.gds --after $(metal_dir)/final.gds \
+		--top $(top_engine) --threads $(THREADS) > $(metal_handoff)/gds_layers.txt'
+	@grep "^DIFFERS\|layers differ" $(metal_handoff)/gds_layers.txt
 	@echo "metal-views: $(metal_handoff) holds the changed engine's views, with release 1.4's abstract and constraints"
 
 # The comparison must fail on a copy of release 1.4's views with a pin shape widened
@@ -655,14 +662,14 @@ metal-same-views-fails: handoff-engine
 		awk '!done && $$1 == "RECT" { $$4 = sprintf("%.3f", $$4 + 0.036); done = 1 } { print }' \
 			$(engine_handoff)/$(top_engine).lef > $(bad_views_copy)/$(top_engine).lef && \
 		echo "set_max_fanout 16 [current_design]" >> $(bad_views_copy)/$(top_engine)_func.sdc
-	@($(call same_views,metal-same-views-fails,$(bad_views_copy),$(engine_handoff))) > build/checks/metal_views_bad.log 2>&1; \
+	@$(call same_views,$(bad_views_copy),$(engine_handoff)) > build/checks/metal_views_bad.log 2>&1; \
 		status=$$?; cat build/checks/metal_views_bad.log; \
 		if [ $$status -ne 1 ]; then echo "metal-same-views-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
 		for file in $(top_engine).lef $(top_engine)_func.sdc; do \
-			grep -qF "FAIL $(bad_views_copy)/$$file differs" build/checks/metal_views_bad.log || \
+			grep -qF "FAIL $$file:" build/checks/metal_views_bad.log || \
 				{ echo "metal-same-views-fails: FAIL, $$file was not found to differ"; exit 1; }; \
 		done; \
-		if [ $$(grep -c ": FAIL " build/checks/metal_views_bad.log) -ne 2 ]; then \
+		if [ $$(grep -c "^FAIL " build/checks/metal_views_bad.log) -ne 2 ]; then \
 			echo "metal-same-views-fails: FAIL, more than the two changed files failed"; exit 1; fi; \
 		echo "metal-same-views-fails: PASS, the comparison failed on the two changed files alone"
 

@@ -685,3 +685,65 @@ untimed, which gave W3. Trials for W1 and W2 gave W4.
        up on the extraction. The load samples still keep up to
        +20.2 ps of hold at FF, which costs their setup.
      - Run record 'Load sample hold and the engine's setup', trial B.
+
+Release 1.5 review
+------------------
+
+The plan for the metal-only change of the register access rules was read
+against the locked testbench, the partitions' benches, the routed engine's
+clock trunks and the spares near the APB block. That reading gave X1 to X4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - X1
+     - The testbench files are locked. Checks added in place to ``tb/``
+       would fail the ``lock`` check in every configuration, and copying
+       the lock again would undo them.
+     - high
+     - The checks are in ``eco/metal.patch``, which make applies to a copy
+       (``build/metal/REVISION/tb``). ``tb/`` equals the locked copy.
+     - ``lock`` in every configuration, and ``signoff lock``.
+   * - X2
+     - The slices' and the rebalancer's configurations run the engine
+       testbench over the unpatched ``rtl/wcmp_apb.sv``. A bench that
+       always expects the new rules fails there.
+     - high
+     - Only the changed engines' design descriptions name the patched
+       bench. The other configurations run the locked bench over ``rtl/``
+       as in release 1.4.
+     - ``bench`` in the slice and rebalancer configurations; the patched
+       ``apb_reset`` run fails on release 1.4's RTL (run record
+       'Metal-only change of the register access rules').
+   * - X3
+     - An incremental route on the routed engine moves neighbouring wires,
+       and the ``clk`` and ``pclk`` trunks cross the APB block on M4 to
+       M7, so upper masks and clock arrivals would change.
+     - high
+     - Every net but the 40 changed ones is held as special wiring in a
+       scratch session, the changed nets are routed on M2 to M4, and their
+       wiring is spliced into release 1.4's DEF. V4 and every layer from M5
+       up are held by ``[frozen] layers``. One base net (``net2563``) loses
+       its old M5 and M6 wires, and the configuration names it.
+     - ``frozen`` and ``goals`` in the engine-metal configurations;
+       ``scripts/gds_layers.py`` in ``make metal-views``.
+   * - X4
+     - The patch needs about 20 gates, while at most two spare groups lie
+       within 40 um of the APB block. Without gating by ``psel``, state and
+       reset, a read-only write in the APB reset would set ``pready_q``.
+       The read data into ``prdata_q`` also ends the ``clk`` to ``pclk``
+       crossing, bounded to one ``clk`` period.
+     - medium
+     - The patch uses 20 gates and two buffers from groups 17, 21 and 22.
+       It gates the local changes with the setup phase out of reset
+       (``take_n``), and gates the core decode where the old logic already
+       holds ``psel``, state and reset. The read data bound keeps +297 ps
+       (base) and +282 ps (final) at SS.
+     - ``equiv`` in the engine-metal configurations; the ``apb_reset``
+       run's release sweep; ``reports/metal_paths.rpt``.

@@ -89,3 +89,20 @@ Shift scrambles the top's registers, which then send requests of any kind,
 and the rebalancer's own reset register. Both rebalancer assertions now stop
 while ``scan_en`` is high and start again at the next reset. The flag is
 read only by simulation, and synthesis sees no change.
+
+Register access rules (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the specification of the engine's register access: a
+write to a read-only register and a read of OP_CMD end at once with
+``apb_pslverr`` and never reach the core, and REVISION at 0x008 reads the
+metal revision. This is a change of what the engine must do, made after its
+base masks, not a fix for a failing report. The frozen RTL stays as it is,
+and so do the testbench files, so that make still rebuilds release 1.4's
+databases. The change is the patch ``eco/metal.patch``, which make applies
+to a copy of each revision's sources (``build/metal/REVISION/rtl`` and
+``tb``). It touches ``wcmp_apb.sv`` and ``wcmp_pkg.sv``, and adds the
+access checks to the engine testbench. The changed engines' sign-off reads
+that copy for its ``rtl`` check and bench, and the copy's synthesis is
+their ``files.synth`` for ``equiv``. The run record 'Metal-only change of
+the register access rules' gives the layout change.
