@@ -160,3 +160,26 @@ scan-sim-fails:
 		if grep -q "FAIL scan_shift_broken chain 0" $(SCAN_SIM_DIR)/broken/run.log; then \
 			echo "scan-sim-fails: FAIL, chain 0, which is whole, failed too"; exit 1; fi; \
 		echo "scan-sim-fails: PASS, the simulation failed on chain 1 alone"
+
+# mutants of the register access rules in the changed engine's RTL, each run through the
+# patched bench's APB reset run, which ends with the access checks
+ACCESS_MUTANT_DIR := $(CHECKS_DIR)/access-mutants
+access_mutant_run = +test=apb_reset$(if $(filter final,$(REVISION)), +revision=final)
+access_mutants = python3 tools/access_mutants.py --design build/metal/$(REVISION)/design.json \
+	--models $(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv --simulator "$(simulate)" \
+	--run "$(access_mutant_run)" --threads $(CHECK_THREADS)
+
+.PHONY: access-mutants access-mutants-fails
+
+access-mutants: metal-design
+	@$(access_mutants) --work $(ACCESS_MUTANT_DIR)/$(REVISION)
+
+# The same check must report a mutant that changes nothing as a survivor, and fail.
+access-mutants-fails: metal-design
+	@echo "access-mutants-fails: error_order, the operands of access_error's OR swapped"
+	@$(access_mutants) --work $(ACCESS_MUTANT_DIR)/self-test --self-test > $(CHECKS_DIR)/access_mutants_bad.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/access_mutants_bad.log; \
+		if [ $$status -ne 1 ]; then echo "access-mutants-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
+		if ! grep -q "FAIL 1 of 1 mutants survived: error_order" $(CHECKS_DIR)/access_mutants_bad.log; then \
+			echo "access-mutants-fails: FAIL, error_order is not reported as the survivor"; exit 1; fi; \
+		echo "access-mutants-fails: PASS, the check failed with error_order as its survivor"
