@@ -225,7 +225,7 @@ signoff_results = build/signoff/results_$(REVISION).txt
 # own scripts that count toward sign-off, each run in the given revision alone
 signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
 	check-scan-description flat-timing model-check handoff
-metal_signoff_scripts := metal-check-views metal-flat-timing metal-model-check
+metal_signoff_scripts := metal-check-views metal-flat-timing metal-model-check access-mutants
 
 # The sign-off runs and the own scripts are on separate lines, because make -n runs every
 # line that calls make. Their results meet in $(signoff_results).
@@ -732,7 +732,8 @@ mutants-ci:
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
 	check-spares check-spares-fails check-spares-in-use-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
-	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails metal-same-views-fails
+	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails metal-same-views-fails \
+	access-mutants access-mutants-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
