@@ -96,7 +96,7 @@
  ``test=protocol``      The runs from the move protocol models, described below.
  ``test=rank``          Samples to every member that the second part leaves alone,
                         one fold, and every member's state read through MEMBER_RD.
-@@ -171,6 +172,27 @@ Run                    What it covers
+@@ -171,6 +172,29 @@ Run                    What it covers
                         the visit must read word 18 before it picks 1153. No visit may
                         start while CTRL[0] is clear, and once it is set each group
                         moves exactly the bucket that the reference model picks.
@@ -105,7 +105,9 @@
 +                       is sent with operands that any code would act on. Each must
 +                       end with ``apb_pslverr``, no wait state and ``apb_prdata``
 +                       zero, and the registers, the lane counters and the table keep
-+                       their values. The same writes are sent while the core still
++                       their values. A CTRL read set up right after a refused access
++                       may wait at most one cycle more than after a quiet period, so
++                       a refused access that still reached the core's crossing fails. The same writes are sent while the core still
 +                       runs a 4,096-bucket fill whose access an APB reset ended, and
 +                       must end before the fill can. REVISION reads 1 with no wait
 +                       state, also in a core reset and until CORE_STATE shows the
@@ -124,7 +126,7 @@
  ====================== ==============================================================
  
  Findings DR-9, DR-10, DR-12 and DR-13 are covered by sign-off runs, not by
-@@ -394,6 +416,12 @@ sent then, because the top's own registers shift too. The final revision's
+@@ -394,6 +418,12 @@ sent then, because the top's own registers shift too. The final revision's
  field order is tested only through the symmetric groups of the ``lookup`` run.
  Counters are not run to their wrap.
  
@@ -207,7 +209,7 @@
      counter_bounds(5);
      wait_cycles(100);
  
-@@ -2940,6 +2980,337 @@ module wcmp_engine_tb;
+@@ -2940,6 +2980,377 @@ module wcmp_engine_tb;
      valid_bit();
    endtask
  
@@ -314,6 +316,45 @@
 +    lookup_everywhere(bucket);
 +    core(OP_TABLE_WR, bucket, 32'(member));
 +    lookup_everywhere(bucket);
++  endtask
++
++  // A refused access must leave the crossing to the core idle. A core read set up on the edge
++  // after it would otherwise wait for the stray request, which is its only visible trace.
++  task automatic refused_then_core_read();
++    logic [11:0] addresses [3] = '{REG_RESULT_LO, REG_OP_CMD, REG_ID};
++    bit writes [3] = '{1'b1, 1'b0, 1'b1};
++    logic [31:0] unused;
++    int quiet_waits = 0;
++    int refused_waits = 0;
++    note("core reads set up right after refused accesses");
++
++    // measure CTRL reads after a quiet period
++    for (int count = 0; count < 8; count++) begin
++      wait_cycles(120 + 5 * count);
++      reg_read(REG_CTRL, unused);
++      if (apb_waits > quiet_waits)
++        quiet_waits = apb_waits;
++    end
++    note($sformatf("CTRL reads after a quiet period waited up to %0d cycles", quiet_waits));
++
++    // refuse an access, then read CTRL with no idle cycle between
++    foreach (addresses[index])
++      for (int count = 0; count < 3; count++) begin
++        string what = $sformatf("%0s of %h", writes[index] ? "write" : "read", addresses[index]);
++        longint refused_end;
++        wait_cycles(120 + 7 * count);
++        reg_refuse(writes[index], addresses[index], 32'hFFFFFFFF);
++        refused_end = apb_end_cycle;
++        reg_read(REG_CTRL, unused);
++        if ((apb_begin_cycle - refused_end) * clk_period_fs > PCLK_PERIOD_FS)
++          fail($sformatf("the CTRL read after the refused %0s was not set up on the next pclk edge", what));
++        if (apb_waits > quiet_waits + 1)
++          fail($sformatf("a CTRL read right after the refused %0s waited %0d cycles, %0d after a quiet period",
++                         what, apb_waits, quiet_waits));
++        if (apb_waits > refused_waits)
++          refused_waits = apb_waits;
++      end
++    note($sformatf("CTRL reads right after refused accesses waited up to %0d cycles", refused_waits));
 +  endtask
 +
 +  // The core still runs a whole-table fill whose access an APB reset ended; read-only writes
@@ -521,6 +562,7 @@
 +    access_values();
 +    read_only_quiet();
 +    op_cmd_read();
++    refused_then_core_read();
 +    read_only_busy_core();
 +    read_only_under_traffic();
 +    traffic(GROUP_A);
@@ -545,7 +587,7 @@
    initial begin
      for (int slot = 0; slot < SLOTS; slot++) begin
        change_active[slot] = 1'b0;
-@@ -2993,8 +3364,12 @@ module wcmp_engine_tb;
+@@ -2993,8 +3404,12 @@ module wcmp_engine_tb;
        "back_to_back": run_back_to_back();
        "epoch": run_epoch();
        "core_reset": run_core_reset();
