@@ -247,11 +247,12 @@ signoff: finish-engine synth-metal
 		echo "sign-off of $$level: exit $$code after $$seconds s" >> $(signoff_results); \
 	done
 	@$(MAKE) --no-print-directory metal-layout || echo "metal layout of $(REVISION): FAIL" >> $(signoff_results)
-	@out=build/signoff/engine-metal; defines="-D revision=$(REVISION)"; \
-		if [ $(REVISION) = final ]; then out=$$out-final; defines="$$defines -D suffix=-final -D upper_nets=none"; fi; \
+	@out=build/signoff/engine-metal; config=signoff/engine-metal.toml; defines="-D revision=$(REVISION)"; \
+		if [ $(REVISION) = final ]; then out=$$out-final; config=signoff/engine-metal-final.toml; \
+			defines="$$defines -D suffix=-final"; fi; \
 		$(metal_design) || echo "metal design of $(REVISION): FAIL" >> $(signoff_results); \
 		start=$$(date +%s); echo "signoff: engine-metal $(REVISION) started $$(date -u +%H:%M:%S)"; \
-		signoff run signoff/engine-metal.toml -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
 		code=$$?; seconds=$$(( $$(date +%s) - start )); \
 		echo "engine-metal,$(REVISION),$$code,$$seconds" >> build/signoff/wall_$(REVISION).csv; \
 		echo "signoff: engine-metal $(REVISION) exit $$code after $$seconds s"; \

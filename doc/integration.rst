@@ -29,6 +29,36 @@ power is the Liberty's 10.65 mW a macro. That is about four times the
 2.5 mW that the specification allows, so the currents and drops below are
 pessimistic.
 
+Release 1.5, the metal-only change
+----------------------------------
+
+Release 1.5 changes the register access rules of the engine in the metal
+layers alone, on the release 1.4 layouts of both revisions. Build the
+changed engines (``build/metal/REVISION``) on the unchanged partitions.
+Release 1.4's engines stay buildable for comparison.
+
+* A write to a read-only register and a read of OP_CMD end at once with
+  ``apb_pslverr`` and never reach the core (Engine interface, "Access
+  rules").
+* REVISION at 0x008 reads 1, the metal revision. Release 1.4 answers 0x008
+  with ``apb_pslverr``, so software tells the two apart by one read.
+* The change uses 20 spare gates and two spare buffers in three groups of
+  the engine's north strip. No cell moves, and the scan chains and their
+  description are unchanged.
+* The masks that differ from release 1.4 are V1, M2, V2, M3, V3 and M4 in
+  both revisions, and in the base revision also V4, M5, V5 and M6, where
+  the old wires of one rerouted net (``apb_paddr[2]`` after its input
+  buffer) go. M1 and every layer from M7 up are unchanged.
+* The hand-off views that change are the GDS, the netlist, the engine's
+  parasitics and the Liberty views. The abstract and both constraint files
+  equal release 1.4's pin by pin and line by line, and the hand-off folder
+  carries release 1.4's copies. ``build/metal/REVISION/handoff/gds_layers.txt``
+  lists the GDS layers that differ.
+* The new wires couple into the ``pclk`` tree. The mean ``pclk`` arrival at
+  the engine's own registers, from which the APB port budgets count, moves
+  by +1.7 ps at SS, and ``clk``'s by +0.1 ps. The constraints' budgets do
+  not change.
+
 Placing the engine
 ------------------
 

@@ -297,6 +297,15 @@ layout.
      - +9.4
      - +9.7
 
+No clock net is routed again, but the new wires run beside the ``pclk``
+tree in the north strip. At SS the mean ``pclk`` arrival at the engine's
+own registers, from which the port budgets count, moves from 127.5 to
+129.1 ps in the base revision, and the mean ``clk`` arrival moves from 398.5
+to 398.6 ps. Written from the changed layout, the constraints therefore
+name other reference registers with arrivals within a picosecond of 1.4's.
+``make metal-views`` finds them otherwise equal line by line, and the
+hand-off keeps release 1.4's constraint files.
+
 Equivalence
 -----------
 
@@ -336,6 +345,22 @@ state. Release 1.4 behaves so, and a metal-only change must keep it. The
 first checks expected no wait state there, and the engine interface now
 states the wait state.
 
+Mutants
+-------
+
+The sign-off mutant draw of the changed engines (54 mutants over every
+module) touched ``wcmp_apb.sv`` three times but none of the new lines. So
+``make access-mutants`` mutates the new lines alone: ten mutants, each run
+through the patched ``apb_reset`` run. The first run caught nine. The
+survivor dropped ``!access_error`` from the request start, so a refused
+access still reached the core's crossing, while the APB side answered as
+it should. The core ignores such a write or read, so only timing showed
+it: a CTRL read set up right after the refused access waited 7 cycles
+against 3 after a quiet period. The bench now requires at most one cycle
+more, and all ten mutants fail it. ``make access-mutants-fails`` sees the
+check fail on a mutant that swaps the operands of ``access_error``, which
+no run can tell apart.
+
 Not checked
 -----------
 
@@ -343,5 +368,7 @@ Not checked
   outside the sign-off list, and is run by hand only.
 * Edge 2 of the release is checked for four kinds of access, at one phase
   of ``presetn`` against ``pclk``.
+* The crossing's idleness after a refused access is judged by timing
+  alone, with no traffic, with a margin of three cycles.
 * RESULT_LO and RESULT_HI after a core reset have no specified value, and
   are not compared.
