@@ -297,6 +297,19 @@ layout.
      - +9.4
      - +9.7
 
+At sign-off (the changed engines' configurations, against release 1.4's
+release runs) the engine's setup at SS reads +38.4 ps against +38.6 ps in
+the base revision, and +51.7 against +53.7 ps in the final one. Hold at FF
+reads +8.5 against +8.7 ps and +9.4 against +9.3 ps. The final revision's
+setup falls by 2.0 ps, over the 1 ps that the change allows itself, on the
+path that was already its worst, from ``u_crossing.cmd_addr[4]`` to
+``u_registers.cmd_rdata[26]``. No cell on it changed and its wires are
+held, so the loss lies in its extraction beside the new wires in the north
+strip. It was not traced further. Flat timing (``make metal-flat-timing``)
+keeps +12.2 ps of setup at SS in both revisions, and its hold at FF falls
+from +9.8 to +9.0 ps (base) and from +10.1 to +9.1 ps (final), on ``clk``
+registers outside the change.
+
 No clock net is routed again, but the new wires run beside the ``pclk``
 tree in the north strip. At SS the mean ``pclk`` arrival at the engine's
 own registers, from which the port budgets count, moves from 127.5 to
