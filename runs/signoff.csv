@@ -31,6 +31,23 @@ engine-final,setup_slack_ns,0.05368
 engine-final,synth_cells,6969
 engine-final,timed_endpoints,14418
 engine-final,wire_length_um,120482
+engine-metal,bench_lock_commit_cycles,7
+engine-metal,bench_lookup_latency_cycles,9
+engine-metal,bench_slice_lookup_gps,2.9806
+engine-metal,cell_area_um2,1837.08
+engine-metal,core_area_um2,73538.5
+engine-metal,die_area_um2,75113.5
+engine-metal,excepted_endpoints,352
+engine-metal,exceptions,8
+engine-metal,hold_slack_ns,0.008481
+engine-metal,max_delays_ns,10.671
+engine-metal,nets_rerouted_past_eco,0
+engine-metal,period_ns,0.671
+engine-metal,power_mw,679.41
+engine-metal,setup_slack_ns,0.038377
+engine-metal,synth_cells,7098
+engine-metal,timed_endpoints,14418
+engine-metal,wire_length_um,123685
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
