@@ -48,6 +48,23 @@ engine-metal,setup_slack_ns,0.038377
 engine-metal,synth_cells,7098
 engine-metal,timed_endpoints,14418
 engine-metal,wire_length_um,123685
+engine-metal-final,bench_lock_commit_cycles,7
+engine-metal-final,bench_lookup_latency_cycles,9
+engine-metal-final,bench_slice_lookup_gps,2.9806
+engine-metal-final,cell_area_um2,1834.22
+engine-metal-final,core_area_um2,73538.5
+engine-metal-final,die_area_um2,75113.5
+engine-metal-final,excepted_endpoints,352
+engine-metal-final,exceptions,8
+engine-metal-final,hold_slack_ns,0.009357
+engine-metal-final,max_delays_ns,10.671
+engine-metal-final,nets_rerouted_past_eco,0
+engine-metal-final,period_ns,0.671
+engine-metal-final,power_mw,687.576
+engine-metal-final,setup_slack_ns,0.051657
+engine-metal-final,synth_cells,7098
+engine-metal-final,timed_endpoints,14418
+engine-metal-final,wire_length_um,121812
 rebalancer,bench_lock_commit_cycles,7
 rebalancer,bench_lookup_latency_cycles,9
 rebalancer,bench_slice_lookup_gps,2.9806
