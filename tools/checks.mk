@@ -11,6 +11,8 @@ $(foreach level,$(levels),$(foreach revision,base final,\
 	$(eval NETLIST_$(level)_$(revision) ?= build/$(level)/$(revision)/$(EQUIV_NETLIST))))
 rtl_dir_base := rtl
 rtl_dir_final := build/final/rtl
+rtl_dir_engine_base := build/sources/base/rtl
+rtl_dir_engine_final := build/sources/final/rtl
 equiv_clocks_slice := clk
 equiv_clocks_rebalancer := clk
 equiv_clocks_engine := clk,pclk
@@ -18,7 +20,7 @@ equiv_clocks_engine := clk,pclk
 .PHONY: equiv $(levels:%=equiv-%) four-state four-state-fails
 
 # equivalence: $(call equivalence,LEVEL,REVISION,NETLIST)
-equivalence = python3 tools/equiv.py --name $1-$2 --top $(top_$1) --rtl $(rtl_dir_$2) \
+equivalence = python3 tools/equiv.py --name $1-$2 --top $(top_$1) --rtl $(or $(rtl_dir_$1_$2),$(rtl_dir_$2)) \
 	--synthesized build/$1/$2/synth.v --netlist $3 \
 	--work $(CHECKS_DIR)/equiv/$1/$2 --platform $(PLATFORM_DIR) \
 	--clocks $(equiv_clocks_$1) --blackboxes "$(blackboxes_$1)" \
@@ -40,12 +42,12 @@ $(levels:%=equiv-%): equiv-%: $(EQUIV_AFTER)-%
 		echo "equiv-$*: no final netlist, final revision skipped"; \
 	fi
 
-# four-state simulation of the engine
-xcheck_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# four-state simulation of the engine, from its base release sources
+xcheck_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/sources/base/design.json"))["files"]))') \
 	$(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv tb/wcmp_xcheck_tb.sv
 xcheck = $(simulate) $(xcheck_files) --timescale 1ns/1ps --top wcmp_xcheck_tb --seed 1
 
-four-state:
+four-state: sources-base
 	@mkdir -p $(CHECKS_DIR)/four-state
 	@echo "four-state: engine from reset, every control output checked for x and z"
 	@$(xcheck) > $(CHECKS_DIR)/four-state/pass.log 2>&1; status=$$?; \
@@ -54,7 +56,7 @@ four-state:
 		echo "four-state: PASS"
 
 # The same bench must fail when one input is left unknown.
-four-state-fails:
+four-state-fails: sources-base
 	@mkdir -p $(CHECKS_DIR)/four-state
 	@echo "four-state-fails: lk00_req_valid driven to x after the configuration"
 	@$(xcheck) +xinput=lk00_req_valid > $(CHECKS_DIR)/four-state/fails.log 2>&1; status=$$?; \
@@ -161,21 +163,21 @@ scan-sim-fails:
 			echo "scan-sim-fails: FAIL, chain 0, which is whole, failed too"; exit 1; fi; \
 		echo "scan-sim-fails: PASS, the simulation failed on chain 1 alone"
 
-# mutants of the register access rules in the changed engine's RTL, each run through the
-# patched bench's APB reset run, which ends with the access checks
+# mutants of the register access rules in the engine's release sources, each run through
+# the patched bench's APB reset run, which ends with the access checks
 ACCESS_MUTANT_DIR := $(CHECKS_DIR)/access-mutants
 access_mutant_run = +test=apb_reset$(if $(filter final,$(REVISION)), +revision=final)
-access_mutants = python3 tools/access_mutants.py --design build/metal/$(REVISION)/design.json \
+access_mutants = python3 tools/access_mutants.py --design build/sources/$(REVISION)/design.json \
 	--models $(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv --simulator "$(simulate)" \
 	--run "$(access_mutant_run)" --threads $(CHECK_THREADS)
 
 .PHONY: access-mutants access-mutants-fails
 
-access-mutants: metal-design
+access-mutants: engine-sources
 	@$(access_mutants) --work $(ACCESS_MUTANT_DIR)/$(REVISION)
 
 # The same check must report a mutant that changes nothing as a survivor, and fail.
-access-mutants-fails: metal-design
+access-mutants-fails: engine-sources
 	@echo "access-mutants-fails: error_order, the operands of access_error's OR swapped"
 	@$(access_mutants) --work $(ACCESS_MUTANT_DIR)/self-test --self-test > $(CHECKS_DIR)/access_mutants_bad.log 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/access_mutants_bad.log; \
@@ -183,3 +185,44 @@ access-mutants-fails: metal-design
 		if ! grep -q "FAIL 1 of 1 mutants survived: error_order" $(CHECKS_DIR)/access_mutants_bad.log; then \
 			echo "access-mutants-fails: FAIL, error_order is not reported as the survivor"; exit 1; fi; \
 		echo "access-mutants-fails: PASS, the check failed with error_order as its survivor"
+
+# core reset seen from the APB side: wcmp_apb and wcmp_crossing with the reset tree,
+# synchronizers, clock gate model and a core stub
+APB_RESET_DIR := $(CHECKS_DIR)/apb-reset
+apb_reset_units := wcmp_pkg wcmp_sync wcmp_reset_sync wcmp_reset_tree wcmp_clock_gate wcmp_crossing wcmp_apb
+apb_reset = $(simulate) $(foreach unit,$(apb_reset_units),$1/$(unit).sv) tb/models/ICGx2_ASAP7_75t_L.sv \
+	tb/wcmp_core_stub.sv tb/wcmp_apb_reset_tb.sv --top wcmp_apb_reset_tb --seed 1 --timescale 1ns/1ps
+
+# scenarios that release 1.5 fails, with one flop held back 50 ps while rst_n falls
+# 45, 20 and 5 ps before a pclk edge
+apb_reset_failures := $(foreach scenario,A/request A/pslverr_q B/pslverr_q,$(foreach fall,-45 -20 -5,$(scenario)/$(fall)ps))
+
+.PHONY: apb-reset apb-reset-fails
+
+apb-reset: engine-sources
+	@mkdir -p $(APB_RESET_DIR)
+	@echo "apb-reset: core reset against APB accesses on the release sources of the $(REVISION) revision"
+	@$(call apb_reset,$(sources_dir)/rtl) > $(APB_RESET_DIR)/pass.log 2>&1; status=$$?; \
+		grep "^ERROR\|^\[apb-reset\] failed:\|^BENCH" $(APB_RESET_DIR)/pass.log; \
+		if [ $$status -ne 0 ]; then echo "apb-reset: FAIL, exit $$status"; exit 1; fi; \
+		if ! grep -qx "BENCH PASS" $(APB_RESET_DIR)/pass.log || grep -q "^ERROR\|^BENCH FAIL" $(APB_RESET_DIR)/pass.log; then \
+			echo "apb-reset: FAIL, exit 0 without a clean BENCH PASS"; exit 1; fi; \
+		echo "apb-reset: PASS"
+
+# The same bench must fail on release 1.5's sources, on the held-back scenarios alone: a hang
+# for each held-back request and a read of zero for each held-back pslverr_q in a read.
+apb-reset-fails: metal-rtl
+	@mkdir -p $(APB_RESET_DIR)
+	@echo "apb-reset-fails: the same bench on release 1.5's sources of the $(REVISION) revision"
+	@$(call apb_reset,$(metal_dir)/rtl) > $(APB_RESET_DIR)/fails.log 2>&1; status=$$?; \
+		grep "^ERROR\|^\[apb-reset\] failed:\|^BENCH" $(APB_RESET_DIR)/fails.log; \
+		if [ $$status -eq 0 ]; then echo "apb-reset-fails: FAIL, the bench passed on release 1.5"; exit 1; fi; \
+		if ! grep -qx "BENCH FAIL" $(APB_RESET_DIR)/fails.log; then \
+			echo "apb-reset-fails: FAIL, exit $$status without BENCH FAIL"; exit 1; fi; \
+		if ! grep -qx "\[apb-reset\] failed: $(apb_reset_failures)" $(APB_RESET_DIR)/fails.log; then \
+			echo "apb-reset-fails: FAIL, the failed scenarios are not $(apb_reset_failures)"; exit 1; fi; \
+		if [ $$(grep -c "^ERROR \[apb-reset\] A/request/-[0-9]*ps: CTRL read hung" $(APB_RESET_DIR)/fails.log) -ne 3 ] || \
+			[ $$(grep -c "^ERROR \[apb-reset\] B/pslverr_q/-[0-9]*ps: TOLERANCE read ended without apb_pslverr with 00000000" \
+			$(APB_RESET_DIR)/fails.log) -ne 3 ]; then \
+			echo "apb-reset-fails: FAIL, the failures are not the hang and the read of zero"; exit 1; fi; \
+		echo "apb-reset-fails: PASS, the bench failed with exit $$status on the held-back scenarios alone"

@@ -31,12 +31,3 @@ time_flat = env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME) THREAD
 # simulation and equivalence
 simulate = $(POPPY) sim
 prove = $(EQCHECK) --config
-
-# metal-only change stage on the routed engine:
-# $(call metal_stage,SCRIPT,IN_DEF,OUTPUTS,STAMP_NAME,MORE_INPUTS,MORE_ENVIRONMENT)
-metal_stage = $(STAMP) build/metal/$(REVISION)/$4.stamp \
-	--in flow/$1.tcl flow/common.tcl flow/engine.tcl $(wildcard tools/hooks/*.tcl) constraints/engine.sdc $2 $5 \
-	--out $(addprefix build/metal/$(REVISION)/,$3) --log build/metal/$(REVISION)/$4.log -- \
-	env LEVEL=engine REVISION=$(REVISION) IN_DEF=$2 OUT_DIR=build/metal/$(REVISION) SDC=constraints/engine.sdc \
-	MODE=func SIGNOFF_MODE=func SIGNOFF_HOME=$(SIGNOFF_HOME) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $6 \
-	$(LAYPNR) -threads $(THREADS) -exit flow/$1.tcl
