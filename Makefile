@@ -35,7 +35,7 @@ include tools/checks.mk
 # synthesis, base and final revisions
 synth: $(levels:%=synth-%)
 
-$(levels:%=synth-%): synth-%: final-rtl
+$(partitions:%=synth-%): synth-%: final-rtl
 	@test -f rtl/$(top_$*).sv || { echo "synth-$*: rtl/$(top_$*).sv is not written yet"; exit 1; }
 	@$(call synthesize,$*,base,rtl,build/$*/base)
 ifneq ($(wildcard eco/final.patch),)
@@ -53,6 +53,40 @@ ifneq ($(wildcard eco/final.patch),)
 	else rm -rf build/final/rtl && mv $$scratch/rtl build/final/rtl && rm -rf $$scratch; fi
 	@echo "final-rtl: build/final/rtl is rtl with eco/final.patch"
 endif
+
+# The engine's release sources: the revision's RTL and the testbench with the register
+# access change and the core reset change applied in turn, rewritten only where they change,
+# and the design description that names them
+sources_dir = build/sources/$(REVISION)
+source_patches := eco/metal.patch eco/core_reset.patch
+sources_origin = $(if $(filter final,$(REVISION)),build/final/rtl,rtl)
+
+.PHONY: engine-sources sources-base
+
+engine-sources: $(if $(filter final,$(REVISION)),final-rtl)
+	@scratch=$(sources_dir)/patched.$$$$; rm -rf $$scratch; mkdir -p $$scratch && \
+	cp -r $(sources_origin) $$scratch/rtl && cp -r tb $$scratch/tb && \
+	for patch in $(source_patches); do \
+		patch --quiet -p1 -d $$scratch < $$patch || \
+			{ rm -rf $$scratch; echo "engine-sources: $$patch does not apply to $(sources_origin) and tb"; exit 1; }; \
+	done; \
+	for part in rtl tb; do \
+		diff -rq $$scratch/$$part $(sources_dir)/$$part > /dev/null 2>&1 || \
+			{ rm -rf $(sources_dir)/$$part && mv $$scratch/$$part $(sources_dir)/$$part; }; \
+	done; rm -rf $$scratch
+	@python3 scripts/final_design.py --base $(design_engine) --rtl $(sources_dir)/rtl --tb $(sources_dir)/tb \
+		--revision $(REVISION) --out $(sources_dir)/design.json
+	@echo "engine-sources: $(sources_dir) holds $(sources_origin) and tb with $(source_patches)"
+
+sources-base:
+	@$(MAKE) --no-print-directory engine-sources REVISION=base
+
+# the engine of each revision from its release sources
+synth-engine:
+	@$(MAKE) --no-print-directory engine-sources REVISION=base
+	@$(call synthesize,engine,base,build/sources/base/rtl,build/engine/base)
+	@$(MAKE) --no-print-directory engine-sources REVISION=final
+	@$(call synthesize,engine,final,build/sources/final/rtl,build/engine/final)
 
 # layout stages
 # the final revision takes the base revision's macro and pin places
@@ -119,40 +153,6 @@ $(levels:%=finish-%): finish-%: eco-%
 	@$(call gds_merge,$*)
 	@$(call picture,$*)
 
-# The metal-only register access change (eco/metal_gates.txt) on the routed engine of
-# each revision: spares rewired, every other wire held while only the changed nets are
-# routed again on M2 to M4, and the new wiring spliced into the start DEF
-metal_dir = build/metal/$(REVISION)
-metal_tech_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-
-.PHONY: metal-engine
-metal-engine: finish-engine
-	@mkdir -p $(metal_dir)
-	@$(call metal_stage,metal,build/engine/$(REVISION)/final.def,metal_open.def metal_nets.txt metal_spares.txt,metal,eco/metal_gates.txt $(block_lefs_engine),PATCH=eco/metal_gates.txt $(views_environment_engine))
-	@$(STAMP) $(metal_dir)/metal_hold.stamp --in scripts/def_hold.py $(metal_dir)/metal_open.def $(metal_dir)/metal_nets.txt \
-		--out $(metal_dir)/metal_held.def --log $(metal_dir)/metal_hold.log -- \
-		python3 scripts/def_hold.py hold --def $(metal_dir)/metal_open.def --nets $(metal_dir)/metal_nets.txt \
-		--lef $(metal_tech_lef) --out $(metal_dir)/metal_held.def
-	@$(call metal_stage,metal_route,$(metal_dir)/metal_held.def,metal_routed.def,metal_route,$(block_lefs_engine),$(views_environment_engine))
-	@$(STAMP) $(metal_dir)/metal_splice.stamp --in scripts/def_hold.py build/engine/$(REVISION)/final.def \
-		$(metal_dir)/metal_open.def $(metal_dir)/metal_routed.def $(metal_dir)/metal_nets.txt \
-		--out $(metal_dir)/final.def $(metal_dir)/6_eco.def --log $(metal_dir)/metal_splice.log -- \
-		sh -c 'python3 scripts/def_hold.py splice --start build/engine/$(REVISION)/final.def \
-		--patched $(metal_dir)/metal_open.def --routed $(metal_dir)/metal_routed.def \
-		--nets $(metal_dir)/metal_nets.txt --out $(metal_dir)/final.def && cp $(metal_dir)/final.def $(metal_dir)/6_eco.def'
-	@$(call metal_stage,metal_finish,$(metal_dir)/final.def,6_eco.odb 6_eco.v 6_eco.spef reports/metal_summary.rpt,metal_finish,$(views_engine) $(metal_dir)/metal_spares.txt,$(views_environment_engine))
-	@$(STAMP) $(metal_dir)/finish.stamp --in scripts/gds_merge.py $(metal_dir)/final.def $(block_gds_engine) \
-		--out $(metal_dir)/final.gds --log $(metal_dir)/finish.log -- \
-		$(PYTHON_EXE) scripts/gds_merge.py --def $(metal_dir)/final.def --top $(top_engine) \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty "fake.*" \
-		--lef $(cell_lefs) $(block_lefs_engine) --gds $(block_gds_engine) $(cell_gds) --out $(metal_dir)/final.gds
-	@$(STAMP) $(metal_dir)/metal_picture.stamp --in scripts/metal_picture.py scripts/def_hold.py $(metal_dir)/final.gds \
-		$(metal_dir)/metal_nets.txt --out $(metal_dir)/metal_change.png --log $(metal_dir)/metal_picture.log -- \
-		$(PYTHON_EXE) scripts/metal_picture.py --gds $(metal_dir)/final.gds --def $(metal_dir)/final.def \
-		--nets $(metal_dir)/metal_nets.txt --lef $(metal_tech_lef) --top $(top_engine) --out $(metal_dir)/metal_change.png
-	@cmp -s $(metal_dir)/metal_spares.txt eco/metal_spares_$(REVISION).txt || \
-		{ echo "metal-engine: the spares taken differ from eco/metal_spares_$(REVISION).txt"; exit 1; }
-
 # hand-off views, one corner a session, the rest with the slow one
 define handoff_corner
 	@$(call layout,$1,handoff,build/$1/$(REVISION)/6_eco.odb,handoff/$(top_$1)_$2.lib handoff/$(top_$1)_$2.latency $(if $(filter SS,$2),$(addprefix handoff/$(top_$1).,lef v spef sdc)),handoff_$2,,CORNER=$2)
@@ -200,9 +200,6 @@ endif
 ifneq ($(filter final,$(CHECK_REVISIONS)),)
 	@$(foreach level,$(levels),python3 scripts/compare_revisions.py \
 		--base build/$(level)/base/final.def --final build/$(level)/final/final.def &&) true
-ifneq ($(wildcard eco/metal.patch),)
-	@$(MAKE) --no-print-directory metal-compare
-endif
 endif
 
 # the final revision's design descriptions name the patched copy of the RTL
@@ -215,8 +212,7 @@ final_design = python3 scripts/final_design.py --base $$(case $1 in engine) echo
 # every level from a clean checkout to GDS and a whole sign-off run at the release bars, one at a time;
 # the final revision adds a hold on the base's pins and outline where a level's layout differs.
 # A release run compares its figures with runs/signoff.csv and can't renew it, so RECORD=1 runs
-# with --record in place of the release bars. The engine's metal change runs after the levels,
-# and its own scripts after theirs.
+# with --record in place of the release bars. The engine is built from its release sources.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_BARS ?= --release
 signoff_flags = $(if $(filter 1,$(RECORD)),--record,$(SIGNOFF_BARS))
@@ -224,21 +220,23 @@ signoff_results = build/signoff/results_$(REVISION).txt
 
 # own scripts that count toward sign-off, each run in the given revision alone
 signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
-	check-scan-description flat-timing model-check handoff
-metal_signoff_scripts := metal-check-views metal-flat-timing metal-model-check access-mutants
+	check-scan-description flat-timing model-check handoff access-mutants apb-reset
 
 # The sign-off runs and the own scripts are on separate lines, because make -n runs every
 # line that calls make. Their results meet in $(signoff_results).
-signoff: finish-engine synth-metal
+signoff: finish-engine engine-sources
 	@mkdir -p build/signoff; : > $(signoff_results); \
 	for level in $(levels); do \
 		config=signoff/$$level.toml; out=build/signoff/$$level; defines="-D revision=$(REVISION)"; \
 		if [ $(REVISION) = final ]; then \
 			out=$$out-final; test -f signoff/$$level-final.toml && config=signoff/$$level-final.toml; \
-			$(call final_design,$$level) || echo "final design of $$level: FAIL" >> $(signoff_results); \
-			defines="$$defines -D suffix=-final -D design=build/final/designs/$$level.json"; \
-			test $$level = engine && defines="$$defines -D rtl=build/final/rtl"; \
+			defines="$$defines -D suffix=-final"; \
+			if [ $$level = engine ]; then defines="$$defines -D rtl=build/final/rtl"; else \
+				$(call final_design,$$level) || echo "final design of $$level: FAIL" >> $(signoff_results); \
+				defines="$$defines -D design=build/final/designs/$$level.json"; \
+			fi; \
 		fi; \
+		test $$level = engine && defines="$$defines -D design=$(sources_dir)/design.json"; \
 		start=$$(date +%s); echo "signoff: $$level $(REVISION) started $$(date -u +%H:%M:%S)"; \
 		signoff run $$config -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
 		code=$$?; seconds=$$(( $$(date +%s) - start )); \
@@ -246,25 +244,14 @@ signoff: finish-engine synth-metal
 		echo "signoff: $$level $(REVISION) exit $$code after $$seconds s"; \
 		echo "sign-off of $$level: exit $$code after $$seconds s" >> $(signoff_results); \
 	done
-	@$(MAKE) --no-print-directory metal-layout || echo "metal layout of $(REVISION): FAIL" >> $(signoff_results)
-	@out=build/signoff/engine-metal; config=signoff/engine-metal.toml; defines="-D revision=$(REVISION)"; \
-		if [ $(REVISION) = final ]; then out=$$out-final; config=signoff/engine-metal-final.toml; \
-			defines="$$defines -D suffix=-final"; fi; \
-		$(metal_design) || echo "metal design of $(REVISION): FAIL" >> $(signoff_results); \
-		start=$$(date +%s); echo "signoff: engine-metal $(REVISION) started $$(date -u +%H:%M:%S)"; \
-		signoff run $$config -j $(SIGNOFF_JOBS) $(signoff_flags) $$defines --out $$out; \
-		code=$$?; seconds=$$(( $$(date +%s) - start )); \
-		echo "engine-metal,$(REVISION),$$code,$$seconds" >> build/signoff/wall_$(REVISION).csv; \
-		echo "signoff: engine-metal $(REVISION) exit $$code after $$seconds s"; \
-		echo "sign-off of engine-metal: exit $$code after $$seconds s" >> $(signoff_results)
-	@mkdir -p build/signoff; for script in $(signoff_scripts) $(metal_signoff_scripts); do \
+	@mkdir -p build/signoff; for script in $(signoff_scripts); do \
 		start=$$(date +%s); echo "signoff: $$script in the $(REVISION) revision"; \
 		if $(MAKE) --no-print-directory $$script CHECK_REVISIONS=$(REVISION); then result=PASS; else result=FAIL; fi; \
 		echo "$$script: $$result after $$(( $$(date +%s) - start )) s" >> $(signoff_results); \
 	done
 	@echo "signoff: $(REVISION) revision"; sed 's/^/signoff:   /' $(signoff_results); \
-	if [ $$(grep -c "^sign-off of " $(signoff_results)) -ne $(words $(levels) engine-metal) ] || \
-		[ $$(grep -c "^[a-z-]*: [A-Z]* after " $(signoff_results)) -ne $(words $(signoff_scripts) $(metal_signoff_scripts)) ]; then \
+	if [ $$(grep -c "^sign-off of " $(signoff_results)) -ne $(words $(levels)) ] || \
+		[ $$(grep -c "^[a-z-]*: [A-Z]* after " $(signoff_results)) -ne $(words $(signoff_scripts)) ]; then \
 		echo "signoff: FAIL, $(signoff_results) lacks a result"; exit 1; fi; \
 	if grep -q ": FAIL\|: exit [1-9]" $(signoff_results); then echo "signoff: FAIL, a sign-off run or an own script failed"; exit 1; fi; \
 	echo "signoff: every level's sign-off run exited 0 and every own script passed"
@@ -503,13 +490,7 @@ check-spares: flow-ci
 		python3 scripts/check_spares.py --level $$level --revision $$revision --def build/$$level/$$revision/final.def \
 			--netlist build/$$level/$$revision/6_eco.v --lef $(view_check_lefs) $$blocks --pending signoff/pending \
 			|| status=1; \
-	done; \
-	$(MAKE) --no-print-directory metal-engine REVISION=$$revision || status=1; \
-	python3 scripts/check_spares.py --level engine --revision $$revision --def build/metal/$$revision/final.def \
-		--netlist build/metal/$$revision/6_eco.v --lef $(view_check_lefs) \
-		$(foreach level,$(partitions),build/$(level)/$$revision/handoff/$(top_$(level)).lef) \
-		--in-use eco/metal_spares_$$revision.txt --pending signoff/pending || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # The same check must fail on the spares of tests/cases, for their five faults alone.
 bad_spares = tests/cases/check_spares_bad
@@ -584,127 +565,33 @@ hold-cells-fails:
 			echo "hold-cells-fails: FAIL, more than the $$count faults failed"; exit 1; fi; \
 		echo "hold-cells-fails: PASS, the summary failed on the $$count faults alone"
 
-# Sources, views and own checks of the changed engines of release 1.5, whose layouts
-# make metal-engine writes under the names that build/engine/REVISION uses.
-metal_rtl_source = $(if $(filter final,$(REVISION)),build/final/rtl,rtl)
-metal_layout = $(addprefix $(metal_dir)/,6_eco.odb 6_eco.def 6_eco.v 6_eco.spef final.def final.gds)
+# Release 1.5's sources of the revision, the RTL and the testbench with eco/metal.patch
+# alone, on which the core reset bench must fail
+metal_dir = build/metal/$(REVISION)
 
-.PHONY: metal-rtl synth-metal metal-design metal-layout metal-views metal-same-views-fails metal-check-views
-.PHONY: metal-flat-timing-reports metal-flat-timing metal-model-check metal-compare
+.PHONY: metal-rtl
 
-# the revision's RTL and the testbench with eco/metal.patch, rewritten only where they change
 metal-rtl: $(if $(filter final,$(REVISION)),final-rtl)
-	@test -f eco/metal.patch || { echo "metal-rtl: eco/metal.patch is not written yet"; exit 1; }
 	@scratch=$(metal_dir)/patched.$$$$; rm -rf $$scratch; mkdir -p $$scratch && \
-	cp -r $(metal_rtl_source) $$scratch/rtl && cp -r tb $$scratch/tb && \
+	cp -r $(sources_origin) $$scratch/rtl && cp -r tb $$scratch/tb && \
 	patch --quiet -p1 -d $$scratch < eco/metal.patch || \
-		{ rm -rf $$scratch; echo "metal-rtl: eco/metal.patch does not apply to $(metal_rtl_source) and tb"; exit 1; }; \
+		{ rm -rf $$scratch; echo "metal-rtl: eco/metal.patch does not apply to $(sources_origin) and tb"; exit 1; }; \
 	for part in rtl tb; do \
 		diff -rq $$scratch/$$part $(metal_dir)/$$part > /dev/null 2>&1 || \
 			{ rm -rf $(metal_dir)/$$part && mv $$scratch/$$part $(metal_dir)/$$part; }; \
 	done; rm -rf $$scratch
-	@echo "metal-rtl: $(metal_dir)/rtl and tb are $(metal_rtl_source) and tb with eco/metal.patch"
-
-synth-metal: metal-rtl
-	@$(call synthesize,engine,$(REVISION),$(metal_dir)/rtl,$(metal_dir))
-
-# design description of the changed engine, with the access run of the patched testbench
-metal_design = python3 scripts/final_design.py --base $(design_engine) --rtl $(metal_dir)/rtl --tb $(metal_dir)/tb \
-	--revision $(REVISION) --out $(metal_dir)/design.json
-metal-design: metal-rtl
-	@$(metal_design)
-
-metal-layout: metal-engine
-	@for file in $(metal_layout); do test -f $$file || { echo "metal-layout: $$file is missing"; exit 1; }; done
-	@echo "metal-layout: $(metal_dir) holds the changed engine"
-
-# Hand-off views of the changed engine beside release 1.4's. The abstract and the
-# constraints that its layout gives are written to $(metal_dir)/written and must equal
-# release 1.4's, pin by pin and line by line (scripts/same_views.py), because
-# integration keeps release 1.4's copies.
-metal_handoff = $(metal_dir)/handoff
-metal_written = $(metal_dir)/written
-same_view_files = $(top_engine).lef $(top_engine)_func.sdc $(top_engine)_shift.sdc
-metal_timing_inputs = $(foreach level,$(partitions),build/$(level)/$(REVISION)/6_eco.v build/$(level)/$(REVISION)/6_eco.spef) \
-	$(metal_dir)/6_eco.v $(metal_dir)/6_eco.spef
-metal_slow_views = $(addprefix handoff/$(top_engine),.v .spef) $(foreach level,$(partitions),handoff/$(top_$(level)).spef) \
-	$(addprefix written/$(top_engine),_func.sdc _shift.sdc)
-
-define metal_timing_view
-	@$(call layout,engine,handoff_engine,$(metal_dir)/6_eco.odb,handoff/$(top_engine)_$1.lib $(if $(filter SS,$1),$(metal_slow_views)),handoff_$1,$(metal_timing_inputs),VIEW=$1 $(engine_timing_environment) CONSTRAINTS_DIR=$(metal_written),$(metal_dir))
-
-endef
-
-# $(call same_views,FOLDER,RELEASE_FOLDER)
-same_views = python3 scripts/same_views.py --release $2 --changed $1 --files $(same_view_files)
-
-metal-views: handoff-engine synth-metal metal-layout
-	@$(call layout,engine,handoff_engine,$(metal_dir)/6_eco.odb,written/$(top_engine).lef,handoff_abstract,$(block_lefs_engine) build/rebalancer/$(REVISION)/6_eco.odb,VIEW=abstract REB_DB=build/rebalancer/$(REVISION)/6_eco.odb $(views_environment_engine) HANDOFF_DIR=$(metal_written),$(metal_dir))
-	$(foreach corner,$(view_corners),$(call metal_timing_view,$(corner)))
-	@$(STAMP) $(metal_dir)/handoff_gds.stamp --in $(metal_dir)/final.gds \
-		--out $(metal_handoff)/$(top_engine).gds -- cp $(metal_dir)/final.gds $(metal_handoff)/$(top_engine).gds
-	@$(call same_views,$(metal_written),$(engine_handoff))
-	@$(foreach file,$(same_view_files),cp $(engine_handoff)/$(file) $(metal_handoff)/$(file) &&) true
-	@$(STAMP) $(metal_dir)/gds_layers.stamp --in scripts/gds_layers.py $(metal_dir)/final.gds build/engine/$(REVISION)/final.gds \
-		--out $(metal_handoff)/gds_layers.txt --log $(metal_dir)/gds_layers.log -- \
-		sh -c '$(PYTHON_EXE) scripts/gds_layers.py --before build/engine/$(REVISION)/final.gds --after $(metal_dir)/final.gds \
-		--top $(top_engine) --threads $(THREADS) > $(metal_handoff)/gds_layers.txt'
-	@grep "^DIFFERS\|layers differ" $(metal_handoff)/gds_layers.txt
-	@echo "metal-views: $(metal_handoff) holds the changed engine's views, with release 1.4's abstract and constraints"
-
-# The comparison must fail on a copy of release 1.4's views with a pin shape widened
-# and a functional constraint added, for those two files alone.
-bad_views_copy = build/checks/metal_views_bad
-metal-same-views-fails: handoff-engine
-	@rm -rf $(bad_views_copy); mkdir -p $(bad_views_copy)
-	@echo "metal-same-views-fails: release 1.4's views with the abstract's first pin shape 36 nm wider" \
-		"and a fanout limit added to the functional constraints"
-	@cp $(addprefix $(engine_handoff)/,$(same_view_files)) $(bad_views_copy)/ && \
-		awk '!done && $$1 == "RECT" { $$4 = sprintf("%.3f", $$4 + 0.036); done = 1 } { print }' \
-			$(engine_handoff)/$(top_engine).lef > $(bad_views_copy)/$(top_engine).lef && \
-		echo "set_max_fanout 16 [current_design]" >> $(bad_views_copy)/$(top_engine)_func.sdc
-	@$(call same_views,$(bad_views_copy),$(engine_handoff)) > build/checks/metal_views_bad.log 2>&1; \
-		status=$$?; cat build/checks/metal_views_bad.log; \
-		if [ $$status -ne 1 ]; then echo "metal-same-views-fails: FAIL, exit $$status where 1 was expected"; exit 1; fi; \
-		for file in $(top_engine).lef $(top_engine)_func.sdc; do \
-			grep -qF "FAIL $$file:" build/checks/metal_views_bad.log || \
-				{ echo "metal-same-views-fails: FAIL, $$file was not found to differ"; exit 1; }; \
-		done; \
-		if [ $$(grep -c "^FAIL " build/checks/metal_views_bad.log) -ne 2 ]; then \
-			echo "metal-same-views-fails: FAIL, more than the two changed files failed"; exit 1; fi; \
-		echo "metal-same-views-fails: PASS, the comparison failed on the two changed files alone"
-
-# own checks of the changed engine, with results apart from release 1.4's
-metal-check-views: metal-views
-	python3 scripts/check_views.py --def $(metal_dir)/final.def --abstract $(metal_handoff)/$(top_engine).lef \
-		--liberty $(foreach corner,$(view_corners),$(metal_handoff)/$(top_engine)_$(corner).lib) \
-		--sdc $(metal_handoff)/$(top_engine)_func.sdc --inner u_rebalancer:build/rebalancer/$(REVISION)/final.def \
-		--lef $(view_check_lefs) $(foreach level,$(partitions),build/$(level)/$(REVISION)/handoff/$(top_$(level)).lef)
-
-metal-flat-timing-reports: eco-engine metal-layout
-	$(call flat_timing_sessions,metal-flat-timing,build/flat_timing/metal-$(REVISION),ENGINE_DIR=$(metal_dir))
-
-metal-flat-timing: metal-flat-timing-reports
-	python3 scripts/check_flat_timing.py --variant metal --revision $(REVISION) --modes $(flat_modes) --corners $(flat_corners)
-
-metal-model-check: eco-engine metal-layout
-	$(call model_check_sessions,metal-model-check,build/model_check/metal-$(REVISION),ENGINE_DIR=$(metal_dir))
-
-# the changed engines of both revisions on the same pins, macros and outline
-metal-compare:
-	@$(foreach revision,base final,$(MAKE) --no-print-directory metal-layout REVISION=$(revision) &&) true
-	python3 scripts/compare_revisions.py --base build/metal/base/final.def --final build/metal/final/final.def
+	@echo "metal-rtl: $(metal_dir)/rtl and tb are $(sources_origin) and tb with eco/metal.patch"
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
 
 # sign-off checks while working
-bench:
-	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(level).bench &&) true
+bench: sources-base
+	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) $(if $(filter engine,$(level)),-D design=build/sources/base/design.json) --only lock,design,bench --out build/signoff/$(level).bench &&) true
 
-early:
-	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) --early $(firstword $(wildcard build/$(level)/base/3_place.def) build/$(level)/base/synth.v) &&) true
+early: sources-base
+	$(foreach level,$(levels),signoff run signoff/$(level).toml -j $(THREADS) $(if $(filter engine,$(level)),-D design=build/sources/base/design.json) --early $(firstword $(wildcard build/$(level)/base/3_place.def) build/$(level)/base/synth.v) &&) true
 
 
 # own checks of the laid-out design, each seen to fail once on a bad input, with the
@@ -727,15 +614,15 @@ model-test:
 	python3 -m pytest -q model
 
 # mutants over every module, drawn at the engine
-mutants-ci:
-	signoff run signoff/engine.toml -j $(THREADS) --only mutants --out build/signoff/engine.mutants
+mutants-ci: sources-base
+	signoff run signoff/engine.toml -j $(THREADS) -D design=build/sources/base/design.json --only mutants --out build/signoff/engine.mutants
 
 # what CI runs
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
-	check-spares check-spares-fails check-spares-in-use-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
-	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails metal-same-views-fails \
-	access-mutants access-mutants-fails
+	check-spares check-spares-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
+	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails \
+	access-mutants access-mutants-fails apb-reset apb-reset-fails
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
-	rm -rf build/slice build/rebalancer build/engine build/final build/metal build/signoff
+	rm -rf build/slice build/rebalancer build/engine build/final build/sources build/metal build/signoff
