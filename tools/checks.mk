@@ -226,3 +226,19 @@ apb-reset-fails: metal-rtl
 			$(APB_RESET_DIR)/fails.log) -ne 3 ]; then \
 			echo "apb-reset-fails: FAIL, the failures are not the hang and the read of zero"; exit 1; fi; \
 		echo "apb-reset-fails: PASS, the bench failed with exit $$status on the held-back scenarios alone"
+
+# group visit time on the engine's base release sources
+visit_time_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/sources/base/design.json"))["files"]))') \
+	$(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv tb/wcmp_tb_pkg.sv tb/wcmp_tb_clock.sv \
+	tb/wcmp_visit_time_tb.sv
+
+.PHONY: visit-time
+
+visit-time: sources-base
+	@mkdir -p $(CHECKS_DIR)/visit-time
+	@echo "visit-time: visits of 64 to 4,096 buckets, timed from the visit pulse to LOCK"
+	@$(simulate) $(visit_time_files) --timescale 1ns/1ps --top wcmp_visit_time_tb --seed 1 \
+		> $(CHECKS_DIR)/visit-time/visit.log 2>&1; status=$$?; \
+		grep "^visit:\|^epoch:\|ERROR\|BENCH" $(CHECKS_DIR)/visit-time/visit.log; \
+		if [ $$status -ne 0 ]; then echo "visit-time: FAIL, exit $$status"; exit 1; fi; \
+		echo "visit-time: PASS"
