@@ -621,7 +621,7 @@ mutants-ci: sources-base
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
 	check-spares check-spares-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
 	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails \
-	access-mutants access-mutants-fails apb-reset apb-reset-fails
+	access-mutants access-mutants-fails apb-reset apb-reset-fails visit-time
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:

@@ -708,14 +708,14 @@ clock trunks and the spares near the APB block. That reading gave X1 to X4.
        the lock again would undo them.
      - high
      - The checks are in ``eco/metal.patch``, which make applies to a copy
-       (``build/metal/REVISION/tb``). ``tb/`` equals the locked copy.
+       (``build/sources/REVISION/tb``). ``tb/`` equals the locked copy.
      - ``lock`` in every configuration, and ``signoff lock``.
    * - X2
      - The slices' and the rebalancer's configurations run the engine
        testbench over the unpatched ``rtl/wcmp_apb.sv``. A bench that
        always expects the new rules fails there.
      - high
-     - Only the changed engines' design descriptions name the patched
+     - Only the engines' design descriptions name the patched
        bench. The other configurations run the locked bench over ``rtl/``
        as in release 1.4.
      - ``bench`` in the slice and rebalancer configurations; the patched
@@ -747,3 +747,59 @@ clock trunks and the spares near the APB block. That reading gave X1 to X4.
        (base) and +282 ps (final) at SS.
      - ``equiv`` in the engine-metal configurations; the ``apb_reset``
        run's release sweep; ``reports/metal_paths.rpt``.
+
+Release 1.6 review
+------------------
+
+The APB side's handling of a core reset, the hub's own checks and the
+engine's crossing declarations were read against the RTL of release 1.5.
+That reading gave Y1 to Y3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Y1
+     - The capture of a core reset rises at any time and fed the request,
+       the state and the response registers through logic, with no flop
+       between. With ``rst_n`` falling 20 ps before a ``pclk`` edge and
+       one input path 50 ps longer, a write in its setup phase ends with
+       an error while its request stays set, and the next core access
+       waits for ever. A held-back ``pslverr_q`` ends a cut read with
+       zero data and no error.
+     - high
+     - Two ``pclk`` flops resynchronize the capture before any other use,
+       so every register takes one view of the reset at each edge. An
+       access whose setup phase falls on edge 1 or 2 after the fall ends
+       with an error after up to two wait states.
+     - ``make apb-reset`` (54 scenarios), which fails on release 1.5 in
+       the nine held-back ones; ``crossings`` with four stages on
+       ``rst_n``.
+   * - Y2
+     - The hub's move-table and slice-agreement checks were off while the
+       reset pin was low, so edges 1 to 5 of every core reset, where a
+       move is cut, went unchecked.
+     - medium
+     - The checks start once the hub's own reset has been seen and stop
+       in shift, as the rebalancer's do.
+     - ``bench`` in both engine configurations, every run passing with
+       the checks on, core resets between LOCK and the table write
+       included.
+   * - Y3
+     - The crossing entry of ``u_reset_tree.crossing_rst_n`` named no
+       destination and called it a reset of the ``pclk`` side, which it is
+       not. The entry of ``rst_n`` covered the capture's two flops but not
+       its fan-out into ``pclk`` logic.
+     - medium
+     - ``crossing_rst_n`` is declared as data into the core state
+       synchronizer. The ``rst_n`` entry names its four destinations and
+       declares four stages, which the capture and its resynchronizer
+       meet.
+     - ``crossings`` in both engine configurations. On release 1.5's
+       netlist the same entry fails at stage 2, whose flop feeds 84
+       registers.

@@ -18,21 +18,33 @@ Port        Direction Meaning
 ``presetn`` in        APB reset, active low, asserted asynchronously
 =========== ========= ============================================================
 
+The two clocks may run at any ratio at which the ``clk`` period is no longer
+than the ``pclk`` period.
+
 Edge 1 of a reset release is the first rising edge of the domain's clock at
 which its reset input is high.
 
 Core reset alone
-  While ``rst_n`` is low and until the core reset releases, lookup and load
-  sample requests are dropped and never answered, ``lkSL_rsp_valid`` is low,
-  and an APB access to a core register completes at once with
-  ``apb_pslverr`` set. A request sampled at the eighth rising ``clk`` edge of
-  the release, or later, is served. An access that was waiting for the core
-  when ``rst_n`` fell ends with ``apb_pslverr``, however short the reset
-  pulse, because the APB side captures the core reset asynchronously and holds
-  it until its own logic has seen it. A request whose result falls due after
-  ``rst_n`` falls may be answered or dropped; an answer is correct. A move
-  cut by a core reset leaves every copy with the old member or every copy
-  with the new one.
+  Lookup and load sample requests sampled from the first ``clk`` edge after
+  ``rst_n`` falls to edge 7 of the release are dropped and never answered,
+  and those sampled at edge 8 or later are served. A lookup sampled before
+  the fall may still be answered, correctly, until the logic takes its reset
+  values at the sixth ``clk`` edge after the fall, or at the seventh when the
+  assertion is resolved late. From then on ``lkSL_rsp_valid`` is low until
+  the results of the first requests served after the release.
+  The APB side captures a core reset asynchronously, however short the
+  pulse, and sees it from the third ``pclk`` edge after ``rst_n`` falls.
+  From then until the core reset releases, an APB access to a core register
+  completes at once with ``apb_pslverr`` set. A core-register access whose
+  setup phase is sampled at the first or second ``pclk`` edge after the fall
+  ends with ``apb_pslverr`` after up to two wait states, and a read of
+  CORE_STATE there may still show the core ready. An access that was waiting
+  for the core when ``rst_n`` fell ends with ``apb_pslverr``, unless the
+  core had answered it before the fall, when it may end without an error and
+  with the core's answer. An access that ends with ``apb_pslverr`` because
+  of a core reset may have taken effect in the core.
+  A move cut by a core reset leaves every copy with the old member or every
+  copy with the new one.
   The core configuration registers, the live mask, the counters and the move
   state return to their reset values. After the release the rebalancer
   clears its member state, and core-register accesses keep ending with
@@ -200,17 +212,19 @@ Offset Name             Access Domain     Fields
 0x014  EPOCH            RW     core       [31:0] epoch length in ``clk`` cycles, 0 stops the timer, reset 0
 0x018  AVG_INTERVAL     RW     core       [23:0] averaging interval in ``clk`` cycles, 0 stops folding, reset 0
 0x01C  TOLERANCE        RW     core       [23:0] band tolerance in load units, reset 0
-0x020  OP_ADDR          RW     core       [11:0] address of the next operation
-0x024  OP_DATA0         RW     core       [31:0] first data word
-0x028  OP_DATA1         RW     core       [31:0] second data word
+0x020  OP_ADDR          RW     core       [11:0] address of the next operation, reset 0
+0x024  OP_DATA0         RW     core       [31:0] first data word, reset 0
+0x028  OP_DATA1         RW     core       [31:0] second data word, reset 0
 0x02C  OP_CMD           WO     core       [3:0] operation code, starts the operation
-0x030  RESULT_LO        RO     core       [31:0] low word of the last read operation
-0x034  RESULT_HI        RO     core       [31:0] high word of the last read operation
-0x038  MOVE_STATUS      RO     core       see below
+0x030  RESULT_LO        RO     core       [31:0] low word of the last read operation, reset 0
+0x034  RESULT_HI        RO     core       [31:0] high word of the last read operation, reset 0
+0x038  MOVE_STATUS      RO     core       see below, reset 0
 0x03C  MOVE_COUNT       RO     core       [15:0] committed moves, [31:16] vetoed moves
 0x040  LANE_LOOKUPS     RO     core       eight words, lane ``2*S+L`` at ``0x040 + 4*(2*S+L)``
 0x060  LANE_SUBST       RO     core       eight words, results with a status other than HIT
 ====== ================ ====== ========== ======================================================
+
+Bits outside a register's fields read as zero and are ignored on writes.
 
 Counters wrap, reset to zero, and count from the edge that samples the
 request. A read of a counter sees the count of some edge during the access.
@@ -219,7 +233,9 @@ MOVE_STATUS describes the last move, from the rebalancer or from software:
 [0] committed, [1] vetoed, [2] stale (its candidate was invalidated before
 LOCK), [3] a move is in progress, [7:4] cycles from LOCK to the table write
 of the last committed move (kept by a vetoed or stale move), [19:8] bucket,
-[27:20] new member.
+[27:20] new member. While [3] is set, the other fields describe the move in
+progress, with [2:0] zero until its decision and [7:4] that of the previous
+committed move until this move's table write.
 
 Operations
 ~~~~~~~~~~
@@ -234,7 +250,8 @@ Code Name        Effect
 1    DESC_WR     group ``OP_ADDR[7:0]`` gets descriptor ``{OP_DATA1[1:0], OP_DATA0}``
 2    LIVE_WR     live-mask bits ``32*OP_ADDR[2:0]+31 : 32*OP_ADDR[2:0]`` get ``OP_DATA0``
 3    WEIGHT_WR   member ``OP_ADDR[7:0]`` gets weight ``OP_DATA0[7:0]``
-4    ACT_RD      activity word ``OP_ADDR[5:0]``, the OR of all eight copies, into RESULT
+4    ACT_RD      activity word ``w = OP_ADDR[5:0]``, the OR of all eight copies, into
+                 RESULT, with bucket ``64*w+i`` at bit ``i`` and bits 31:0 in RESULT_LO
 5    EPOCH_CLR   clears the activity of every copy
 6    MOVE        moves bucket ``OP_ADDR`` to member ``OP_DATA0[7:0]`` under the move protocol
 7    FILL        buckets ``OP_ADDR`` to ``OP_ADDR + OP_DATA0[12:0] - 1`` (mod 4096) get
@@ -267,9 +284,10 @@ the last epoch clear (or since the core reset, with no clear since), up to
 its commit point. Lookups sampled after the MOVE access ends return N if it
 committed, and lookups sampled before its access begins return the old
 member. A lookup on B sampled during the access returns the old member if the
-move is vetoed; if it commits, every lookup on B during the access returns N,
-because any earlier one vetoes it. LOCK to table write takes 7 cycles and is
-read back in MOVE_STATUS.
+move is vetoed. If it commits, every lookup on B during the access returns N,
+because any earlier one vetoes it, unless an epoch clear falls within the
+access, when lookups on B sampled before the clear may return the old member.
+LOCK to table write takes 7 cycles and is read back in MOVE_STATUS.
 
 Epochs and the move phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,9 +298,10 @@ full epoch builds up and no move may LOCK. The move phase follows, in which
 the rebalancer's activity reads and every LOCK, software moves included, are
 allowed. The next clear ends it. A MOVE access in a gathering phase waits
 for the move phase. The timer starts with a gathering phase when EPOCH is
-written with a nonzero value, and every write to EPOCH restarts it. With EPOCH zero the timer is off, no clear happens but by
-software, and moves may LOCK at any time. An epoch clear waits for a move in
-progress to end.
+written with a nonzero value, and every write to EPOCH restarts it. A write
+to EPOCH clears no activity. With EPOCH zero the timer is off, no clear
+happens but by software, and moves may LOCK at any time. An epoch clear
+waits for a move in progress to end.
 
 Requests that meet
 ------------------
@@ -334,15 +353,17 @@ Samples and averages
   clear, and CTRL[0] starts and stops only the group visits.
 
 Bands
-  After each fold, with ``W`` the sum of the weights and ``L`` the sum of the
-  averages of the members that are live and of nonzero weight, member ``m``
-  with weight ``w`` and average ``a`` is over when ``a*W > L*w + tol*W``,
-  under when ``a*W + tol*W < L*w``, and within otherwise. A member that is
-  down or of zero weight is within.
+  After each fold, with ``W`` and ``L`` the sums of the weights and of the
+  averages, both over the members that are live and of nonzero weight,
+  member ``m`` with weight ``w`` and average ``a`` is over when
+  ``a*W > L*w + tol*W``, under when ``a*W + tol*W < L*w``, and within
+  otherwise. A member that is down or of zero weight is within.
 
 Group visit
   After each band walk, one round visits the groups with a nonzero count in
-  order 0 to 255, and clearing CTRL[0] ends the round at the next visit.
+  order 0 to 255, and clearing CTRL[0] ends the round at the next visit. A
+  band walk that ends during a round does not restart it, and the next round
+  starts from group 0 after group 255.
   A visit first tells the top, which sets the candidate valid bit. Among the
   members that hold a bucket in the group's range, the source is the one
   over its band with the largest ``a/w`` and the target is the live one of
@@ -357,7 +378,12 @@ Group visit
   result: committed, vetoed or stale.
   A visit waits while a fold is due. A fold and its band walk take about
   2,600 ``clk`` cycles, so with AVG_INTERVAL shorter than that a new fold
-  is always due when a walk ends and no group is ever visited.
+  is always due when a walk ends and no group is ever visited. A visit takes
+  up to about 17 ``clk`` cycles for each bucket of the group's range (69,000
+  for 4,096 buckets), and it ends stale when an epoch clear falls between
+  its start and its LOCK. So with EPOCH shorter than half a visit no bucket
+  of the group is ever moved, and with EPOCH at least a whole visit every
+  visit that starts in a gathering phase can LOCK.
 
 Slice partition ports
 ---------------------

@@ -208,13 +208,21 @@ A core reset pulse can be much shorter than a ``pclk`` period, and after a
 short pulse the core's internal reset lasts only a few ``clk`` cycles, so the
 synchronized core state alone could miss it. The APB side therefore has a
 reset synchronizer of its own on ``rst_n``, clocked by ``pclk``, which a core
-reset of any length clears at once. From then on the APB side treats the
-core as down until it has seen the synchronized ready state fall and rise
-again. While the core is down, an access that was waiting for it ends with
-``apb_pslverr`` and its request returns to idle, and a new access to a core
-register ends at once with ``apb_pslverr``. CORE_STATE bit 0 reads this
-synchronizer or the synchronized reset state, and bit 1 is set while the core
-is not down.
+reset of any length clears at once. Its output changes at any time, so two
+more ``pclk`` flops resynchronize it before any other use, as stages 3 and
+4 do on the ``clk`` side (section 'Core reset path'). Every ``pclk``
+register then takes one view of a core reset at each edge, and the APB side
+sees it from the third ``pclk`` edge after ``rst_n`` falls. From then on the
+APB side treats the core as down until it has seen the synchronized ready
+state fall and rise again. While the core is down, an access that was
+waiting for it ends with ``apb_pslverr`` and its request returns to idle,
+and a new access to a core register ends at once with ``apb_pslverr``.
+CORE_STATE bit 0 reads the resynchronized capture or the synchronized reset
+state, and bit 1 is set while the core is not down.
+
+An acknowledge and the resynchronized reset cross with the same two
+stages, and in a waiting access the reset wins a tie. An access therefore
+ends without an error only if the core answered it before ``rst_n`` fell.
 
 The crossing is a four-phase handshake. After either reset the core side
 ignores the request until it has seen it low, so a transfer that began
@@ -443,10 +451,10 @@ cycle and has no write mask (finding DR-3). At the end of each averaging
 interval the rebalancer walks the members in order and folds each
 accumulator into the member's running average.
 
-The bands follow from the sums of the weights and of the averages of the
-live members of nonzero weight. A member's share is compared with its load
-by cross-multiplication, so no divider is needed. The formulas are in the
-Engine interface, section "Rebalancer".
+The bands follow from the sums of the weights and of the averages, both taken
+over the members that are live and of nonzero weight. A member's share is
+compared with its load by cross-multiplication, so no divider is needed. The
+formulas are in the Engine interface, section "Rebalancer".
 
 After the bands are set, the rebalancer visits the groups with a nonzero
 count in turn. The source is the member over its band with the largest load
@@ -1135,148 +1143,27 @@ utilization outside its bounds. Each group's tie cell drives 34 input
 pins. Neither Liberty nor the SDC limits fanout, and the tie net carries no
 timing, so no electrical limit applies to it.
 
-Metal-only change of the register access rules
-----------------------------------------------
+Release sources of the engine
+-----------------------------
 
-Release 1.5 changes the engine's register access rules (see "Access rules"
-in the engine interface) after the base masks are made. The change is made
-in the metal layers alone, with the engine's own spare gates, on the
-routed release 1.4 engine of each revision. The slices and the rebalancer
-do not change, and neither do ``rtl/``, ``tb/`` or the release 1.4
-configurations. The RTL change and the testbench's new checks are the patch
-``eco/metal.patch``, which make applies to a copy of each revision's
-sources.
+The engine is synthesized and laid out from its release sources, a copy of
+each revision's RTL and testbench with two patches applied in turn.
+``make engine-sources`` writes them to ``build/sources/REVISION``.
 
-Patch in the netlist
-~~~~~~~~~~~~~~~~~~~~
+* ``eco/metal.patch`` holds the register access rules (see "Access rules"
+  in the engine interface) and the REVISION register, with the testbench's
+  access checks at the end of ``test=apb_reset``.
+* ``eco/core_reset.patch`` holds the resynchronizer of the APB side's core
+  reset capture (section 'Crossing resets') and the hub's move-table and
+  slice-agreement checks, which start once the hub's own reset has been
+  seen and stop in shift. Its testbench change reads CORE_STATE from the
+  third ``pclk`` edge after a core reset.
 
-The routed netlist of release 1.4 keeps the APB block's registers by name
-but not its decode nets, so the patch is written against the nets that the
-synthesized cells of the block drive. Both revisions share those cell
-names, so ``eco/metal_gates.txt`` serves both. Three existing signals carry
-most of the change:
-
-* the core-register decode (``hit_core``), which feeds the one gate that
-  forms ``hit_core && !core_down && !bad_code``, and from it the request
-  start, the respond condition and the ready logic;
-* the D pin of ``u_apb.pslverr_q``;
-* the D pin of ``u_apb.prdata_q[0]``.
-
-Where the old decode already ends an access with an error (an address
-outside the table, an orphaned access phase), the new decode may take
-either value. This leaves 20 gates of logic and two buffers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gates
-     - Function
-     - Spares
-   * - ``write_select``, ``read_select``, ``address_4``
-     - copies of ``apb_pwrite`` and ``apb_paddr[4]`` from their inverted
-       nets, whose loads stay as they are. The nets themselves run on M5
-       and M6 in the final revision.
-     - 2 INVx1, BUFx2
-   * - ``write_error_n`` to ``access_ok``
-     - ``access_ok`` is low for a write to RESULT_LO and above and for a
-       read of OP_CMD, within the core-register decode
-     - AOI22, 2 NAND2, NOR2, AO22
-   * - ``core_ok``
-     - ``hit_core && access_ok``, in place of ``hit_core`` at its one sink
-     - AO22 used as AND2
-   * - ``take_n``, ``local_write_n``
-     - the setup phase (IDLE or START, ``psel``, no orphan, out of reset),
-       and a write of ID or CORE_STATE
-     - 2 NAND2
-   * - ``low_page`` to ``revision_read``
-     - a REVISION read in the setup phase, with ``low_page_drive`` on the
-       wire between two groups
-     - 2 NAND2, 3 NOR2, AO22, BUFx2
-   * - ``read_data_n``, ``read_data``
-     - ``prdata_q[0]`` D, set by a REVISION read
-     - INVx1, OAI22
-   * - ``slave_error_n``, ``slave_error``
-     - ``pslverr_q`` D, set by a local read-only write and cleared by a
-       REVISION read
-     - INVx1, OAI22
-
-The change uses no spare flop or clock gate, so the scan chains and their
-description do not change.
-
-Spares, wires and timing
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The APB block lies at about (131, 221) um in the north strip. Six NAND2
-and three AO22 gates need three groups. Group 17, at (128, 197) um, lies
-within 40 um of the block. Groups 21, at (85, 219) um, and 22, at
-(173, 219) um, lie 46 um and 42 um away. The 40 um reach of the spare
-plan is a planning figure. On ``pclk``, at 10 ns, a longer wire costs
-little.
-
-The stage takes, for each gate in turn, the free spare of its kind nearest
-to the pins and spares that it joins. Taken that way alone, x0.33 and x0.5
-gates drove wires of 70 um to 100 um between groups, and seven pins
-exceeded the 320 ps slew limit at SS (up to 785 ps). So the gate list names
-the group where that would happen. Group 22 decodes the address, group 17
-lies beside the APB registers, and group 21 decodes REVISION. Only x1 and
-x2 cells drive the wires between groups.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Spares in use
-     - Left in the group
-   * - 17
-     - 2 INVx1, 2 NAND2, AO22, OAI22
-     - 2 BUFx2, 2 NOR2, AOI22, XOR2, 2 SDFHx1, ICGx1
-   * - 21
-     - 2 NAND2, 2 NOR2, AO22, OAI22
-     - 2 INVx1, 2 BUFx2, AOI22, XOR2, 2 SDFHx1, ICGx1
-   * - 22
-     - 2 INVx1, 2 BUFx2, 2 NAND2, 2 NOR2, AOI22, AO22
-     - OAI22, XOR2, 2 SDFHx1, ICGx1
-
-The other 20 groups are whole. The change reroutes 40 nets: the 22 new
-outputs, 15 existing nets that gain or lose a pin, and the tie nets of the
-three groups. Their new wiring is about 1,440 um on M2 to M4 in each
-revision.
-
-Every new path starts at a ``pclk`` register or an APB input and ends at a
-``pclk`` register or at the request's clock gate. So setup has almost the
-whole 10 ns period, and hold has more than 90 ps at FF without a delay
-cell. The one bound that is tight is the read data into ``prdata_q[0]``.
-It ends the crossing from ``clk`` and must arrive within one ``clk`` period
-(671 ps at SS). The change puts an inverter and an OAI22 on that path,
-with 34 um of wire, so ``read_data`` takes group 17's OAI22 before any
-other gate can.
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-The ``clk`` and ``pclk`` trunks cross the APB block on M4 to M7. A plain
-incremental route on the routed engine also moves neighbouring wires, so
-upper masks and the clock arrivals that every port budget counts from
-would change. The stage therefore routes only the changed nets.
-
-1. ``flow/metal.tcl`` rewires the spares in a session read from the
-   release 1.4 DEF, and drops the wires of the changed nets.
-2. ``scripts/def_hold.py`` writes every other net's wires as special
-   wiring, so that the router sees them as fixed shapes.
-3. ``flow/metal_route.tcl`` routes the changed nets on M2 to M4.
-4. The new wiring is spliced into the start DEF, so no other line changes.
-
-No cell is added, removed, moved or resized, and no repair runs.
-
-V4 and the layers from M5 up are held in each revision's sign-off
-configuration. In the base revision, one changed net (``apb_paddr[2]``
-after its input buffer) had wires on M5 and M6. It is routed again on M2
-to M4, so its old shapes leave the V4, M5, V5 and M6 masks. The final
-revision's changed nets ran on M4 and below. The masks that differ are
-therefore:
-
-* base: V1 to M4, and V4 to M6;
-* final: V1 to M4.
+Neither patch touches a slice or the rebalancer, which are built from
+``rtl/`` (and its final revision copy) as before. The unit testbench
+``tb/wcmp_apb_reset_tb.sv`` holds one flop's input path back by 50 ps while
+``rst_n`` falls near a ``pclk`` edge, which zero-delay simulation of the
+whole engine cannot do.
 
 Decoupling capacitance
 ----------------------

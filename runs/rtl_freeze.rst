@@ -106,3 +106,27 @@ access checks to the engine testbench. The changed engines' sign-off reads
 that copy for its ``rtl`` check and bench, and the copy's synthesis is
 their ``files.synth`` for ``equiv``. The run record 'Metal-only change of
 the register access rules' gives the layout change.
+
+Core reset capture and hub checks (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 fixes a defect, so it changes the RTL after freeze. The APB
+side's capture of a core reset, which ``rst_n`` sets at any time, fed the
+request, state and response registers through logic. A reset falling near a
+``pclk`` edge could reach them as different values at that edge, which can
+hang the bus or end a cut read without an error. Zero-delay simulation and
+static timing cannot show it. The unit testbench ``tb/wcmp_apb_reset_tb.sv``
+does, and fails on release 1.5's sources in nine scenarios.
+
+The fix is the patch ``eco/core_reset.patch``, applied after
+``eco/metal.patch`` to a copy of each revision's sources
+(``build/sources/REVISION``). In ``wcmp_apb.sv`` two ``pclk`` flops
+(``u_core_reset_sync``) resynchronize the capture before any other use. In
+``wcmp_hub.sv`` the move-table and slice-agreement checks, which were off
+whenever the reset pin was low, start once the hub's own reset has been
+seen and stop in shift, and the port ``checks_n`` gives way to ``scan_en``,
+which only those checks read. The engine testbench's patched access check
+reads CORE_STATE two ``pclk`` edges after the fall, since the APB side now
+sees a core reset from the third edge. The engine is synthesized and laid
+out again from these sources. The slices and the rebalancer do not change.
+The run record 'Core reset seen from the APB side' gives the runs.
