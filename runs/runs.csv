@@ -88,3 +88,7 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-23,slice,final,release,49c7341,22177,3174.2,0.000,0.000,0.0074,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; utilization 62.83% with spares; 8 min 56 s
 2026-12-23,rebalancer,final,release,49c7341,33214,5827.7,0.000,0.000,0.0048,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; utilization 64.07% with spares; 14 min 59 s
 2026-12-23,engine,final,release,49c7341,15117,1834.2,0.000,0.000,0.0093,0,0,release 1.4 final revision whole sign-off --release PASS from a clean checkout; setup +53.7 ps; IR 1.46%; flat setup +12.2 ps; 15 min 19 s
+2026-12-24,engine,base,route,7f77919,15304,1859.9,0.000,0.000,0.0101,0,0,release 1.6 engine from its release sources (access rules and resynchronized core reset capture in RTL); flow setup SS +45.6 ps
+2026-12-24,engine,final,route,7f77919,15659,1885.8,0.000,0.000,0.0082,0,0,release 1.6 final engine from its release sources; flow setup SS +44.9 ps
+2026-12-24,engine,base,signoff,7f77919,15304,1859.9,0.000,0.000,0.0088,0,0,release 1.6 whole sign-off --record PASS; setup +50.3 ps; IR 1.44%; flat setup +12.2 ps hold +10.1 ps; 16 min 59 s
+2026-12-24,engine,final,signoff,7f77919,15659,1885.8,0.000,0.000,0.0081,0,0,release 1.6 final revision whole sign-off --record PASS; setup +52.1 ps; IR 1.46%; flat setup +12.2 ps hold +8.7 ps; 16 min 4 s

@@ -2,35 +2,35 @@ name,figure,value
 engine,bench_lock_commit_cycles,7
 engine,bench_lookup_latency_cycles,9
 engine,bench_slice_lookup_gps,2.9806
-engine,cell_area_um2,1837.08
+engine,cell_area_um2,1859.9
 engine,core_area_um2,73538.5
 engine,die_area_um2,75113.5
 engine,excepted_endpoints,352
 engine,exceptions,8
-engine,hold_slack_ns,0.008703
+engine,hold_slack_ns,0.008849
 engine,max_delays_ns,10.671
 engine,period_ns,0.671
-engine,power_mw,679.406
-engine,setup_slack_ns,0.038614
-engine,synth_cells,6969
-engine,timed_endpoints,14418
-engine,wire_length_um,122365
+engine,power_mw,679.545
+engine,setup_slack_ns,0.050301
+engine,synth_cells,7368
+engine,timed_endpoints,14424
+engine,wire_length_um,124067
 engine-final,bench_lock_commit_cycles,7
 engine-final,bench_lookup_latency_cycles,9
 engine-final,bench_slice_lookup_gps,2.9806
-engine-final,cell_area_um2,1834.22
+engine-final,cell_area_um2,1885.84
 engine-final,core_area_um2,73538.5
 engine-final,die_area_um2,75113.5
 engine-final,excepted_endpoints,352
 engine-final,exceptions,8
-engine-final,hold_slack_ns,0.009346
+engine-final,hold_slack_ns,0.008084
 engine-final,max_delays_ns,10.671
 engine-final,period_ns,0.671
-engine-final,power_mw,687.573
-engine-final,setup_slack_ns,0.05368
-engine-final,synth_cells,6969
-engine-final,timed_endpoints,14418
-engine-final,wire_length_um,120482
+engine-final,power_mw,687.529
+engine-final,setup_slack_ns,0.052081
+engine-final,synth_cells,7368
+engine-final,timed_endpoints,14424
+engine-final,wire_length_um,126029
 engine-metal,bench_lock_commit_cycles,7
 engine-metal,bench_lookup_latency_cycles,9
 engine-metal,bench_slice_lookup_gps,2.9806
