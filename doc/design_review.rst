@@ -732,7 +732,8 @@ clock trunks and the spares near the APB block. That reading gave X1 to X4.
        up are held by ``[frozen] layers``. One base net (``net2563``) loses
        its old M5 and M6 wires, and the configuration names it.
      - ``frozen`` and ``goals`` in the engine-metal configurations;
-       ``scripts/gds_layers.py`` in ``make metal-views``.
+       ``scripts/gds_layers.py`` in ``make metal-views`` (both at commit
+       9b92dc2).
    * - X4
      - The patch needs about 20 gates, while at most two spare groups lie
        within 40 um of the APB block. Without gating by ``psel``, state and

@@ -10,54 +10,46 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.4, commit 49c7341, gives SIGNOFF PASS at every level of both
-revisions from a clean checkout and in its sign-off record runs, its flat
-timing across the hierarchy meets every port
-budget at SS, TT and FF (section 'Port budgets'), every own sign-off script
-passes and no row stands in ``signoff/pending``, so it is signed off by the
-specification's definition. Its release runs from a clean checkout are
-recorded in the run record 'Release runs from a clean checkout', 'Release
-1.4'. Release 1.4 lays out the engine again on the partitions of release
-1.3 (commit e2a353f), whose layouts it keeps byte for byte. Unless a figure
-names another release, the layout figures below are read from the routed
-layouts of release 1.4, commit 49c7341 (``final.def`` of each level and
-revision), on which
-the whole sign-off runs excerpted in ``runs/signoff/`` were made. Each other
+Release 1.6 gives SIGNOFF PASS at every level of both revisions in its
+record runs (``make signoff RECORD=1`` at commit 7f77919, recorded in commit
+8664435), its flat timing across the hierarchy meets every port budget at
+SS, TT and FF (section 'Port budgets'), every own sign-off script passes and
+no row stands in ``signoff/pending``. Commit 8664435 also gives
+SIGNOFF PASS under ``--release`` at every level of both revisions from a
+clean checkout, so release 1.6 is signed off by the specification's
+definition (run record 'Release runs from a clean checkout', 'Release
+1.6'). Release 1.6 lays
+out the engine again from its release sources on the partitions of release
+1.4 (commit 49c7341), whose figures it repeats. Unless a figure names
+another release, the layout figures below are read from the routed layouts
+of release 1.6 (``final.def`` of each level and revision), on which the
+whole sign-off runs excerpted in ``runs/signoff/`` were made. Each other
 figure names its run. Figures that rest on the SRAM macros are marked as
 estimates, because the macros' timing views are typical only and their
 power is the Liberty's 10.65 mW a macro. That is about four times the
 2.5 mW that the specification allows, so the currents and drops below are
 pessimistic.
 
-Release 1.5, the metal-only change
-----------------------------------
-
-Release 1.5 changes the register access rules of the engine in the metal
-layers alone, on the release 1.4 layouts of both revisions. Build the
-changed engines (``build/metal/REVISION``) on the unchanged partitions.
-Release 1.4's engines stay buildable for comparison.
+Release 1.6
+-----------
 
 * A write to a read-only register and a read of OP_CMD end at once with
-  ``apb_pslverr`` and never reach the core (Engine interface, "Access
-  rules").
-* REVISION at 0x008 reads 1, the metal revision. Release 1.4 answers 0x008
-  with ``apb_pslverr``, so software tells the two apart by one read.
-* The change uses 20 spare gates and two spare buffers in three groups of
-  the engine's north strip. No cell moves, and the scan chains and their
-  description are unchanged.
-* The masks that differ from release 1.4 are V1, M2, V2, M3, V3 and M4 in
-  both revisions, and in the base revision also V4, M5, V5 and M6, where
-  the old wires of one rerouted net (``apb_paddr[2]`` after its input
-  buffer) go. M1 and every layer from M7 up are unchanged.
-* The hand-off views that change are the GDS, the netlist, the engine's
-  parasitics and the Liberty views. The abstract and both constraint files
-  equal release 1.4's pin by pin and line by line, and the hand-off folder
-  carries release 1.4's copies. ``build/metal/REVISION/handoff/gds_layers.txt``
-  lists the GDS layers that differ.
-* The new wires couple into the ``pclk`` tree. The mean ``pclk`` arrival at
-  the engine's own registers, from which the APB port budgets count, moves
-  by +1.7 ps at SS, and ``clk``'s by +0.1 ps. The constraints' budgets do
-  not change.
+  ``apb_pslverr`` and never reach the core, and REVISION at 0x008 reads 1
+  (Engine interface, "Access rules"). Release 1.5 made the same change in
+  the metal layers of release 1.4, so REVISION reads 1 in both, and
+  release 1.4 answers 0x008 with ``apb_pslverr``.
+* The APB side sees a core reset from the third ``pclk`` edge after
+  ``rst_n`` falls. A core-register access whose setup phase falls on edge 1
+  or 2 after the fall ends with ``apb_pslverr`` after up to two wait
+  states, and an access that waited for the core ends without an error only
+  if the core had answered it before the fall (Engine interface, 'Core
+  reset alone'). Release 1.5 could hang the bus on a reset that fell near a
+  ``pclk`` edge, and release 1.4 has the same fault.
+* Every hand-off view of the engine is written from the new layout. The
+  pins, their order and layers, the outline, the partition and SRAM
+  places, the supply grid, the bump points and the latency are release
+  1.4's, and the two routed DEFs' pin sections equal release 1.4's in both
+  revisions. The partitions' views are release 1.4's.
 
 Placing the engine
 ------------------
@@ -306,7 +298,7 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.4, at TT on the sustained lookup workload, with each slice and
+release 1.6, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
 refer (10.1 mV is 1.44%).
@@ -314,15 +306,15 @@ refer (10.1 mV is 1.44%).
 ========  ==================  ================  ============================
 Revision  Power               Current per rail  Current per bump, mean of 40
 ========  ==================  ================  ============================
-base      679.4 mW, estimate  0.971 A           24.3 mA
-final     687.6 mW, estimate  0.982 A           24.6 mA
+base      679.5 mW, estimate  0.971 A           24.3 mA
+final     687.5 mW, estimate  0.982 A           24.6 mA
 ========  ==================  ================  ============================
 
 The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs of release 1.4,
+each level's worst point from the whole sign-off runs of release 1.6,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -385,19 +377,19 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 392.5, 291.7, 234.9 ps
-     - 343.9, 257.5, 209.0 ps
+     - 391.2, 292.0, 235.9 ps
+     - 367.8, 276.5, 224.8 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 126.3, 90.1, 70.1 ps
-     - 133.8, 96.2, 75.4 ps
+     - 106.0, 77.0, 60.7 ps
+     - 104.2, 76.0, 60.1 ps
 
 The constraints take every port budget from the clock as it arrives at the
 engine's registers, not at its clock pin. Each external delay refers to the
 engine's own register whose clock arrives nearest the mean arrival of the
 engine's own registers, which is the figure in the table (flat timing of
-release 1.4, midway between early and late; ``pclk`` from the engine's
+release 1.6, midway between early and late; ``pclk`` from the engine's
 sign-off runs). The engine's
 sign-off, which sees the partitions as models, counts from the same
 registers, and so do flat timing and the hand-off constraints. So you get
@@ -405,9 +397,9 @@ the full budget of a port when your register at its other end is clocked
 at that latency. The lookup ports are registered inside the slices, whose
 clocks the engine's tree balances against its own registers: every
 register on an engine port path, in the top logic or in a slice, lies
-within 19.9 ps of the reference at SS, 9.5 ps at TT and 6.4 ps at FF in
-the base revision of release 1.4, and 17.9 ps at SS, 10.9 ps at TT and 6.8 ps at FF in the final (run record
-'Flat timing of the engine', 'Release 1.4'). The Liberty model of the hand-off gives
+within 25.4 ps of the reference at SS, 14.1 ps at TT and 8.7 ps at FF in
+the base revision of release 1.6, and 29.0 ps at SS, 23.3 ps at TT and
+18.7 ps at FF in the final (``make flat-timing`` in the record runs). The Liberty model of the hand-off gives
 the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
@@ -460,9 +452,9 @@ The external delays below are the constraints' and hold in ``func`` and
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
 The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
-reference register for setup, in release 1.4. It comes from flat timing,
-which links all three levels' routed netlists and extractions (run record
-'Flat timing of the engine', 'Release 1.4').
+reference register for setup, in release 1.6. It comes from flat timing,
+which links all three levels' routed netlists and extractions (``make
+flat-timing`` in the record runs).
 
 .. list-table::
    :header-rows: 1
@@ -476,20 +468,20 @@ which links all three levels' routed netlists and extractions (run record
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +67.8 ps
-     - at least +71.8 ps
+     - at least +65.8 ps
+     - at least +74.8 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - +48.4 ps
-     - +53.1 ps
+     - +51.2 ps
+     - +51.0 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - +36.0 ps
-     - +65.8 ps
+     - at least +45.6 ps
+     - at least +46.1 ps
      - flat timing
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
@@ -512,11 +504,12 @@ which links all three levels' routed netlists and extractions (run record
      -
 
 Flat timing groups the lookup requests with the top's control bus into the
-slices, so their figure is a lower bound. On hold, the lookup requests keep
-+12.9 ps at FF in the base revision and +17.1 ps in the final, with no
-hold cell at the slices' request pins in the base and 9 in the final. The
-load samples carry hold cells for their 0 ps minimum budget at FF, and keep
-+36.0 ps of setup in the base revision (``ld_load[1]``). The APB
+slices, so their figure is a lower bound. The load samples' figure is the
+worst setup of any path that ends at the engine's own registers, so it is
+a lower bound too. On hold, the lookup requests keep +10.6 ps at FF in the
+base revision and +13.2 ps in the final. The load samples carry hold cells
+for their 0 ps minimum budget at FF, and a load sample register has the
+final revision's worst flat hold, +8.7 ps. The APB
 figures are bounded by the worst path of all in shift, where ``pclk``
 keeps its 10 ns. The
 min delays of 0 mean that a port must not change before the engine's clock
@@ -530,7 +523,7 @@ reference across the hierarchy'). The figures above count the stricter
 way, which is what your side can rely on.
 
 Release 1.1 missed the results' budget on slice 2 by 7.3 ps in the base
-revision. Releases 1.2 to 1.4 meet every result pin in both revisions.
+revision. Releases 1.2 to 1.6 meet every result pin in both revisions.
 
 Scan and test
 -------------
@@ -560,7 +553,7 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+8.7 ps at FF (final +9.3 ps) in its whole sign-off runs of release 1.4,
++8.8 ps at FF (final +8.1 ps) in its whole sign-off runs of release 1.6,
 and setup by more than 5.1 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
@@ -653,7 +646,7 @@ net.
 Decap cells (``DECAPx1`` to ``DECAPx10``) fill the rows that the logic
 leaves free, first beside the clock cells and SRAMs (Engine plan, section
 "Decoupling capacitance"): 14,809 (final) to 14,984 (base) a slice, 20,177
-in the rebalancer and about 32,800 in the engine's own rows, in release 1.4. They are placed after
+in the rebalancer and about 32,800 in the engine's own rows. They are placed after
 the last step that places cells, and they carry only supply pins. A later
 change that needs free sites removes decap with the fillers and places it
 again after legalization, as the layout's ECO stage does.
@@ -751,7 +744,7 @@ was missing from the build folder.
      -
 
 The kit has one set of extraction rules, so each level's SPEF serves every
-corner (the base engine's sign-off of release 1.4 reads 23.06 pF of wire
+corner (the base engine's sign-off of release 1.6 reads 23.35 pF of wire
 capacitance at SS, TT and FF).
 
 The SRAM macros have typical-only timing views, so every figure of the model

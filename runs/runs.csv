@@ -92,3 +92,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-24,engine,final,route,7f77919,15659,1885.8,0.000,0.000,0.0082,0,0,release 1.6 final engine from its release sources; flow setup SS +44.9 ps
 2026-12-24,engine,base,signoff,7f77919,15304,1859.9,0.000,0.000,0.0088,0,0,release 1.6 whole sign-off --record PASS; setup +50.3 ps; IR 1.44%; flat setup +12.2 ps hold +10.1 ps; 16 min 59 s
 2026-12-24,engine,final,signoff,7f77919,15659,1885.8,0.000,0.000,0.0081,0,0,release 1.6 final revision whole sign-off --record PASS; setup +52.1 ps; IR 1.46%; flat setup +12.2 ps hold +8.7 ps; 16 min 4 s
+2026-12-24,slice,base,release,8664435,19939,2871.6,0.000,0.000,0.0091,0,0,release 1.6 whole sign-off --release PASS from a clean checkout with lock and record; setup +11.9 ps; IR 0.26%; 10 min 41 s
+2026-12-24,rebalancer,base,release,8664435,33211,5827.7,0.000,0.000,0.0048,0,0,release 1.6 whole sign-off --release PASS from a clean checkout; setup +17.1 ps; IR 0.72%; 18 min 34 s
+2026-12-24,engine,base,release,8664435,15304,1859.9,0.000,0.000,0.0088,0,0,release 1.6 whole sign-off --release PASS from a clean checkout; setup +50.3 ps; IR 1.44%; flat setup +12.2 ps; 21 min 16 s
+2026-12-24,slice,final,release,8664435,22163,3174.2,0.000,0.000,0.0074,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; 11 min 20 s
+2026-12-24,rebalancer,final,release,8664435,33211,5827.7,0.000,0.000,0.0048,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; 19 min 40 s
+2026-12-24,engine,final,release,8664435,15659,1885.8,0.000,0.000,0.0081,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; setup +52.1 ps; IR 1.46%; flat setup +12.2 ps; 22 min 8 s
