@@ -1,6 +1,70 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 8664435, which holds the sign-off record of its own
+layouts (``make signoff RECORD=1`` in both revisions at commit 7f77919, run
+record 'Core reset seen from the APB side'). It was cloned into an empty
+folder beside the working folder, with an empty build folder and an empty
+home folder, and built and signed off by make alone, with the same commands
+as release 1.0 (below). Sign-off 1.6d ran on 15 cores and 47 GB, and nothing
+else of the project ran beside the sign-off runs.
+
+Wall time
+~~~~~~~~~
+
+============================== ======= =======
+Step                           Base    Final
+============================== ======= =======
+layout of every level to GDS   278 s   267 s
+slice sign-off                 641 s   680 s
+rebalancer sign-off            1114 s  1180 s
+engine sign-off                1276 s  1328 s
+own scripts, views, the rest   432 s   463 s
+whole ``make signoff``         3463 s  3651 s
+============================== ======= =======
+
+From the clone to the last view took 7659 s (128 minutes).
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+All six configurations give SIGNOFF PASS at the release bars, with the
+``lock`` and ``record`` checks passing at each, and make exits 0 in both
+revisions. The excerpts are in ``runs/signoff/``.
+
+============== ========= ========= ======= ============== ================= ======== =========
+Configuration  Setup, ps Hold, ps  IR drop Mutants, all   Mutants, control  Power    Die, um2
+============== ========= ========= ======= ============== ================= ======== =========
+slice          +11.9     +9.1      0.26%   29 of 30       20 of 20          160.5 mW 11,495.6
+rebalancer     +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+engine         +50.3     +8.8      1.44%   28 of 30       19 of 20          679.5 mW 75,113.5
+slice-final    +15.5     +7.4      0.25%   29 of 30       20 of 20          162.5 mW 11,495.6
+rebalancer-    +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+final
+engine-final   +52.1     +8.1      1.46%   28 of 30       19 of 20          687.5 mW 75,113.5
+============== ========= ========= ======= ============== ================= ======== =========
+
+The DEF, netlist and SPEF of every level and revision built from the clean
+checkout are byte-identical to those of the record runs, and every figure
+equals the record's. The partitions' figures equal release 1.4's.
+
+``make signoff`` ran every own sign-off script in each revision, and every
+one passed: the flow and floorplan checks, scan checks and scan shift
+simulation, the four-state run, the shadow map's mutants, the spare check,
+the view check, the scan description check, flat timing in both modes at
+SS, TT and FF, the model check, the engine's hand-off with
+``scripts/compare_revisions.py``, the access rule mutants and the core
+reset bench. Each hand-off manifest names commit 8664435 with a clean
+working tree. ``signoff/pending`` is empty.
+
+Not run
+~~~~~~~
+
+The flow's ``make lvs``, which fails as installed.
+
 Release 1.4
 -----------
 
