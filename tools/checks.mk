@@ -206,7 +206,15 @@ apb-reset: engine-sources
 		grep "^ERROR\|^\[apb-reset\] failed:\|^BENCH" $(APB_RESET_DIR)/pass.log; \
 		if [ $$status -ne 0 ]; then echo "apb-reset: FAIL, exit $$status"; exit 1; fi; \
 		if ! grep -qx "BENCH PASS" $(APB_RESET_DIR)/pass.log || grep -q "^ERROR\|^BENCH FAIL" $(APB_RESET_DIR)/pass.log; then \
-			echo "apb-reset: FAIL, exit 0 without a clean BENCH PASS"; exit 1; fi; \
+			echo "apb-reset: FAIL, exit 0 without a clean BENCH PASS"; exit 1; fi
+	@echo "apb-reset: request order after a core reset, at five clock ratios, with presetn and with pclk stopped"
+	@$(call apb_reset,$(sources_dir)/rtl) +scenarios=order > $(APB_RESET_DIR)/order.log 2>&1; status=$$?; \
+		grep "^ERROR\|^\[apb-reset\] failed:\|^\[apb-reset\] [0-9]* scenarios\|^BENCH" $(APB_RESET_DIR)/order.log; \
+		if [ $$status -ne 0 ]; then echo "apb-reset: FAIL, exit $$status in the order set"; exit 1; fi; \
+		if ! grep -qx "BENCH PASS" $(APB_RESET_DIR)/order.log || grep -q "^ERROR\|^BENCH FAIL" $(APB_RESET_DIR)/order.log; then \
+			echo "apb-reset: FAIL, the order set exited 0 without a clean BENCH PASS"; exit 1; fi; \
+		if ! grep -q "^\[apb-reset\] 720 scenarios, .* [1-9][0-9]* requests at the core after its reset" $(APB_RESET_DIR)/order.log; then \
+			echo "apb-reset: FAIL, the order set did not run 720 scenarios with requests at the core after its reset"; exit 1; fi; \
 		echo "apb-reset: PASS"
 
 # The same bench must fail on release 1.5's sources, on the held-back scenarios alone: a hang
@@ -226,6 +234,71 @@ apb-reset-fails: metal-rtl
 			$(APB_RESET_DIR)/fails.log) -ne 3 ]; then \
 			echo "apb-reset-fails: FAIL, the failures are not the hang and the read of zero"; exit 1; fi; \
 		echo "apb-reset-fails: PASS, the bench failed with exit $$status on the held-back scenarios alone"
+
+# The order set must fail on release 1.6's sources in the scenarios that tests/cases lists,
+# among them the core performing the write of W/10:0.671/e1busy/early/0.3ns after its reset.
+reset_order_failures = $(shell cat tests/cases/apb_reset_order_release16.txt)
+
+.PHONY: reset-order-fails
+
+reset-order-fails: release16-rtl
+	@mkdir -p $(APB_RESET_DIR)
+	@echo "reset-order-fails: the order set on release 1.6's sources of the $(REVISION) revision"
+	@test -n "$(reset_order_failures)" || { echo "reset-order-fails: FAIL, tests/cases/apb_reset_order_release16.txt is empty"; exit 1; }
+	@$(call apb_reset,$(release16_dir)/rtl) +scenarios=order > $(APB_RESET_DIR)/order_fails.log 2>&1; status=$$?; \
+		grep "^\[apb-reset\] failed:\|^BENCH" $(APB_RESET_DIR)/order_fails.log | cut -c1-160; \
+		if [ $$status -eq 0 ]; then echo "reset-order-fails: FAIL, the order set passed on release 1.6"; exit 1; fi; \
+		if ! grep -qx "BENCH FAIL" $(APB_RESET_DIR)/order_fails.log; then \
+			echo "reset-order-fails: FAIL, exit $$status without BENCH FAIL"; exit 1; fi; \
+		if ! grep -qx "\[apb-reset\] failed: $(reset_order_failures)" $(APB_RESET_DIR)/order_fails.log; then \
+			echo "reset-order-fails: FAIL, the failed scenarios are not the $(words $(reset_order_failures)) listed"; exit 1; fi; \
+		if ! grep -q "^ERROR \[apb-reset\] W/10:0.671/e1busy/early/0.3ns: core performed EPOCH write .* after its reset" \
+			$(APB_RESET_DIR)/order_fails.log; then \
+			echo "reset-order-fails: FAIL, the core did not perform the cut write after its reset"; exit 1; fi; \
+		echo "reset-order-fails: PASS, the order set failed with exit $$status in the $(words $(reset_order_failures)) listed scenarios"
+
+# The engine testbench's reset order runs: where reset_lock's hub resets fall after LOCK on the
+# release sources, and both runs failing on release 1.6's RTL
+RESET_RUNS_DIR := $(CHECKS_DIR)/reset-runs
+engine_bench = $(simulate) $(shell python3 -c 'import json; print(" ".join(json.load(open("$1/design.json"))["files"]))' \
+	| sed 's|build/sources/$(REVISION)/rtl|$2|g') $(wildcard rtl/macros/*.sv) tb/models/ICGx2_ASAP7_75t_L.sv \
+	$(sources_dir)/tb/wcmp_tb_pkg.sv $(sources_dir)/tb/wcmp_tb_clock.sv $(sources_dir)/tb/wcmp_engine_tb.sv \
+	--top wcmp_engine_tb --seed 1 --timescale 1ns/1ps $(if $(filter final,$(REVISION)),+revision=final)
+
+.PHONY: reset-lock reset-runs-fails
+
+reset-lock: engine-sources
+	@mkdir -p $(RESET_RUNS_DIR)
+	@echo "reset-lock: test=reset_lock on the release sources of the $(REVISION) revision, with the hub reset monitor"
+	@$(call engine_bench,$(sources_dir),$(sources_dir)/rtl) tb/wcmp_reset_lock_monitor.sv --top wcmp_reset_lock_monitor \
+		+test=reset_lock > $(RESET_RUNS_DIR)/reset_lock.log 2>&1; status=$$?; \
+		grep "^ERROR\|monitor\] [0-9]* trials\|^BENCH" $(RESET_RUNS_DIR)/reset_lock.log; \
+		if [ $$status -ne 0 ]; then echo "reset-lock: FAIL, exit $$status"; exit 1; fi; \
+		if ! grep -qx "BENCH PASS" $(RESET_RUNS_DIR)/reset_lock.log || grep -q "^ERROR\|^BENCH FAIL" $(RESET_RUNS_DIR)/reset_lock.log; then \
+			echo "reset-lock: FAIL, exit 0 without a clean BENCH PASS"; exit 1; fi; \
+		if ! grep -q "monitor\] [0-9]* trials, hub reset starts at LOCK+1 LOCK+2 LOCK+3 LOCK+4 LOCK+5 .*, 0 not three edges long" \
+			$(RESET_RUNS_DIR)/reset_lock.log; then \
+			echo "reset-lock: FAIL, the monitor did not see hub resets of three edges from LOCK+1 to LOCK+5"; exit 1; fi; \
+		echo "reset-lock: PASS"
+
+# On release 1.6's RTL, reset_command must end with BENCH FAIL on member 0 in bucket 0, and
+# reset_lock must exit non-zero on the hub's decide_on_time check, which its own lines cannot see.
+reset-runs-fails: engine-sources release16-rtl
+	@mkdir -p $(RESET_RUNS_DIR)
+	@echo "reset-runs-fails: test=reset_command and test=reset_lock on release 1.6's RTL of the $(REVISION) revision"
+	@$(call engine_bench,$(sources_dir),$(release16_dir)/rtl) +test=reset_command > $(RESET_RUNS_DIR)/command_fails.log 2>&1; \
+		grep -m 3 "^ERROR" $(RESET_RUNS_DIR)/command_fails.log | cut -c1-200; \
+		if ! grep -qx "BENCH FAIL" $(RESET_RUNS_DIR)/command_fails.log; then \
+			echo "reset-runs-fails: FAIL, reset_command ended without BENCH FAIL on release 1.6"; exit 1; fi; \
+		if \
+			! grep -q "^ERROR \[reset_command\] .*: bucket 0 returned member 0 in " $(RESET_RUNS_DIR)/command_fails.log; then \
+			echo "reset-runs-fails: FAIL, reset_command did not fail on member 0 in bucket 0"; exit 1; fi
+	@$(call engine_bench,$(sources_dir),$(release16_dir)/rtl) +test=reset_lock > $(RESET_RUNS_DIR)/lock_fails.log 2>&1; \
+		status=$$?; grep -m 2 -A 1 "^ERROR" $(RESET_RUNS_DIR)/lock_fails.log | cut -c1-200; \
+		if [ $$status -eq 0 ]; then echo "reset-runs-fails: FAIL, reset_lock passed on release 1.6"; exit 1; fi; \
+		if ! grep -q "u_hub.g_move_table\[5\].g_decide.decide_on_time" $(RESET_RUNS_DIR)/lock_fails.log; then \
+			echo "reset-runs-fails: FAIL, reset_lock did not stop at decide_on_time"; exit 1; fi; \
+		echo "reset-runs-fails: PASS, both runs failed on release 1.6"
 
 # group visit time on the engine's base release sources
 visit_time_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/sources/base/design.json"))["files"]))') \
