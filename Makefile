@@ -55,10 +55,10 @@ ifneq ($(wildcard eco/final.patch),)
 endif
 
 # The engine's release sources: the revision's RTL and the testbench with the register
-# access change and the core reset change applied in turn, rewritten only where they change,
-# and the design description that names them
+# access change, the core reset change and the reset order change applied in turn, rewritten
+# only where they change, and the design description that names them
 sources_dir = build/sources/$(REVISION)
-source_patches := eco/metal.patch eco/core_reset.patch
+source_patches := eco/metal.patch eco/core_reset.patch eco/reset_order.patch
 sources_origin = $(if $(filter final,$(REVISION)),build/final/rtl,rtl)
 
 .PHONY: engine-sources sources-base
@@ -220,7 +220,7 @@ signoff_results = build/signoff/results_$(REVISION).txt
 
 # own scripts that count toward sign-off, each run in the given revision alone
 signoff_scripts := checks scan-check scan-sim scan-sim-fails four-state shadow-mutants check-spares check-views \
-	check-scan-description flat-timing model-check handoff access-mutants apb-reset
+	check-scan-description flat-timing model-check handoff access-mutants apb-reset reset-lock
 
 # The sign-off runs and the own scripts are on separate lines, because make -n runs every
 # line that calls make. Their results meet in $(signoff_results).
@@ -582,6 +582,25 @@ metal-rtl: $(if $(filter final,$(REVISION)),final-rtl)
 	done; rm -rf $$scratch
 	@echo "metal-rtl: $(metal_dir)/rtl and tb are $(sources_origin) and tb with eco/metal.patch"
 
+# Release 1.6's sources of the revision, the RTL and the testbench with eco/metal.patch and
+# eco/core_reset.patch, on which the reset order runs must fail
+release16_dir = build/release16/$(REVISION)
+
+.PHONY: release16-rtl
+
+release16-rtl: $(if $(filter final,$(REVISION)),final-rtl)
+	@scratch=$(release16_dir)/patched.$$$$; rm -rf $$scratch; mkdir -p $$scratch && \
+	cp -r $(sources_origin) $$scratch/rtl && cp -r tb $$scratch/tb && \
+	for patch in eco/metal.patch eco/core_reset.patch; do \
+		patch --quiet -p1 -d $$scratch < $$patch || \
+			{ rm -rf $$scratch; echo "release16-rtl: $$patch does not apply to $(sources_origin) and tb"; exit 1; }; \
+	done; \
+	for part in rtl tb; do \
+		diff -rq $$scratch/$$part $(release16_dir)/$$part > /dev/null 2>&1 || \
+			{ rm -rf $(release16_dir)/$$part && mv $$scratch/$$part $(release16_dir)/$$part; }; \
+	done; rm -rf $$scratch
+	@echo "release16-rtl: $(release16_dir)/rtl and tb are $(sources_origin) and tb with eco/metal.patch eco/core_reset.patch"
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/protocol
@@ -621,8 +640,8 @@ mutants-ci: sources-base
 test: bench model-test flow-ci checks check-views check-views-fails check-scan-description check-scan-description-fails \
 	check-spares check-spares-fails flat-timing-fails model-check-fails hold-cells-fails scan-check scan-sim scan-sim-fails early four-state four-state-fails \
 	mutants-ci shadow-unit shadow-unit-fails shadow-mutants shadow-mutants-fails \
-	access-mutants access-mutants-fails apb-reset apb-reset-fails visit-time
+	access-mutants access-mutants-fails apb-reset apb-reset-fails reset-order-fails reset-lock reset-runs-fails visit-time
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=6_eco.v EQUIV_AFTER=eco
 
 clean:
-	rm -rf build/slice build/rebalancer build/engine build/final build/sources build/metal build/signoff
+	rm -rf build/slice build/rebalancer build/engine build/final build/sources build/metal build/release16 build/signoff

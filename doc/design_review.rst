@@ -92,7 +92,8 @@ First review
      - high
      - Each domain sees the other's reset through a synchronizer. The APB
        side answers with an error at once while the core is in reset, and
-       the core ignores a request until it has seen it low.
+       after a core reset the core takes a request only once it has seen
+       the APB side's hold and then the request low.
      - ``test=core_reset`` and ``test=apb_reset``: each reset alone, in
        mid-traffic and in mid-move, with an access in the first cycle after
        each reset ends.
@@ -804,3 +805,57 @@ That reading gave Y1 to Y3.
      - ``crossings`` in both engine configurations. On release 1.5's
        netlist the same entry fails at stage 2, whose flop feeds 84
        registers.
+
+Release 1.7 review
+------------------
+
+The order of requests and core resets across the crossing, and the hub's
+move-table checks, were read against the RTL of release 1.6. That reading
+gave Z1 to Z3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Z1
+     - The APB side raises a request for an access set up at the first or
+       second ``pclk`` edge after ``rst_n`` falls, before it sees the
+       reset. After a short pulse the core side had seen the request low
+       in its own reset and was armed again, so it took that request after
+       the reset and ran it with the configuration registers at zero. An
+       OP_CMD write of MOVE or TABLE_WR then wrote bucket 0 with member 0,
+       which the documented recovery does not undo. With ``pclk`` stopped
+       across a core reset, the first accesses after the restart did the
+       same at every clock ratio.
+     - high
+     - After a core reset the core side arms only once it has seen the
+       APB side's hold and then the request low, and reports ready only
+       once armed.
+     - ``test=reset_command`` in the engine testbench, and the unit
+       testbench's order set (720 scenarios at five clock ratios), which
+       fails on release 1.6 in 88 (``make reset-order-fails``).
+   * - Z2
+     - The hub's move-table checks looked back up to six edges and were
+       disabled only at the edge they were evaluated. A hub reset that
+       began and ended within that window left the look-back standing,
+       and ``decide_on_time`` stopped a legal run.
+     - medium
+     - The checks look forward from LOCK and DECIDE under the same
+       ``disable iff``, so a hub reset ends the attempt. They stay on
+       through every core reset.
+     - ``test=reset_lock``, which fails on release 1.6 at the assertion.
+   * - Z3
+     - An APB reset cleared the APB side's hold. At equal clock periods an
+       APB reset during a 0.3 ns core reset let CORE_STATE read ready
+       before the core's reset had run its course, or read 0x3, and the
+       accesses that followed ended with ``apb_pslverr``.
+     - medium
+     - Either view of a core reset sets the hold, and no APB reset clears
+       it.
+     - The order set's ``presetn`` scenarios, six of which fail on release
+       1.6 and 14 on release 1.5.

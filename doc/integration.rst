@@ -30,6 +30,27 @@ power is the Liberty's 10.65 mW a macro. That is about four times the
 2.5 mW that the specification allows, so the currents and drops below are
 pessimistic.
 
+Release 1.7
+-----------
+
+* After a core reset the core takes an APB access only once the APB side
+  has shown that it has seen the reset. An access set up at the first or
+  second ``pclk`` edge after ``rst_n`` falls ends with ``apb_pslverr`` and
+  is never carried out after the core reset, at every clock ratio, with
+  ``presetn`` asserted during the core reset and with ``pclk`` stopped
+  (Engine interface, 'Core reset alone'). Release 1.6 could carry such an
+  access out after a short core reset, with the configuration registers at
+  zero, so that an OP_CMD write of MOVE or TABLE_WR wrote bucket 0 with
+  member 0. Releases 1.4 and 1.5 refused it at once.
+* An APB reset no longer clears the APB side's hold on the core, so after a
+  core reset CORE_STATE shows the core ready only once the core's reset has
+  run its course, also when an APB reset falls in it.
+* The hub's move-table checks, which run in simulation only, look forward
+  from LOCK and DECIDE, so a core reset within a move ends its check.
+* Every hand-off view of the engine is written from the new layout, on the
+  pins, outline, partition and SRAM places, supply grid, bump points and
+  latency of release 1.4. The partitions' views are release 1.4's.
+
 Release 1.6
 -----------
 

@@ -42,7 +42,12 @@ Core reset alone
   for the core when ``rst_n`` fell ends with ``apb_pslverr``, unless the
   core had answered it before the fall, when it may end without an error and
   with the core's answer. An access that ends with ``apb_pslverr`` because
-  of a core reset may have taken effect in the core.
+  of a core reset, including one whose setup phase is sampled at the first
+  or second ``pclk`` edge after the fall, is never carried out after the
+  core reset. It may have taken effect in the core only if the core took it
+  before its logic took its reset values. A register write then stands
+  until the reset clears the register, and an operation runs with the
+  operands that software had written and may be cut by the reset.
   A move cut by a core reset leaves every copy with the old member or every
   copy with the new one.
   The core configuration registers, the live mask, the counters and the move
@@ -65,8 +70,12 @@ APB reset alone
   The core keeps looking up with the configuration it holds. An operation
   that the core had accepted still completes in the core; its result is lost.
 
-After either reset the core ignores a crossing request until it has seen it
-low, so no transfer that began before a reset is carried out after it.
+No transfer that began before either reset is carried out after it. After a
+core reset the core takes a crossing request only once the APB side has
+shown that it has seen the reset and the request has then been low, so an
+access that the APB side started before it saw the reset is not carried out
+either. This holds at every clock ratio that the interface allows, also with
+``presetn`` asserted during the core reset and with ``pclk`` stopped.
 
 Lookup ports
 ------------

@@ -213,8 +213,11 @@ more ``pclk`` flops resynchronize it before any other use, as stages 3 and
 4 do on the ``clk`` side (section 'Core reset path'). Every ``pclk``
 register then takes one view of a core reset at each edge, and the APB side
 sees it from the third ``pclk`` edge after ``rst_n`` falls. From then on the
-APB side treats the core as down until it has seen the synchronized ready
-state fall and rise again. While the core is down, an access that was
+APB side holds the core down (``core_hold``) until it sees the synchronized
+ready state low while the synchronized reset state shows the core out of
+reset, and it treats the core as down until the ready state rises again.
+Either view of a core reset sets the hold, and no APB reset clears it, so a
+core reset during an APB reset still reaches the core side. While the core is down, an access that was
 waiting for it ends with ``apb_pslverr`` and its request returns to idle,
 and a new access to a core register ends at once with ``apb_pslverr``.
 CORE_STATE bit 0 reads the resynchronized capture or the synchronized reset
@@ -224,9 +227,16 @@ An acknowledge and the resynchronized reset cross with the same two
 stages, and in a waiting access the reset wins a tie. An access therefore
 ends without an error only if the core answered it before ``rst_n`` fell.
 
-The crossing is a four-phase handshake. After either reset the core side
-ignores the request until it has seen it low, so a transfer that began
-before a reset is not carried out after it (finding DR-8).
+The crossing is a four-phase handshake. After an APB reset the request
+starts low, and a command that the core had taken finishes without an
+acknowledge. After a core reset the core side takes no request until it has
+seen the APB side's hold and then the request low, and its ready rises only
+from then on. The APB side raises a request for up to two ``pclk`` edges
+after ``rst_n`` falls, before it sees the reset, and after a short pulse the
+core's own reset can end before that request reaches it. A low request alone
+would therefore not show that the request is new. With the hold, a transfer
+that began before a core reset, or that the APB side started before it saw
+the reset, is never carried out after it (finding DR-8).
 
 Lookup lane
 -----------
@@ -1147,7 +1157,7 @@ Release sources of the engine
 -----------------------------
 
 The engine is synthesized and laid out from its release sources, a copy of
-each revision's RTL and testbench with two patches applied in turn.
+each revision's RTL and testbench with three patches applied in turn.
 ``make engine-sources`` writes them to ``build/sources/REVISION``.
 
 * ``eco/metal.patch`` holds the register access rules (see "Access rules"
@@ -1158,8 +1168,13 @@ each revision's RTL and testbench with two patches applied in turn.
   slice-agreement checks, which start once the hub's own reset has been
   seen and stop in shift. Its testbench change reads CORE_STATE from the
   third ``pclk`` edge after a core reset.
+* ``eco/reset_order.patch`` makes the core side take a request after a core
+  reset only once it has seen the APB side's hold (section 'Crossing
+  resets'), and writes the hub's move-table checks forward from LOCK and
+  DECIDE, so that a hub reset within the table ends the check of that move.
+  Its testbench change adds the runs ``reset_command`` and ``reset_lock``.
 
-Neither patch touches a slice or the rebalancer, which are built from
+No patch touches a slice or the rebalancer, which are built from
 ``rtl/`` (and its final revision copy) as before. The unit testbench
 ``tb/wcmp_apb_reset_tb.sv`` holds one flop's input path back by 50 ps while
 ``rst_n`` falls near a ``pclk`` edge, which zero-delay simulation of the

@@ -130,3 +130,32 @@ reads CORE_STATE two ``pclk`` edges after the fall, since the APB side now
 sees a core reset from the third edge. The engine is synthesized and laid
 out again from these sources. The slices and the rebalancer do not change.
 The run record 'Core reset seen from the APB side' gives the runs.
+
+Request order after a core reset and forward hub checks (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 fixes two defects of release 1.6, so it changes the RTL after
+freeze again. With the resynchronized capture, the APB side sees a core
+reset from the third ``pclk`` edge after the fall, and it still raises a
+request for an access set up at the first or second edge. After a short
+pulse the core side had seen the request low during its own reset and was
+armed again, so it took that request after the reset and ran it with the
+configuration registers at their reset values. An OP_CMD write of TABLE_WR
+or MOVE then wrote bucket 0 with member 0, which survives the recovery that
+the integration notes give. Separately, the hub's move-table checks looked
+back over up to six edges, so a hub reset that began and ended inside that
+window left the look-back standing and stopped the simulation of a legal
+run.
+
+The fix is the patch ``eco/reset_order.patch``, applied after
+``eco/core_reset.patch``. In ``wcmp_crossing.sv`` the core side arms only
+once it has seen the APB side's hold after its reset and then the request
+low, and reports ready only once armed. In ``wcmp_apb.sv`` either view of a
+core reset (the resynchronized capture or the synchronized reset state)
+sets the hold, and no APB reset clears it. In ``wcmp_hub.sv`` the checks
+look forward from LOCK and DECIDE under the same ``disable iff``, so a hub
+reset ends the attempt. The engine testbench gains the runs
+``reset_command`` and ``reset_lock``, which fail on release 1.6's RTL, and
+the unit testbench a scenario set at several clock ratios. The engine is
+synthesized and laid out again. The slices and the rebalancer do not
+change. The run record 'Request order after a core reset' gives the runs.

@@ -149,6 +149,7 @@ module wcmp_apb_reset_tb;
   localparam int HANG_CYCLES = 400;
   localparam int READY_POLLS = 100;
   localparam int WATCHDOG_US = 2000;
+  localparam int ORDER_WATCHDOG_US = 20000;
   localparam int FALLS = 9;
   localparam int FALL_PS [FALLS] = '{-100, -70, -45, -20, -5, 5, 20, 45, 100};
 
@@ -203,13 +204,30 @@ module wcmp_apb_reset_tb;
     .apb_pslverr (lag_pslverr)
   );
 
+  // Scenario set
+  function automatic bit order_wanted();
+    string set_name;
+    return $value$plusargs("scenarios=%s", set_name) && set_name == "order";
+  endfunction
+
+  bit order_set = order_wanted();
+
   // Clocks
+  int clk_high_ps = CLK_HIGH_PS;
+  int clk_low_ps = CLK_LOW_PS;
+  int pclk_high_ps = PCLK_PS / 2;
+  int pclk_low_ps = PCLK_PS / 2;
+  bit clk_running = 1'b1;
+  bit pclk_running = 1'b1;
+
+  // A clock that is stopped finishes its cycle and stays low. It restarts with a rising edge.
   initial begin
     forever begin
+      wait (clk_running);
       clk = 1'b1;
-      #(CLK_HIGH_PS * 1ps);
+      #(clk_high_ps * 1ps);
       clk = 1'b0;
-      #(CLK_LOW_PS * 1ps);
+      #(clk_low_ps * 1ps);
     end
   end
 
@@ -219,10 +237,11 @@ module wcmp_apb_reset_tb;
     void'($value$plusargs("pclk_first_ps=%d", first_ps));
     #(first_ps * 1ps);
     forever begin
+      wait (pclk_running);
       pclk = 1'b1;
-      #(PCLK_PS / 2 * 1ps);
+      #(pclk_high_ps * 1ps);
       pclk = 1'b0;
-      #(PCLK_PS / 2 * 1ps);
+      #(pclk_low_ps * 1ps);
     end
   end
 
@@ -231,6 +250,7 @@ module wcmp_apb_reset_tb;
   int errors = 0;
   int accesses = 0;
   int scenarios = 0;
+  int late_requests = 0;
   bit finished = 1'b0;
   string label = "start";
   string failed [$];
@@ -262,6 +282,8 @@ module wcmp_apb_reset_tb;
       OFFSET_ID: return "ID";
       OFFSET_CORE_STATE: return "CORE_STATE";
       OFFSET_CTRL: return "CTRL";
+      OFFSET_EPOCH: return "EPOCH";
+      OFFSET_AVG_INTERVAL: return "AVG_INTERVAL";
       OFFSET_TOLERANCE: return "TOLERANCE";
       default: return $sformatf("0x%03h", address);
     endcase
@@ -274,7 +296,11 @@ module wcmp_apb_reset_tb;
   task automatic finish_run();
     string list = "";
     finished = 1'b1;
-    $display("[apb-reset] %0d scenarios, %0d accesses checked, path difference %0d ps", scenarios, accesses, hold_ps);
+    if (order_set)
+      $display("[apb-reset] %0d scenarios, %0d accesses checked in %0.1f us, %0d requests at the core after its reset",
+               scenarios, accesses, $realtime / 1us, late_requests);
+    else
+      $display("[apb-reset] %0d scenarios, %0d accesses checked, path difference %0d ps", scenarios, accesses, hold_ps);
     foreach (failed[index])
       list = {list, index == 0 ? "" : " ", failed[index]};
     if (failed.size() > 0)
@@ -290,9 +316,11 @@ module wcmp_apb_reset_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_US * 1us);
+    int watchdog_us;
+    watchdog_us = order_set ? ORDER_WATCHDOG_US : WATCHDOG_US;
+    #(watchdog_us * 1us);
     if (!finished) begin
-      fail($sformatf("watchdog after %0d us", WATCHDOG_US));
+      fail($sformatf("watchdog after %0d us", watchdog_us));
       finish_run();
     end
   end
@@ -556,9 +584,379 @@ module wcmp_apb_reset_tb;
       note($sformatf("%0s read after %0d CORE_STATE polls gave %h", register_name(address), polls, after.data));
   endtask
 
+  // Order scenarios
+
+  typedef struct {
+    string name;
+    int    pclk_high_ps;
+    int    pclk_low_ps;
+    int    clk_high_ps;
+    int    clk_low_ps;
+  } ratio_t;
+
+  localparam int RATIOS = 5;
+  ratio_t ratios [RATIOS] = '{
+    '{"1:1", 5000, 5000, 5000, 5000},
+    '{"2:1", 5000, 5000, 2500, 2500},
+    '{"3:1", 5000, 4999, 1667, 1666},
+    '{"10:0.671", 5000, 5000, CLK_HIGH_PS, CLK_LOW_PS},
+    '{"7:3.3", 3500, 3500, 1650, 1650}
+  };
+
+  // Start clk this long after pclk. With these periods and pulses no edge of one clock then
+  // meets an edge of the other or a reset edge, whose order zero-delay simulation would pick.
+  localparam int CLK_PHASE_PS = 1320;
+
+  localparam int PULSES = 4;
+  localparam int PULSE_PS [PULSES] = '{300, 3000, 12000, 34000};
+  localparam int EARLY_PS = 1900;
+  localparam int LATE_PS = 200;
+  localparam int LATE_RESTART_CLK_CYCLES = 60;
+
+  typedef struct {
+    bit    write;
+    int    ratio;
+    int    setup_edge;
+    bit    busy;
+    string offset;
+    int    pulse_ps;
+    string presetn_mode;
+    string stop_mode;
+  } order_case_t;
+
+  string only_scenario = "";
+  realtime pclk_edges [$];
+  realtime request_core_at;
+  realtime request_raised_at;
+
+  // record the edges and the request at the core
+  always @(posedge pclk) begin
+    if (order_set)
+      pclk_edges.push_back($realtime);
+  end
+
+  always @(posedge clk) begin
+    if (order_set && lead.u_crossing.request_core === 1'b1)
+      request_core_at = $realtime;
+  end
+
+  always @(posedge lead.u_crossing.request) begin
+    if (order_set)
+      request_raised_at = $realtime;
+  end
+
+  function automatic bit acknowledge_clears_next();
+    return lead.u_crossing.request === 1'b0 && lead.u_crossing.acknowledge_pclk === 1'b1
+           && lead.u_crossing.u_acknowledge_sync.first_stage === 1'b0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic int pclk_period_ps();
+    return pclk_high_ps + pclk_low_ps;
+  endfunction
+
+  function automatic string pulse_name(int pulse_ps);
+    if (pulse_ps % 1000 == 0)
+      return $sformatf("%0dns", pulse_ps / 1000);
+    return $sformatf("%0d.%0dns", pulse_ps / 1000, pulse_ps % 1000 / 100);
+  endfunction
+
+  function automatic string case_name(order_case_t order_case);
+    string prefix = $sformatf("%0s/%0s", order_case.write ? "W" : "R", ratios[order_case.ratio].name);
+    string place = $sformatf("e%0d%0s", order_case.setup_edge, order_case.busy ? "busy" : "");
+    string pulse = pulse_name(order_case.pulse_ps);
+    if (order_case.presetn_mode != "none")
+      return $sformatf("%0s/presetn-%0s/%0s/%0s", prefix, order_case.presetn_mode, place, pulse);
+    if (order_case.stop_mode != "none")
+      return $sformatf("%0s/stop-%0s/%0s/%0s", prefix, order_case.stop_mode, place, pulse);
+    return $sformatf("%0s/%0s/%0s/%0s", prefix, place, order_case.offset, pulse);
+  endfunction
+
+  // Stop both clocks, then start them again at this ratio with a fixed phase.
+  task automatic start_clocks(input int ratio);
+    clk_running = 1'b0;
+    pclk_running = 1'b0;
+    #((pclk_period_ps() + clk_high_ps + clk_low_ps + 1000) * 1ps);
+    pclk_high_ps = ratios[ratio].pclk_high_ps;
+    pclk_low_ps = ratios[ratio].pclk_low_ps;
+    clk_high_ps = ratios[ratio].clk_high_ps;
+    clk_low_ps = ratios[ratio].clk_low_ps;
+    pclk_running = 1'b1;
+    #(CLK_PHASE_PS * 1ps);
+    clk_running = 1'b1;
+  endtask
+
+  // Count the pclk edges after the fall up to the first one at or after the given time.
+  function automatic int edge_after_fall(realtime at);
+    int count = 0;
+    foreach (pclk_edges[index]) begin
+      if (pclk_edges[index] > fall_at)
+        count++;
+      if (pclk_edges[index] >= at)
+        return count;
+    end
+    return 0;
+  endfunction
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    result_t result;
+    access_ok(1'b0, address, '0, result);
+    if (!result.hung && !result.error && result.data != expected)
+      fail($sformatf("%0s read gave %h, expected %0s %h", register_name(address), result.data, what, expected));
+  endtask
+
+  task automatic run_order_scenario(input order_case_t order_case);
+    result_t result;
+    int polls;
+    int first_answer;
+    int first_applied;
+    int measured_edge;
+    int period_ps;
+    longint origin_ps;
+    longint fall_ps;
+    longint setup_ps;
+    longint presetn_fall_ps;
+    longint presetn_rise_ps;
+    longint restart_ps;
+    realtime setup_at;
+    realtime applied_at;
+    realtime released_at;
+    bit is_write = order_case.write;
+    bit presetn_used = order_case.presetn_mode != "none";
+    bit stopped = order_case.stop_mode != "none";
+    logic [11:0] address = is_write ? OFFSET_EPOCH : OFFSET_TOLERANCE;
+    logic [31:0] pattern = 32'h5A00_0000 | 32'(scenarios + 1);
+    logic [31:0] cut = 32'hA500_0000 | 32'(scenarios + 1);
+    logic [31:0] fresh = 32'h3C00_0000 | 32'(scenarios + 1);
+    string ending;
+
+    if (only_scenario != "" && case_name(order_case) != only_scenario)
+      return;
+    label = case_name(order_case);
+    scenarios++;
+
+    // bring the logic up on these clocks with both registers loaded
+    start_clocks(order_case.ratio);
+    period_ps = pclk_period_ps();
+    next_edge();
+    reset_all();
+    wait_core_ready(polls);
+    access_ok(1'b1, OFFSET_EPOCH, pattern, result);
+    access_ok(1'b1, OFFSET_TOLERANCE, ~pattern, result);
+
+    // place the setup phase, the core reset and the APB reset
+    if (order_case.busy) begin
+      // Set up on the last edge at which the previous acknowledge still holds req_idle low, so
+      // that the access waits one cycle and raises its request on the second edge.
+      for (int waited = 0; !acknowledge_clears_next(); waited++) begin
+        if (waited == 20 || lead.u_crossing.acknowledge_pclk !== 1'b1) begin
+          fail("no edge left with the previous acknowledge still in the synchronizer");
+          return;
+        end
+        next_edge();
+      end
+      origin_ps = now_ps() - 1000;
+      setup_ps = now_ps();
+      fall_ps = origin_ps + (order_case.offset == "early" ? EARLY_PS
+                           : order_case.offset == "mid" ? period_ps / 2 : period_ps - LATE_PS);
+    end else if (stopped) begin
+      repeat (4) @(posedge pclk);
+      origin_ps = now_ps();
+      fall_ps = origin_ps + period_ps + 2000;
+      restart_ps = fall_ps + order_case.pulse_ps
+                   + (order_case.stop_mode == "soon" ? 1000 : LATE_RESTART_CLK_CYCLES * (clk_high_ps + clk_low_ps));
+      setup_ps = order_case.setup_edge == 1 ? restart_ps - 1000 : restart_ps + 1000;
+      pclk_running = 1'b0;
+    end else begin
+      repeat (4) @(posedge pclk);
+      origin_ps = now_ps();
+      setup_ps = origin_ps + 3 * period_ps + 1000;
+      fall_ps = origin_ps + (4 - order_case.setup_edge) * period_ps
+                + (order_case.offset == "early" ? EARLY_PS
+                   : order_case.offset == "mid" ? period_ps / 2 : period_ps - LATE_PS);
+    end
+    case (order_case.presetn_mode)
+      "cover": begin
+        presetn_fall_ps = fall_ps - period_ps;
+        presetn_rise_ps = fall_ps + order_case.pulse_ps + 2 * period_ps;
+      end
+      "inside": begin
+        presetn_fall_ps = origin_ps + 4 * period_ps + period_ps / 2;
+        presetn_rise_ps = presetn_fall_ps + order_case.pulse_ps + 2 * period_ps;
+      end
+      "lead": begin
+        presetn_fall_ps = fall_ps - period_ps;
+        presetn_rise_ps = fall_ps + order_case.pulse_ps / 2;
+      end
+      "within": begin
+        presetn_fall_ps = fall_ps + order_case.pulse_ps / 4;
+        presetn_rise_ps = fall_ps + order_case.pulse_ps * 3 / 4;
+      end
+      default: ;
+    endcase
+    pclk_edges.delete();
+    first_answer = lead.u_core.answers.size();
+    first_applied = lead.u_core.reset_applied.size();
+    request_core_at = 0.0;
+    request_raised_at = 0.0;
+
+    // run the access under test
+    fork
+      begin
+        #((fall_ps - now_ps()) * 1ps);
+        rst_n_lead = 1'b0;
+        rst_n_lag = 1'b0;
+        fall_at = $realtime;
+        #(order_case.pulse_ps * 1ps);
+        rst_n_lead = 1'b1;
+        rst_n_lag = 1'b1;
+      end
+      begin
+        if (presetn_used) begin
+          #((presetn_fall_ps - now_ps()) * 1ps);
+          presetn = 1'b0;
+          #((presetn_rise_ps - presetn_fall_ps) * 1ps);
+          presetn = 1'b1;
+        end
+      end
+      begin
+        if (stopped) begin
+          #((restart_ps - now_ps()) * 1ps);
+          pclk_running = 1'b1;
+        end
+      end
+      begin
+        #((setup_ps - now_ps()) * 1ps);
+        setup_at = $realtime;
+        transfer(is_write, address, is_write ? cut : '0, result);
+      end
+    join
+    if (result.hung)
+      return;
+
+    // check the placement
+    measured_edge = edge_after_fall(setup_at + 1ps);
+    if (measured_edge != order_case.setup_edge)
+      fail($sformatf("setup phase sampled at pclk edge %0d after the fall, placed for edge %0d", measured_edge,
+                     order_case.setup_edge));
+
+    // An access set up before the APB side sees the reset ends with an error after at most two
+    // wait states, and one set up later ends at once.
+    ending = result.error ? "with apb_pslverr" : $sformatf("with %h", result.data);
+    if (!result.error)
+      fail($sformatf("%0s %0s set up at edge %0d after the fall ended without apb_pslverr (prdata %h)",
+                     register_name(address), is_write ? "write" : "read", measured_edge, result.data));
+    else if (result.waits > (measured_edge >= 3 ? 0 : 2))
+      fail($sformatf("%0s %0s set up at edge %0d after the fall ended after %0d wait states",
+                     register_name(address), is_write ? "write" : "read", measured_edge, result.waits));
+    note($sformatf("%0s %0s set up at edge %0d ended %0s after %0d wait state%0s, %0s", register_name(address),
+                   is_write ? "write" : "read", measured_edge, ending, result.waits, result.waits == 1 ? "" : "s",
+                   request_raised_at > fall_at
+                   ? $sformatf("request raised at edge %0d", edge_after_fall(request_raised_at))
+                   : "no request raised"));
+
+    // let the APB side leave its reset
+    if (presetn_used)
+      repeat (3) @(posedge pclk);
+    wait_core_ready(polls);
+
+    // check that nothing was performed after the core's reset
+    if (lead.u_core.reset_applied.size() <= first_applied) begin
+      fail("the core stub took no reset");
+    end else begin
+      applied_at = lead.u_core.reset_applied[first_applied];
+      released_at = lead.u_core.reset_released[first_applied];
+      for (int index = first_answer; index < lead.u_core.answers.size(); index++) begin
+        if (lead.u_core.answers[index].at > applied_at)
+          fail($sformatf("core performed %0s %0s (%h) %0.3f ns after the fall, after its reset from %0.3f to %0.3f ns",
+                         register_name(lead.u_core.answers[index].address),
+                         lead.u_core.answers[index].write ? "write" : "read", lead.u_core.answers[index].data,
+                         (lead.u_core.answers[index].at - fall_at) / 1ns, (applied_at - fall_at) / 1ns,
+                         (released_at - fall_at) / 1ns));
+        else
+          note($sformatf("core performed %0s %0s %0.3f ns after the fall, before its reset",
+                         register_name(lead.u_core.answers[index].address),
+                         lead.u_core.answers[index].write ? "write" : "read",
+                         (lead.u_core.answers[index].at - fall_at) / 1ns));
+      end
+      if (request_core_at > released_at) begin
+        late_requests++;
+        note($sformatf("request at the core %0.3f ns after the fall, after its reset from %0.3f to %0.3f ns",
+                       (request_core_at - fall_at) / 1ns, (applied_at - fall_at) / 1ns,
+                       (released_at - fall_at) / 1ns));
+      end
+    end
+
+    // read the reset values back and land a fresh write
+    expect_read(OFFSET_EPOCH, stub_reset_value(OFFSET_EPOCH), "its reset value");
+    expect_read(OFFSET_TOLERANCE, stub_reset_value(OFFSET_TOLERANCE), "its reset value");
+    access_ok(1'b1, OFFSET_AVG_INTERVAL, fresh, result);
+    expect_read(OFFSET_AVG_INTERVAL, fresh, "the value written");
+    note($sformatf("core ready after %0d CORE_STATE polls", polls));
+  endtask
+
+  task automatic run_order_set();
+    static string offsets [3] = '{"early", "mid", "late"};
+    static string presetn_modes [4] = '{"cover", "inside", "lead", "within"};
+    static string stop_modes [2] = '{"soon", "late"};
+    static int short_long [2] = '{300, 34000};
+    order_case_t order_case;
+
+    void'($value$plusargs("scenario=%s", only_scenario));
+    $display("[apb-reset] order scenarios over %0d clock ratios", RATIOS);
+    for (int ratio = 0; ratio < RATIOS; ratio++) begin
+      for (int write = 1; write >= 0; write--) begin
+
+        // sweep the pulse and the fall across the cycle
+        for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+          for (int busy = 0; busy <= (setup_edge == 1 ? 1 : 0); busy++) begin
+            foreach (offsets[offset]) begin
+              foreach (PULSE_PS[pulse]) begin
+                order_case = '{write: write, ratio: ratio, setup_edge: setup_edge, busy: busy,
+                               offset: offsets[offset], pulse_ps: PULSE_PS[pulse], presetn_mode: "none",
+                               stop_mode: "none"};
+                run_order_scenario(order_case);
+              end
+            end
+          end
+        end
+
+        // assert presetn around the core reset
+        foreach (presetn_modes[mode]) begin
+          for (int setup_edge = 1; setup_edge <= 2; setup_edge++) begin
+            foreach (short_long[pulse]) begin
+              order_case = '{write: write, ratio: ratio, setup_edge: setup_edge, busy: 1'b0, offset: "early",
+                             pulse_ps: short_long[pulse], presetn_mode: presetn_modes[mode], stop_mode: "none"};
+              run_order_scenario(order_case);
+            end
+          end
+        end
+
+        // reset the core while pclk is stopped
+        foreach (stop_modes[mode]) begin
+          for (int setup_edge = 1; setup_edge <= 2; setup_edge++) begin
+            foreach (short_long[pulse]) begin
+              order_case = '{write: write, ratio: ratio, setup_edge: setup_edge, busy: 1'b0, offset: "early",
+                             pulse_ps: short_long[pulse], presetn_mode: "none", stop_mode: stop_modes[mode]};
+              run_order_scenario(order_case);
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   initial begin
     static string flops [3] = '{"none", "request", "pslverr_q"};
     void'($value$plusargs("hold_ps=%d", hold_ps));
+    if (order_set) begin
+      run_order_set();
+      label = "end";
+      finish_run();
+    end
     $display("[apb-reset] pclk %0d ps, clk %0d ps, path difference %0d ps", PCLK_PS, CLK_HIGH_PS + CLK_LOW_PS, hold_ps);
 
     foreach (flops[flop])

@@ -31,6 +31,11 @@ module wcmp_core_stub #(
   // Every command answered in reset-free cycles, read by the testbench
   answer_t answers [$];
 
+  // Clock edges that first take the reset and first leave it, read by the testbench
+  realtime reset_applied [$];
+  realtime reset_released [$];
+  bit in_reset = 1'b0;
+
   // Read data is never zero, so that a zero at the APB pins cannot pass for an answer.
   function automatic logic [31:0] reset_value(int index);
     return {16'hC0DE, 4'h0, 12'(index * 4)};
@@ -60,6 +65,17 @@ module wcmp_core_stub #(
       end
       answers.push_back('{at: $realtime, write: cmd_write, address: cmd_addr,
                           data: cmd_write ? cmd_wdata : cmd_rdata});
+    end
+  end
+
+  // record the reset edges
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && !in_reset) begin
+      in_reset = 1'b1;
+      reset_applied.push_back($realtime);
+    end else if (rst_n === 1'b1 && in_reset) begin
+      in_reset = 1'b0;
+      reset_released.push_back($realtime);
     end
   end
 
