@@ -10,20 +10,18 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.6 gives SIGNOFF PASS at every level of both revisions in its
-record runs (``make signoff RECORD=1`` at commit 7f77919, recorded in commit
-8664435), its flat timing across the hierarchy meets every port budget at
-SS, TT and FF (section 'Port budgets'), every own sign-off script passes and
-no row stands in ``signoff/pending``. Commit 8664435 also gives
-SIGNOFF PASS under ``--release`` at every level of both revisions from a
-clean checkout, so release 1.6 is signed off by the specification's
-definition (run record 'Release runs from a clean checkout', 'Release
-1.6'). Release 1.6 lays
-out the engine again from its release sources on the partitions of release
-1.4 (commit 49c7341), whose figures it repeats. Unless a figure names
-another release, the layout figures below are read from the routed layouts
-of release 1.6 (``final.def`` of each level and revision), on which the
-whole sign-off runs excerpted in ``runs/signoff/`` were made. Each other
+Release 1.7 lays out the engine again from its release sources on the
+partitions of release 1.4 (commit 49c7341), whose figures it repeats. Its
+engine gives SIGNOFF PASS in the whole record runs of both revisions
+(commit 2b56090). Its flat timing across the hierarchy meets every port
+budget at SS, TT and FF (section 'Port budgets'), every own
+sign-off script passes in both revisions and no row stands in
+``signoff/pending``. Release 1.7 has not yet been run from a clean
+checkout, so it is not signed off by the specification's definition.
+Release 1.6 (commit 8664435) is the last release so signed off. Unless a
+figure names another release, the layout figures below are read from the
+routed layouts of release 1.7 (``final.def`` of each level and revision),
+on which the sign-off runs excerpted in ``runs/signoff/`` were made. Each other
 figure names its run. Figures that rest on the SRAM macros are marked as
 estimates, because the macros' timing views are typical only and their
 power is the Liberty's 10.65 mW a macro. That is about four times the
@@ -319,7 +317,7 @@ with the rows unchanged, so you must shift the engine to bring them under
 your bump columns.
 
 The current comes from the power of the engine's whole sign-off runs of
-release 1.6, at TT on the sustained lookup workload, with each slice and
+release 1.7, at TT on the sustained lookup workload, with each slice and
 the rebalancer counted at the power of its own run. It is that power
 divided by 0.7 V, the supply to which the sign-off's drop percentages also
 refer (10.1 mV is 1.44%).
@@ -328,14 +326,14 @@ refer (10.1 mV is 1.44%).
 Revision  Power               Current per rail  Current per bump, mean of 40
 ========  ==================  ================  ============================
 base      679.5 mW, estimate  0.971 A           24.3 mA
-final     687.5 mW, estimate  0.982 A           24.6 mA
+final     687.4 mW, estimate  0.982 A           24.6 mA
 ========  ==================  ================  ============================
 
 The static IR drop limit of 3% per rail is divided between the levels, 2.2%
 to the engine's grid and 0.8% to each partition (Engine plan, section
 "Power"). A cell in a partition sees the engine's drop at the partition's
 pins plus the partition's own, so the levels' drops add. The table gives
-each level's worst point from the whole sign-off runs of release 1.6,
+each level's worst point from the whole sign-off runs of release 1.7,
 and the sum of the engine's worst and the worst partition's. Because those
 worst points need not coincide, the sum is an upper bound.
 
@@ -398,19 +396,19 @@ Clocks and resets
    * - ``clk``
      - 0.671 ns in ``func``, 10 ns in ``shift``
      - 20 ps setup, 8 ps hold
-     - 391.2, 292.0, 235.9 ps
-     - 367.8, 276.5, 224.8 ps
+     - 381.1, 282.8, 226.9 ps
+     - 360.0, 267.8, 215.1 ps
    * - ``pclk``
      - 10 ns in both modes
      - 20 ps setup, 8 ps hold
-     - 106.0, 77.0, 60.7 ps
-     - 104.2, 76.0, 60.1 ps
+     - 124.2, 89.0, 69.7 ps
+     - 115.9, 83.5, 65.4 ps
 
 The constraints take every port budget from the clock as it arrives at the
 engine's registers, not at its clock pin. Each external delay refers to the
 engine's own register whose clock arrives nearest the mean arrival of the
 engine's own registers, which is the figure in the table (flat timing of
-release 1.6, midway between early and late; ``pclk`` from the engine's
+release 1.7, midway between early and late; ``pclk`` from the engine's
 sign-off runs). The engine's
 sign-off, which sees the partitions as models, counts from the same
 registers, and so do flat timing and the hand-off constraints. So you get
@@ -418,9 +416,9 @@ the full budget of a port when your register at its other end is clocked
 at that latency. The lookup ports are registered inside the slices, whose
 clocks the engine's tree balances against its own registers: every
 register on an engine port path, in the top logic or in a slice, lies
-within 25.4 ps of the reference at SS, 14.1 ps at TT and 8.7 ps at FF in
-the base revision of release 1.6, and 29.0 ps at SS, 23.3 ps at TT and
-18.7 ps at FF in the final (``make flat-timing`` in the record runs). The Liberty model of the hand-off gives
+within 29.2 ps of the reference at SS, 17.9 ps at TT and 12.0 ps at FF in
+the base revision of release 1.7, and 29.4 ps at SS, 16.8 ps at TT and
+8.5 ps at FF in the final (``make flat-timing`` in the record runs). The Liberty model of the hand-off gives
 the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
@@ -473,7 +471,7 @@ The external delays below are the constraints' and hold in ``func`` and
 ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the constraints.
 The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
-reference register for setup, in release 1.6. It comes from flat timing,
+reference register for setup, in release 1.7. It comes from flat timing,
 which links all three levels' routed netlists and extractions (``make
 flat-timing`` in the record runs).
 
@@ -489,20 +487,20 @@ flat-timing`` in the record runs).
    * - ``lk*_req_*``
      - ``clk``
      - 235 ps and 0 input
-     - at least +65.8 ps
-     - at least +74.8 ps
+     - at least +84.2 ps
+     - at least +63.5 ps
      - flat timing
    * - ``lk*_rsp_*``
      - ``clk``
      - 270 ps and 0 output
-     - +51.2 ps
-     - +51.0 ps
+     - +36.1 ps
+     - +54.6 ps
      - flat timing
    * - ``ld_*``
      - ``clk``
      - 370 ps and 0 input
-     - at least +45.6 ps
-     - at least +46.1 ps
+     - at least +57.2 ps
+     - at least +45.3 ps
      - flat timing
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
@@ -527,10 +525,10 @@ flat-timing`` in the record runs).
 Flat timing groups the lookup requests with the top's control bus into the
 slices, so their figure is a lower bound. The load samples' figure is the
 worst setup of any path that ends at the engine's own registers, so it is
-a lower bound too. On hold, the lookup requests keep +10.6 ps at FF in the
-base revision and +13.2 ps in the final. The load samples carry hold cells
+a lower bound too. On hold, the lookup requests keep +18.7 ps at FF in the
+base revision and +14.4 ps in the final. The load samples carry hold cells
 for their 0 ps minimum budget at FF, and a load sample register has the
-final revision's worst flat hold, +8.7 ps. The APB
+base revision's worst flat hold, +8.8 ps (final +11.1 ps). The APB
 figures are bounded by the worst path of all in shift, where ``pclk``
 keeps its 10 ns. The
 min delays of 0 mean that a port must not change before the engine's clock
@@ -544,7 +542,7 @@ reference across the hierarchy'). The figures above count the stricter
 way, which is what your side can rely on.
 
 Release 1.1 missed the results' budget on slice 2 by 7.3 ps in the base
-revision. Releases 1.2 to 1.6 meet every result pin in both revisions.
+revision. Releases 1.2 to 1.7 meet every result pin in both revisions.
 
 Scan and test
 -------------
@@ -574,8 +572,8 @@ scan chain descriptions give their order. Every scan flop has only an
 inverted output, so a chain inverts the data that it shifts when its length
 is odd. The scan shift simulation (``make scan-sim``, also in CI) reports
 the length and polarity of every chain. In shift the engine meets hold by
-+8.8 ps at FF (final +8.1 ps) in its whole sign-off runs of release 1.6,
-and setup by more than 5.1 ns.
++7.0 ps at FF (final +8.3 ps) in its whole sign-off runs of release 1.7,
+and setup by more than 5.0 ns.
 
 The engine's scan ports pass the partitions' chains through whole. Engine
 chain 16k + j is chain j of ``u_slice<k>``, engine chain 64 + j is chain j of
@@ -765,7 +763,7 @@ was missing from the build folder.
      -
 
 The kit has one set of extraction rules, so each level's SPEF serves every
-corner (the base engine's sign-off of release 1.6 reads 23.35 pF of wire
+corner (the base engine's sign-off of release 1.7 reads 23.30 pF of wire
 capacitance at SS, TT and FF).
 
 The SRAM macros have typical-only timing views, so every figure of the model

@@ -98,3 +98,7 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-24,slice,final,release,8664435,22163,3174.2,0.000,0.000,0.0074,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; 11 min 20 s
 2026-12-24,rebalancer,final,release,8664435,33211,5827.7,0.000,0.000,0.0048,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; 19 min 40 s
 2026-12-24,engine,final,release,8664435,15659,1885.8,0.000,0.000,0.0081,0,0,release 1.6 final revision whole sign-off --release PASS from a clean checkout; setup +52.1 ps; IR 1.46%; flat setup +12.2 ps; 22 min 8 s
+2026-12-24,engine,base,route,2b56090,15755,1877.1,0.000,0.000,0.0088,0,0,release 1.7 engine from its release sources (core side armed after the APB side's hold; forward hub checks); flow setup SS +41.3 ps
+2026-12-24,engine,final,route,2b56090,14961,1805.6,0.000,0.000,0.0101,0,0,release 1.7 final engine from its release sources; flow setup SS +44.2 ps
+2026-12-24,engine,base,signoff,2b56090,15755,1877.1,0.000,0.000,0.0070,0,0,release 1.7 whole sign-off --record PASS; setup +51.7 ps; IR 1.44%; flat setup +12.2 ps hold +8.8 ps; mutants 27/30 and 19/20; 124 min 31 s
+2026-12-24,engine,final,signoff,2b56090,14961,1805.6,0.000,0.000,0.0083,0,0,release 1.7 final revision whole sign-off --record PASS; setup +47.2 ps; IR 1.46%; flat setup +12.2 ps hold +10.1 ps; mutants 27/30 and 19/20; 131 min 56 s

@@ -2,35 +2,35 @@ name,figure,value
 engine,bench_lock_commit_cycles,7
 engine,bench_lookup_latency_cycles,9
 engine,bench_slice_lookup_gps,2.9806
-engine,cell_area_um2,1859.9
+engine,cell_area_um2,1877.09
 engine,core_area_um2,73538.5
 engine,die_area_um2,75113.5
 engine,excepted_endpoints,352
 engine,exceptions,8
-engine,hold_slack_ns,0.008849
+engine,hold_slack_ns,0.007027
 engine,max_delays_ns,10.671
 engine,period_ns,0.671
-engine,power_mw,679.545
-engine,setup_slack_ns,0.050301
-engine,synth_cells,7368
-engine,timed_endpoints,14424
-engine,wire_length_um,124067
+engine,power_mw,679.459
+engine,setup_slack_ns,0.051697
+engine,synth_cells,7076
+engine,timed_endpoints,14428
+engine,wire_length_um,122956
 engine-final,bench_lock_commit_cycles,7
 engine-final,bench_lookup_latency_cycles,9
 engine-final,bench_slice_lookup_gps,2.9806
-engine-final,cell_area_um2,1885.84
+engine-final,cell_area_um2,1805.56
 engine-final,core_area_um2,73538.5
 engine-final,die_area_um2,75113.5
 engine-final,excepted_endpoints,352
 engine-final,exceptions,8
-engine-final,hold_slack_ns,0.008084
+engine-final,hold_slack_ns,0.00832
 engine-final,max_delays_ns,10.671
 engine-final,period_ns,0.671
-engine-final,power_mw,687.529
-engine-final,setup_slack_ns,0.052081
-engine-final,synth_cells,7368
-engine-final,timed_endpoints,14424
-engine-final,wire_length_um,126029
+engine-final,power_mw,687.381
+engine-final,setup_slack_ns,0.047199
+engine-final,synth_cells,7076
+engine-final,timed_endpoints,14428
+engine-final,wire_length_um,121218
 engine-metal,bench_lock_commit_cycles,7
 engine-metal,bench_lookup_latency_cycles,9
 engine-metal,bench_slice_lookup_gps,2.9806
