@@ -10,23 +10,25 @@ stand in a row along the south edge under a strip of top logic, as the
 Engine plan describes in section "Floorplan". The ports, registers and
 operations are specified in the Engine interface document.
 
-Release 1.7 lays out the engine again from its release sources on the
-partitions of release 1.4 (commit 49c7341), whose figures it repeats. Its
-engine gives SIGNOFF PASS in the whole record runs of both revisions
-(commit 2b56090). Its flat timing across the hierarchy meets every port
-budget at SS, TT and FF (section 'Port budgets'), every own
-sign-off script passes in both revisions and no row stands in
-``signoff/pending``. Release 1.7 has not yet been run from a clean
-checkout, so it is not signed off by the specification's definition.
-Release 1.6 (commit 8664435) is the last release so signed off. Unless a
-figure names another release, the layout figures below are read from the
-routed layouts of release 1.7 (``final.def`` of each level and revision),
-on which the sign-off runs excerpted in ``runs/signoff/`` were made. Each other
-figure names its run. Figures that rest on the SRAM macros are marked as
-estimates, because the macros' timing views are typical only and their
-power is the Liberty's 10.65 mW a macro. That is about four times the
-2.5 mW that the specification allows, so the currents and drops below are
-pessimistic.
+Release 1.7 (commit c1803ab) lays out the engine again from its release
+sources on the partitions of release 1.4 (commit 49c7341), whose figures it
+repeats, and is signed off: from a clean checkout, ``make signoff`` gives
+SIGNOFF PASS at every level of both revisions at the release bars. Its
+flat timing across the hierarchy meets every port budget at SS, TT and FF
+(section 'Port budgets'), every own sign-off script passes in both
+revisions and no row stands in ``signoff/pending``. The layouts built from
+the clean checkout are byte for byte those of the record runs at commit
+2b56090, and every figure equals theirs. Unless a figure names another
+release, the layout figures below are read from the routed layouts of
+release 1.7 (``final.def`` of each level and revision), on which the
+release runs from a clean checkout excerpted in ``runs/signoff/`` were
+made. The hand-off views listed below are those that ``make signoff``
+writes; each manifest of those runs names commit c1803ab with a clean
+working tree. Each other figure names its run. Figures that rest on the
+SRAM macros are marked as estimates, because the macros' timing views are
+typical only and their power is the Liberty's 10.65 mW a macro. That is
+about four times the 2.5 mW that the specification allows, so the
+currents and drops below are pessimistic.
 
 Release 1.7
 -----------
@@ -418,8 +420,9 @@ clocks the engine's tree balances against its own registers: every
 register on an engine port path, in the top logic or in a slice, lies
 within 29.2 ps of the reference at SS, 17.9 ps at TT and 12.0 ps at FF in
 the base revision of release 1.7, and 29.4 ps at SS, 16.8 ps at TT and
-8.5 ps at FF in the final (``make flat-timing`` in the record runs). The Liberty model of the hand-off gives
-the ports' arcs from the engine's ``clk`` pin.
+8.5 ps at FF in the final (``make flat-timing`` in the record runs and the
+release runs from a clean checkout, which agree). The Liberty model of the
+hand-off gives the ports' arcs from the engine's ``clk`` pin.
 
 ``clk`` and ``pclk`` are asynchronous, and the engine needs no phase
 relation between them. They meet only at two-flop synchronizers
@@ -473,7 +476,8 @@ The slack is what the engine leaves at SS beyond the budget, counted from
 the reference of 'Clocks and resets' with the early arrival of the
 reference register for setup, in release 1.7. It comes from flat timing,
 which links all three levels' routed netlists and extractions (``make
-flat-timing`` in the record runs).
+flat-timing`` in the record runs and the release runs from a clean
+checkout, which agree).
 
 .. list-table::
    :header-rows: 1

@@ -140,8 +140,9 @@ revision and still meet their budget.
 
 The sign-off runs took seven times as long as release 1.6's, almost all in
 building the testbench for the bench, coverage, mutant, activity and
-gate-level checks. A build of release 1.6's testbench by the same command
-was still compiling after 11 minutes on the same machine.
+gate-level checks. The run record 'Release runs from a clean checkout',
+'Release 1.7', gives the cause: one file of the testbench's build, compiled
+as optimized code since release 1.7.
 
 The mutant draw of the base engine holds one new survivor,
 ``!request_core`` stuck at 1 in the arming term. It cannot change a run,
@@ -159,8 +160,8 @@ reset-runs-fails`` and ``make apb-reset-fails`` passed as well.
 Not checked
 -----------
 
-No clean-checkout release run of release 1.7 was made, so release 1.7 is
-not signed off by the specification's definition. The hold census (``make
+The release runs from a clean checkout are in the run record 'Release runs
+from a clean checkout', 'Release 1.7'. The hold census (``make
 hold-cells``) was not run again.
 
 No run has the core carry out a cut access before its own reset, which the

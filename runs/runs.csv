@@ -102,3 +102,9 @@ date,level,revision,stage,commit,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,d
 2026-12-24,engine,final,route,2b56090,14961,1805.6,0.000,0.000,0.0101,0,0,release 1.7 final engine from its release sources; flow setup SS +44.2 ps
 2026-12-24,engine,base,signoff,2b56090,15755,1877.1,0.000,0.000,0.0070,0,0,release 1.7 whole sign-off --record PASS; setup +51.7 ps; IR 1.44%; flat setup +12.2 ps hold +8.8 ps; mutants 27/30 and 19/20; 124 min 31 s
 2026-12-24,engine,final,signoff,2b56090,14961,1805.6,0.000,0.000,0.0083,0,0,release 1.7 final revision whole sign-off --record PASS; setup +47.2 ps; IR 1.46%; flat setup +12.2 ps hold +10.1 ps; mutants 27/30 and 19/20; 131 min 56 s
+2026-12-24,slice,base,release,c1803ab,19939,2871.6,0.000,0.000,0.0091,0,0,release 1.7 whole sign-off --release PASS from a clean checkout with lock and record; setup +11.9 ps; IR 0.26%; 9 min 39 s
+2026-12-24,rebalancer,base,release,c1803ab,33211,5827.7,0.000,0.000,0.0048,0,0,release 1.7 whole sign-off --release PASS from a clean checkout; setup +17.1 ps; IR 0.72%; 17 min 55 s
+2026-12-24,engine,base,release,c1803ab,15755,1877.1,0.000,0.000,0.0070,0,0,release 1.7 whole sign-off --release PASS from a clean checkout; setup +51.7 ps; IR 1.44%; flat setup +12.2 ps; mutants 27/30 and 19/20; 68 min 48 s
+2026-12-24,slice,final,release,c1803ab,22163,3174.2,0.000,0.000,0.0074,0,0,release 1.7 final revision whole sign-off --release PASS from a clean checkout; setup +15.5 ps; 11 min 55 s
+2026-12-24,rebalancer,final,release,c1803ab,33211,5827.7,0.000,0.000,0.0048,0,0,release 1.7 final revision whole sign-off --release PASS from a clean checkout; 17 min 21 s
+2026-12-24,engine,final,release,c1803ab,14961,1805.6,0.000,0.000,0.0083,0,0,release 1.7 final revision whole sign-off --release PASS from a clean checkout; setup +47.2 ps; IR 1.46%; flat setup +12.2 ps; mutants 27/30 and 19/20; 71 min 51 s
