@@ -1,6 +1,87 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.7
+-----------
+
+Release 1.7 is commit c1803ab, which holds the sign-off record of its
+engine's layouts (``make signoff RECORD=1`` in both revisions at commit
+2b56090, run record 'Request order after a core reset'). Its slices and
+rebalancer are release 1.4's, with the record of release 1.6. It was cloned
+into an empty folder beside the working folder, with an empty build folder
+and an empty home folder, and built and signed off by make alone, with the
+same commands as release 1.0 (below). Sign-off 1.6d ran on 15 cores and
+47 GB. The two compiles of single testbench files timed below, one core
+each, ran beside the end of the layouts and the base revision's slice and
+rebalancer runs; nothing else of the project ran beside the engine runs.
+
+Wall time
+~~~~~~~~~
+
+============================== ======= =======
+Step                           Base    Final
+============================== ======= =======
+layout of every level to GDS   344 s   313 s
+slice sign-off                 579 s   715 s
+rebalancer sign-off            1075 s  1041 s
+engine sign-off                4128 s  4311 s
+own scripts, views, the rest   412 s   413 s
+whole ``make signoff``         6194 s  6480 s
+============================== ======= =======
+
+From the clone to the last view took 13331 s (222 minutes).
+
+The engine's runs took three times as long as release 1.6's because of the
+testbench's build. Each engine run built the engine testbench five times
+(bench, activity, mutants and the gate-level runs of both netlists), at
+most two at once, and each build took 17 to 19 minutes, almost all in one
+C++ file, which holds the testbench's main initial block (about 295,000
+lines). In release 1.7 the simulator puts that block into the testbench
+module's class, in a file that it lists as fast code and that the sign-off
+command compiles at ``-O1``: compiled alone with the same command, the file
+took 16 min 18 s. In release 1.6 it put the block into the top's class, in
+a file listed as slow code, which is compiled without optimization: that
+file took 48 s.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+All six configurations give SIGNOFF PASS at the release bars, with the
+``lock`` and ``record`` checks passing at each, and make exits 0 in both
+revisions. The excerpts are in ``runs/signoff/``.
+
+============== ========= ========= ======= ============== ================= ======== =========
+Configuration  Setup, ps Hold, ps  IR drop Mutants, all   Mutants, control  Power    Die, um2
+============== ========= ========= ======= ============== ================= ======== =========
+slice          +11.9     +9.1      0.26%   29 of 30       20 of 20          160.5 mW 11,495.6
+rebalancer     +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+engine         +51.7     +7.0      1.44%   27 of 30       19 of 20          679.5 mW 75,113.5
+slice-final    +15.5     +7.4      0.25%   29 of 30       20 of 20          162.5 mW 11,495.6
+rebalancer-    +17.1     +4.8      0.72%   29 of 30       19 of 20          31.3 mW  13,634.3
+final
+engine-final   +47.2     +8.3      1.46%   27 of 30       19 of 20          687.4 mW 75,113.5
+============== ========= ========= ======= ============== ================= ======== =========
+
+The DEF, netlist and SPEF of every level and revision built from the clean
+checkout are byte-identical to those of the record runs, and every figure
+equals the record's. The partitions' figures equal release 1.4's.
+
+``make signoff`` ran every own sign-off script in each revision, and every
+one passed: the flow and floorplan checks, scan checks and scan shift
+simulation, the four-state run, the shadow map's mutants, the spare check,
+the view check, the scan description check, flat timing in both modes at
+SS, TT and FF, the model check, the engine's hand-off with
+``scripts/compare_revisions.py``, the access rule mutants, the core reset
+bench with its order set and the hub reset monitor. Each hand-off manifest
+names commit c1803ab with a clean working tree and lists nothing missing.
+``signoff/pending`` is empty.
+
+Not run
+~~~~~~~
+
+The flow's ``make lvs``, which fails as installed. The hold census
+(``make hold-cells``), which ``make signoff`` does not run.
+
 Release 1.6
 -----------
 
